@@ -1,0 +1,163 @@
+Design review
+=============
+
+Before any design work, the plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through the plan
+and recomputed its budgets by hand from the plan and the ASAP7 macro and cell
+views. Nothing was simulated or laid out for the review. Each finding below
+changed the plan, and the specification describes the design after these
+fixes. Later changes to the architecture get the same review, and their cases
+are added at the end of the table.
+
+The last column names the testbench run (``test=NAME``) or the record in
+``runs/`` that covers the finding. Whether that run passes is recorded in the
+run records and the sign-off report, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A CONFIG packet that arrives while a group is computing changes that
+       group's results. Sent between P(g+1) and G(g+1) to raise an offset by
+       3 dB, it shifts 72 of group g's 128 values by 0x0300.
+     - High
+     - The user, CQI and offset of each layer travel in the GROUP packet and
+       are held as a descriptor for each of up to three groups in flight,
+       tagged through the tiles. CONFIG now only holds the CQI table, and it
+       waits until no group is in flight.
+     - ``test=order_config``, with no gap and with a 1,300-cycle gap before
+       CONFIG. ``test=random``, where the offsets change every group.
+   * - 2
+     - A CHANNEL packet for a user of a queued group lands between that
+       group's reads. Tiles 0 to 3 see the new vector, tiles 5 to 7 the old
+       one, and tile 4 loses a read or a write on the single port.
+     - High
+     - All ordering rules count accepted groups (queued, computing,
+       draining). CHANNEL waits until every earlier accepted group has issued
+       its last read, and later groups start only after its writes.
+     - ``test=order_channel``, with the CHANNEL header 0, 300, 600, 900,
+       1,100 and 1,200 cycles after G(g) is accepted, and the bench assertion
+       that no channel SRAM sees a read and a write in one cycle.
+       ``test=workload`` and ``test=channel_update`` measure groups between
+       updates and the cost of an update.
+   * - 3
+     - With the SRAM clock balanced against the registers around it, the
+       macros' 50 ps input hold (55 ps derated) is missed by 25 to 33 ps at
+       FF on all 5,328 SRAM inputs. Repair would need several thousand delay
+       cells in the narrow strips at the pin edges.
+     - High
+     - The SRAM clock pins get their own branch of the clock tree, about
+       60 ps ahead of the registers around them. Hold then has about 30 ps of
+       margin and the read path gains the same 60 ps.
+     - Record in ``runs/``: min-delay report to every SRAM input at FF after
+       the top's clock tree and before hold repair, and the number of hold
+       buffers that repair inserts.
+   * - 4
+     - With the IR budget split as 1% in the tile and 2% in the top, the
+       top's grid over a tile array drawing about 2.8 W/mm2 drops about 2.3%.
+     - High
+     - The split is 0.5% in the tile and 2.5% in the top (3% in all). The
+       top is fed through pad-shaped sources at a pitch of 50 um or less per
+       rail, with wide M8 and M9 straps and via stacks at most 10 um apart on
+       the tile straps.
+     - Record in ``runs/``: an early IR run of the top grid at 20 mW a tile
+       and 1.2 mW an SRAM, then the sign-off power and IR checks of the top.
+   * - 5
+     - A stock clock tree clocks a hardened tile's registers about 85 ps after
+       the top's, so the 8 x 270 paths from feeder registers into the tiles
+       fail hold at FF by about 60 ps. The tile's timing views also count the
+       clock port's driving cell, which is about 23 ps optimistic on hold.
+     - Medium-high
+     - Each tile's clock pin is driven early by the tile's insertion delay at
+       each corner. The tile keeps 5 ps hold margin on its inputs, and its
+       views are written one corner at a time without a driving cell on
+       ``clk``. Flat timing checks every path across a tile's pins.
+     - Record in ``runs/``: flat timing at FF with each instance's
+       parasitics on the min paths through ``u_tile*/op_*``, compared with the
+       top's own report on the same endpoints.
+   * - 6
+     - At K = 4, a first chunk of four elements -1-1j against -1-1j sums to
+       exactly +8.0, which is 2^27 and does not fit the 28-bit accumulator.
+       Loading it unsaturated stores -2^27, and the norm comes out 6 dB low.
+     - Medium
+     - The first chunk is saturated like the others. The accumulator
+       takes the saturated sum of the chunk and zero (first chunk) or its old
+       value, and the hold multiplexer comes after the saturation.
+     - Tile bench ``test=saturation``: a first chunk of exactly +8.0, and +8.0
+       followed by -1.0. Both stay at the rail.
+   * - 7
+     - K changes the bit-exact result once the accumulator saturates (h of
+       -1-1j, w of -1-1j on elements 0 to 5 and nearly +1+1j on 6 and 7 give
+       a power of 2^30 at K = 4 and 2^28 at K = 2), but the plan fixed K only
+       after the test vectors would exist.
+     - Medium
+     - K is the single parameter ``LANES`` in ``sinr_pkg``, read by the
+       model, the RTL and the vector generator, and the vectors are a make
+       target. K = 3 is rejected at elaboration because its chunks would
+       straddle SRAM words.
+     - The model's pytest shows different results for that vector at K = 4
+       and K = 2. The bench fails when the K of its vectors differs from the
+       RTL's.
+   * - 8
+     - The feeder's register copy of a layer's channel vector is overwritten
+       under a stall (10 cycles from cycle 66 mix two users in one norm
+       product), and its 8,192 registers take the top to about 21,000
+       registers.
+     - Medium
+     - The feeder keeps no copy and reads the channel SRAM each cycle.
+       Stalls are decided only where reads are issued, from result-FIFO
+       credits, and everything after the reads carries bubbles with
+       ``op_valid`` low instead of holding.
+     - ``test=stalls``: ``result_tready`` held low for 10 to 20 cycles from
+       each cycle of a norm product. The register count of the first top
+       synthesis, recorded in ``runs/``.
+   * - 9
+     - With a pin register in front of a two-entry skid buffer, a beat is
+       lost when the decoder stops. ``ingest_tready`` is registered, so a
+       second beat is still accepted and then overwritten in the pin register.
+     - Medium
+     - ``ingest_port`` allows for two beats in flight and holds two spare
+       entries.
+     - ``test=stalls``: ``ingest_tvalid`` held high through a precoder-bank
+       wait and a whole CHANNEL packet. Beats accepted equal words written,
+       and the results equal the model's.
+   * - 10
+     - The kit's simulation model of fakeram_256x128 ORs each write into the
+       old word, so an element rewritten from 0xC000 to 0x2000 reads 0xE000
+       in RTL simulation but not in gate simulation.
+     - Medium-low
+     - The project has its own models of both macros, which overwrite the
+       word, and names them as the macros' models.
+     - ``test=rewrite`` on the RTL and on the netlist.
+   * - 11
+     - If the top's layout waits for a routed tile, CI takes about
+       75 minutes before the bench and mutants run.
+     - Medium
+     - The tile's LEF and Liberty views are committed and held to fresh
+       builds by the sign-off ``[[rebuilt]]`` check, and CI lays out the top
+       against them beside the tile, with the cores split between the two.
+     - Record in ``runs/``: CI time by stage at the first full-size landing.
+   * - 12
+     - Second review. Only this block is reset while the source holds beat
+       200 of a 512-beat PRECODER payload. After the reset the decoder parses
+       that payload beat as a header.
+     - High
+     - After each reset the decoder discards beats up to and including the
+       first one with ``tlast``. A source that was cut mid-packet finishes
+       its packet, and a source that starts afresh sends a NOP first.
+     - ``test=reset``, with both source behaviours.
+
+The review also raised smaller points that the plan left to the designers.
+Each is settled in the specification: saturation of a rounded value of
++32768, log2 of zero, the ingest limit for groups of three layers or fewer,
+the bank chosen by group number, the output slice behind ``result_tready``,
+the pin order at the west corner, the shared strip between channel SRAM
+columns, chunks at K = 3, the reset after a change from scan shift to
+functional mode, hold in shift mode behind clock gates, and clearing of
+registers behind clock gates during reset.

@@ -1,0 +1,791 @@
+Dessau-SINR specification
+=========================
+
+Dessau-SINR predicts the SINR of each layer of a candidate multi-user group
+on each of 16 subbands. A group has up to eight co-scheduled layers. For each
+layer the block takes the user's reconstructed channel vector and the group's
+tentative precoders, all 32-port complex vectors, forms the inner products of
+the channel with each precoder and with itself, and turns the resulting
+signal, leakage and channel-norm powers into an SINR in dB. The block runs on
+one clock at 1474.56 MHz, twelve times the 122.88 MHz sample rate, in ASAP7.
+
+The top level (``sinr_top``) holds the two stream ports, the packet decoder,
+a write bus to 24 SRAMs, a read sequencer with one feeder per tile, the
+post-processor and the reset tree. Eight identical tiles (``sinr_tile``,
+hardened once and placed eight times) do the products, each for two
+subbands. Everything seen at the ports, including the packet formats and the
+outcome of each ordering case, is given in the interface document.
+
+What the block computes
+-----------------------
+
+Take layer l of a group with L layers, served to user u_l with reported CQI
+c_l and outer-loop offset o_l. On subband s, let h be the channel vector of
+u_l and w_0 to w_(L-1) the group's precoders. The block computes::
+
+   signal  = |h^H w_l|^2
+   leakage = sum over j != l of |h^H w_j|^2
+   noise   = ||h||^2 / SNR(c_l)
+   SINR    = 10 log10(signal / (leakage + noise)) + o_l,  clamped to -10 .. +40 dB
+
+SNR(c) is the linear value of entry c of the CQI table. The noise term
+assumes that the reported CQI was measured with a unit-norm precoder matched
+to the channel. Such a precoder sees a received power of ||h||^2, and the
+noise power is therefore ||h||^2 divided by the SNR of the CQI. The offset
+lets the scheduler's outer loop correct each layer's estimate.
+
+Each step is done in fixed point, bit-exact against the Python model, as
+given in section Arithmetic.
+
+Throughput
+----------
+
+Each tile takes two subbands. For each of its subbands and each layer it
+forms L+1 inner products (one with each precoder, then the norm), and each
+product takes CHUNKS = 32 / K cycles, one chunk of K elements a cycle. A group
+therefore takes 2 x L x (L+1) x CHUNKS cycles in all tiles at once, which is
+1,152 cycles at L = 8 and K = 4. Groups follow each other with no idle cycle.
+The steady-state goal is 144 cycles per chunk of a product at L = 8, that is
+1,152 cycles a group at K = 4. The workload testbench run prints
+``FIGURE group_cycles N`` and ``FIGURE group_chunks C``, and N / C must not
+exceed 144.
+
+A PRECODER packet of L layers is 1 + 64 L beats, a header and 512 payload
+beats at L = 8. It is taken
+at one beat a cycle into the bank that the current group does not use, which
+hides the load behind the computation. For small groups the ingest port is
+the limit instead, because the PRECODER and GROUP packets take longer than the
+computation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 30 25
+
+   * - L
+     - Cycles a group (K = 4)
+     - Ingest beats a group
+     - Limited by
+   * - 1
+     - 32
+     - 66
+     - ingest
+   * - 2
+     - 96
+     - 130
+     - ingest
+   * - 3
+     - 192
+     - 194
+     - ingest
+   * - 4
+     - 320
+     - 258
+     - tiles
+   * - 8
+     - 1,152
+     - 514
+     - tiles
+
+Lanes
+-----
+
+K is the number of complex lanes in a tile. It sets the size of the tile,
+whose multipliers scale with K, and it is the parameter ``LANES`` in the
+package ``sinr_pkg``. The design uses K = 4, and the RTL also supports K = 2,
+which removes about a third of the tile.
+
+K is part of the bit-exact result. Because the accumulator saturates after
+each chunk, the point where the partial sums reach the rail depends on how the
+elements are grouped. With h of -1-1j on all elements and w of -1-1j on
+elements 0 to 5, nearly +1+1j on elements 6 and 7 and zero elsewhere, the
+power is 2^30 at K = 4 but 2^28 at K = 2. For this reason K is defined on one
+line of ``sinr_pkg``. The model and the vector generator read it from that
+line, the generator writes it to ``tests/cases/lanes.hex``, and the testbench
+stops when that value differs from ``sinr_pkg::LANES``.
+
+Chunk c of an inner product holds elements cK to cK+K-1. A channel SRAM word
+holds four elements and a precoder word eight. At K = 4 and K = 2 each chunk
+lies inside one word of each SRAM:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 39 39
+
+   * - K
+     - CHUNKS
+     - Channel SRAM word and lanes
+     - Precoder SRAM word and lanes
+   * - 4
+     - 8
+     - Word c, all four elements
+     - Word c / 2, half c mod 2
+   * - 2
+     - 16
+     - Word c / 2, half c mod 2
+     - Word c / 4, quarter c mod 4
+
+K = 3 is not supported because its chunks would straddle SRAM words (chunk 1
+holds elements 3 to 5, which sit in channel words 0 and 1). The feeder would
+need two reads of a single-port SRAM in one cycle or a held copy of the vector.
+An elaboration-time check rejects any value other than 2 and 4.
+
+Arithmetic
+----------
+
+A complex element has I and Q as signed 16-bit Q1.15 values, packed with I in
+bits [15:0] and Q in bits [31:16]. All shifts below are arithmetic, and all
+divisions are floors (towards minus infinity).
+
+Inner products and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile forms conj(h) . w, where w is a precoder or h itself. For each element::
+
+   re = hI * wI + hQ * wQ
+   im = hI * wQ - hQ * wI
+
+Each product is exact with 30 fractional bits. The lane sum S adds the K
+elements of a chunk exactly, re and im separately, still with 30 fractional
+bits (35 bits at K = 4). It is truncated to T = S >>> 6, with 24 fractional
+bits.
+
+The accumulator registers ``acc_re`` and ``acc_im`` in module ``accumulator``
+are 28-bit signed Q4.24 values. In each cycle with ``op_valid`` high::
+
+   acc_next = sat28(op_first ? T : acc + T)
+
+and the registers hold when ``op_valid`` is low. ``sat28`` clamps
+symmetrically to the range -(2^27 - 1) to +(2^27 - 1). The first chunk is
+saturated too. At K = 4 a first chunk of four elements -1-1j against -1-1j
+gives re = 4 x (1 + 1) = +8.0, which is exactly 2^27, and it is stored as
+2^27 - 1. Loading it unsaturated would wrap to -2^27.
+
+Rounding and power
+~~~~~~~~~~~~~~~~~~
+
+After the last chunk (``op_last``) re and im are each rounded half-up to 16
+bits::
+
+   R = (acc + 2^11) >>> 12,  and R = 32767 if R > 32767
+
+R is a signed Q4.12 value. An accumulator at or above 2^27 - 2^11 would round
+to +32768 and is saturated to 32767. The symmetric clamp keeps R at -32768 or
+above. In the +8.0 example each chunk adds +8.0, the accumulator stays at
+2^27 - 1, and R = 32767.
+
+The power of a product is P = R_re^2 + R_im^2, unsigned 32 bits, at most 2^31.
+P is ``|x|^2 x 2^24`` for an inner product x, and we call this scale P units.
+
+Per-layer sums
+~~~~~~~~~~~~~~
+
+For each subband and layer a tile keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Sum
+     - Width
+     - Contents
+   * - signal
+     - 32
+     - P of the product with the layer's own precoder (kind SIGNAL).
+   * - leakage
+     - 35
+     - Sum of P over the other precoders of the group (kind LEAK).
+   * - norm
+     - 32
+     - P of the product of h with itself (kind NORM). Its imaginary part is
+       zero, so norm = R_re^2, which is ||h||^4 in P units.
+
+The NORM product is always the last product of a layer. Its completion sends
+the three sums to the post-processor and clears them for the next layer.
+
+Post-processor
+~~~~~~~~~~~~~~
+
+The post-processor works in base-2 logarithms with 10 fractional bits (Q.10)
+and uses two 65-entry tables, where round(x) = floor(x + 0.5)::
+
+   LOG2_T[i] = round(1024 * log2(1 + i/64)),  i = 0..63,  LOG2_T[64] = 1024
+   EXP2_T[i] = round(16384 * 2^(i/64)),       i = 0..63,  EXP2_T[64] = 32768
+
+They start 0, 23, 45, 68 and 16384, 16562, 16743, 16925.
+
+L2(x) is the log2 of an unsigned x > 0 in Q.10. With e the index of the
+leading one::
+
+   F  = floor((x - 2^e) * 2^16 / 2^e)      16-bit fraction below the leading one
+   i  = F >> 10,  r = F & 1023
+   L2 = 1024 * e + LOG2_T[i] + floor((LOG2_T[i+1] - LOG2_T[i]) * r / 1024)
+
+E2(y) is 2^y for a signed Q.10 value y::
+
+   n  = floor(y / 1024),  fr = y - 1024 * n
+   i  = fr >> 4,  r = fr & 15
+   m  = EXP2_T[i] + floor((EXP2_T[i+1] - EXP2_T[i]) * r / 16)
+   E2 = floor(m * 2^n / 2^14),  saturated to 2^36 - 1
+
+In hardware E2 is m << (n - 14) for n >= 14 and m >> (14 - n) otherwise, and
+it is 0 when that shift is 30 or more.
+
+The CQI table entry of the layer, snr_db (signed Q7.8 dB), becomes a Q.10
+log2 value with the factor 5443/4096, which is 4 / (10 log10 2) to four
+digits::
+
+   snr_l2 = floor(snr_db * 5443 / 4096)
+
+The noise term is formed against the channel norm. Since norm is ||h||^4 in
+P units, that is ||h||^4 x 2^24, half its log2 is log2 ||h||^2 + 12. Adding 12
+more gives the log2 of ||h||^2 in P units, and subtracting snr_l2 divides by
+the SNR::
+
+   noise = 0                                        if norm == 0
+   noise = E2((L2(norm) >> 1) + 12288 - snr_l2)     otherwise
+
+The denominator is D = leakage + noise (37 bits), and the output, in signed
+Q7.8 dB, is::
+
+   sinr = -2560                                     if signal == 0
+   sinr = +10240                                    else if D == 0
+   sinr = clamp(floor((L2(signal) - L2(D)) * 3083 / 4096) + offset, -2560, +10240)
+
+The factor 3083/4096 is 10 log10(2) / 4, which turns a Q.10 log2 ratio into
+Q7.8 dB. The clamp limits are -10.0 and +40.0 dB. The two special cases keep
+log2 away from zero and do not add the offset. A zero channel gives signal 0
+and norm 0, and so -10 dB. A layer with no leakage whose noise term rounds to
+0 gives +40 dB.
+
+Example
+~~~~~~~
+
+A layer with ``||h||^2 = 1.0``, ``|h^H w_l|^2 = 1.0`` and a leakage of
+0.0625, at CQI 8 (+10 dB in the reset table) and an offset of 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - Value
+   * - norm, signal, leakage
+     - 16,777,216 (2^24), 16,777,216, 1,048,576
+   * - snr_l2
+     - floor(2560 x 5443 / 4096) = 3401
+   * - E2 argument
+     - 24576 / 2 + 12288 - 3401 = 21175, so n = 20, fr = 695, i = 43, r = 7
+   * - noise
+     - m = 26102 + floor(284 x 7 / 16) = 26226, noise = 26226 << 6 = 1,678,464
+   * - D
+     - 2,727,040, L2(D) = 21504 + 384 + floor(18 x 228 / 1024) = 21892
+   * - sinr
+     - floor((24576 - 21892) x 3083 / 4096) = 2020, that is 7.89 dB
+
+The exact value is 10 log10(1 / 0.1625) = 7.89 dB. An offset of +1.0 dB
+(256) gives 2276.
+
+Units and pipelines
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``ingest_port``
+     - Registers all ingest pins. Because ``ingest_tready`` is a register
+       output, the port counts two beats in flight and holds two spare
+       entries.
+   * - ``packet_decoder``
+     - Parses packets, applies the ordering rules and holds the CQI table.
+   * - ``descriptor_table``
+     - The three slots of group descriptors, handed to the sequencer in the
+       order their GROUP packets were accepted.
+   * - ``ingest_router``
+     - Pipelined write bus to the 24 SRAM write ports, with equal latency to
+       each.
+   * - ``read_sequencer``
+     - Issues the schedule of section Schedule and broadcasts it to the
+       eight feeders with equal latency through ``read_bus``. Decides stalls
+       from result-FIFO credits.
+   * - ``feeder`` (x8)
+     - Reads its tile's channel SRAM and precoder bank, selects the K lanes
+       of the chunk, and drives the tile's operand pins from registers.
+   * - ``sinr_tile`` (x8)
+     - K complex lanes, exact lane sum, saturating accumulator, power and
+       per-layer sums.
+   * - ``result_return``
+     - Brings the eight tile results back to the post-processor with equal
+       latency.
+   * - ``post_processor``
+     - Takes the eight tile results of a layer in one cycle, serializes them
+       in tile order (``result_collector``), looks up the group's descriptor
+       and the CQI table, and computes the SINR with ``log2_unit`` and
+       ``exp2_unit``.
+   * - ``result_port``
+     - Result FIFO and a two-entry output slice. ``result_tready`` drives only
+       the slice's enables, to avoid duplicating a beat.
+   * - ``reset_pipeline``
+     - Registers ``rst_n`` at the pin and distributes it through a balanced
+       tree of register stages.
+   * - ``sram_channel``, ``sram_precoder``, ``clock_gate``
+     - Wrappers around the SRAM macros and the ASAP7 clock-gate cell.
+
+Inside the tile the modules are ``tile_operands``, ``lane_product``,
+``accumulator``, ``power_unit``, ``layer_sums`` and ``tile_results``. Only the accumulator loop
+must close in a single cycle. The per-layer sums are also one-cycle loops,
+but they see a new term only once per product and have slack.
+
+.. FIXME-LATENCY
+
+.. list-table:: Tile pipeline
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Stage
+     - Cycles
+     - Registers
+   * - Input registers
+     - 1
+     - All ``op_`` inputs
+   * - Products and lane sums
+     - 3
+     - Partial sums of the 2K products
+   * - Truncation and accumulator
+     - 1
+     - ``acc_re``, ``acc_im``
+   * - Rounding and squaring
+     - 2
+     - R, then P
+   * - Per-layer sums
+     - 1
+     - signal, leakage, norm
+   * - Output registers
+     - 1
+     - All ``res_`` outputs
+
+.. FIXME-LATENCY
+
+The feeder adds the SRAM read, a register on each SRAM output, a register
+stage on the channel read bus in the band, the lane select and the operand
+registers in front of the tile's pins. The post-processor is pipelined over
+several cycles, and the eight results of one layer leave it in eight
+consecutive cycles. The next layer's results come at least 16 cycles later,
+because a layer has at least two products of eight or more chunks.
+
+Nothing after the SRAM reads can hold. A stall travels down the pipeline as a
+cycle with ``op_valid`` low, and the accumulators hold in such a cycle. This
+keeps the order of accumulation fixed, which saturation makes part of the
+result, and it keeps the feeder free of any held copy of a vector.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 56
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents and address
+   * - Channel
+     - fakeram_256x128 (16.72 x 84 um)
+     - 8
+     - 16 users x 2 subbands x 8 words of 4 elements. Address
+       {user[3:0], sub, word[2:0]}, word w holding elements 4w to 4w+3.
+   * - Precoder
+     - fakeram7_64x256 (33.25 x 46.8 um)
+     - 16
+     - Two banks a tile, bank g mod 2 for group g. 8 layers x 2 subbands x
+       4 words of 8 elements. Address {layer[2:0], sub, word[1:0]}, word q
+       holding elements 8q to 8q+7.
+
+Tile t owns one channel SRAM and two precoder banks, which hold its subbands
+2t (sub = 0) and 2t+1 (sub = 1). Element k of a word sits at bits
+[32k+31:32k].
+
+Both macros are single-port. A write overwrites the addressed word, read data
+is registered on the clock edge, and ``rd_out`` holds when ``ce_in`` is low or
+during a write. The kit's model of fakeram_256x128 ORs each write into the old
+word and fakeram7_64x256 has no model. The project therefore has its own
+simulation models of both with the kit's pin names. The only timing view of
+the macros is a typical one, with read data 218 ps after the clock and 50 ps
+setup and hold on each input, derated by 10%.
+
+Because the write bus and the read path have the same latency to all SRAMs, a
+write issued before a read also reaches the SRAM before it.
+
+Schedule
+--------
+
+The read sequencer runs each group as follows, with one chunk per cycle::
+
+   for sub in 0..1
+     for layer l in 0..L-1
+       for product j in 0..L
+         for chunk c in 0..CHUNKS-1
+           op_first = (c == 0), op_last = (c == CHUNKS-1)
+           op_kind  = NORM if j == L, SIGNAL if j == l, else LEAK
+           op_tag   = {slot[1:0], l[2:0], sub}
+           channel address  {user_l, sub, channel word of c}
+           precoder address {j, sub, precoder word of c} in bank g mod 2
+           (for j == L the operand w is h itself)
+
+All tiles work on the same chunk at once, tile t on subband 2t+sub. The
+``op_kind`` codes are 0 for LEAK, 1 for SIGNAL and 2 for NORM. The next group
+starts in the cycle after the last chunk of the previous one.
+
+Before the first chunk of each layer the sequencer reserves eight entries in
+the result FIFO, one for each tile's result. While they are not free it waits,
+sending cycles with ``op_valid`` low. This is the only place where the block
+stalls on a full result path.
+
+.. FIXME-LATENCY
+
+The result FIFO is deep enough for credits to return before the sequencer
+needs them. A sink that is always ready then never stalls the tiles.
+
+Ordering
+--------
+
+The model has no notion of time, so the results must depend only on the
+order of packets in the ingest stream. The decoder therefore handles packets
+in stream order, and each rule below makes a packet wait until the groups it
+could disturb are past the point where it matters. Groups are counted in the
+order their GROUP packets were accepted, whether queued, computing or
+draining, because a rule keyed only on computing groups lets a write slip in
+between a queued group's reads.
+
+- A GROUP is accepted only into a free slot of the descriptor table (three
+  slots, for a queued, a computing and a draining group). The slot index is
+  the group tag that travels with the chunks and results. A slot is freed when
+  the group's last value enters the result FIFO.
+- PRECODER g waits while any accepted group that has not issued its last read
+  uses bank g mod 2. With two banks alternating, the next group's precoders
+  load while the current group computes.
+- CHANNEL waits until every accepted group has issued its last read. One
+  channel SRAM serves all layers of a group, and a vector changed under a
+  group would give different tiles different users' data.
+- CONFIG waits until no slot is occupied. Only the CQI table needs this
+  rule, because everything else a group needs travels in its GROUP packet.
+- A group starts computing once all writes accepted before it have been
+  issued and the previous group has issued its last read.
+
+The outcome of each case where two requests meet is listed in the interface
+document, section Ordering. Each rule counts reads and writes at the point
+where they are issued, which is enough because both buses have the same
+latency to the SRAMs.
+
+Reset
+-----
+
+The block has one clock domain and one reset, ``rst_n``, which is synchronous
+and active low. It is registered at the pin and distributed by
+``reset_pipeline``, a tree of register stages balanced so that all units
+enter and leave reset in the same cycle. The tiles and feeders take their
+reset from leaves at the same depth as the other units.
+
+Every register that holds control state or a valid bit has a synchronous
+reset. Wide data pipelines that always travel beside such a valid bit (the
+delay lines of the post-processor, for example) have none, since their
+contents are never used without it. The clock gates are enabled while their
+registers are in reset, to clear the registers behind them as well. SRAM
+contents are not reset and are undefined until written.
+
+.. FIXME-LATENCY
+
+The minimum assertion is 16 cycles. The tree itself is four stages deep (pin
+register, halves, regions and leaves), which delays the reset but does not
+shorten it, because the tree is balanced. Inside the reset, a clock gate needs
+one cycle to open, and an SRAM access issued just before the reset arrives
+still completes inside the macro one cycle later, when the register behind it
+must still be held. The remaining cycles are margin for stages that layout
+may add to the tree.
+
+While any part is in reset, ``ingest_tready`` and ``result_tvalid`` are low,
+the result outputs are zero and the stream inputs are ignored. The ports take
+their reset from leaves of the same depth as the other units, so they open
+only when the whole block is out of reset. A reset of this block alone drops
+all groups in flight and whatever the ports hold, and it can cut the ingest
+stream in the middle of a packet. To resynchronize, the decoder discards beats
+up to and including the first one with ``ingest_tlast`` after each reset. A
+source that was cut finishes its packet, and a source that starts afresh sends
+a NOP first. The port-by-port behaviour is given in the interface document,
+section Reset.
+
+A change from scan shift to functional mode must be followed by a reset,
+because shifting leaves arbitrary values in the registers. A short
+four-state simulation checks that no control output is unknown after a reset
+of minimum length.
+
+Scan and clock gating
+---------------------
+
+The flops are ASAP7 scan flops of the SDFH family, with no asynchronous
+reset and an inverting output, so data inverts along a chain. The tile has
+two chains (``scan_in[1:0]`` to ``scan_out[1:0]``). The top has sixteen, and
+chain 2t+k passes through chain k of tile t, with the top's flops stitched
+into the same paths. The RTL ties the tile's ``scan_out`` to 0, and the
+chains are stitched in layout. Shift runs at 100 MHz on ``clk``.
+
+Register groups that load under a common enable sit behind ``clock_gate``,
+which instantiates ICGx1_ASAP7_75t_L (pins CLK, ENA, SE, GCLK). SE is driven
+by ``scan_en`` to make all registers shift in scan mode. Because the gates are
+open during shift, shift-mode hold between neighbouring flops behind a gate
+must still be repaired. ``scan_en`` reaches all scan flops and clock
+gates, and it gets a separate buffer tree.
+
+Clock tree
+----------
+
+There is one clock and no asynchronous domain. Functional mode and scan
+shift use the same port. The tree is planned rather than left to the stock
+builder, around two groups of sinks whose delays differ from an ordinary
+flop's.
+
+The SRAM clock pins hang on their own branch, about 60 ps ahead of the
+registers around them at FF, where hold is checked. The macros' 50 ps input
+hold is then met without delay cells, and the read path gains the same 60 ps
+(see Sizes and margins). The write path loses it and has room to spare.
+
+Each tile's clock pin is driven early by the tile's insertion delay at
+each corner, so the tile's registers and the feeder registers in front of
+them see the same mean clock arrival. The tile keeps 5 ps of hold margin on
+its ``op_`` inputs. Its timing views are written one corner at a time, from
+constraints without a driving cell on ``clk``, because a driving cell there
+would add its delay to each arc and make hold about 23 ps optimistic.
+
+Flat timing of the top, with each tile instance's parasitics, checks
+setup at SS and hold at SS and FF on every path across a tile's pins. It also
+reports the 20 worst accumulator-loop paths of each tile instance with
+slack, logic depth and the Vt of each cell.
+
+Partitions and floorplan
+------------------------
+
+Tile
+~~~~
+
+.. FIXME-SIZE
+
+The tile is a rectangle of about 3:2, sized for 70% starting utilization,
+about 104 x 70 um at the estimated 37,000 cells. It is resized from the first
+synthesis.
+
+It routes on M1 to M6. All 380 signal pins at K = 4 (267 operand inputs, 106
+result outputs, and clock, reset and scan) lie on its south long edge on M5
+and M3, in the order of the feeder's registers. Its supply pins are its M6
+straps.
+
+Top
+~~~
+
+.. FIXME-SIZE
+
+The top is a rectangle of about 2:1, about 545 x 278 um at the estimates.
+
+- The eight tiles form one array of two rows of four in the middle, with
+  plain channels of at most 10 um between them. Tiles 0 to 3 form the south
+  row, placed R0 with their pins facing south. Tiles 4 to 7 form the north
+  row, placed MX with their pins facing north. Each tile's pins face its
+  feeder.
+- A south and a north band, each about 55 to 75 um deep, hold each tile's two
+  precoder SRAMs, one of them mirrored, with the feeder logic between their
+  pin edges right in front of the tile's pins.
+- The west and east ends hold the channel SRAMs, two columns of two at each
+  end, with both columns' pins facing a shared logic strip between them. Each
+  channel read bus passes a register stage in the band on its way to the
+  feeder. At 84 um tall the channel SRAMs would make the bands too deep for
+  2:1.
+- The south band also holds ``ingest_port``, ``packet_decoder``,
+  ``ingest_router``, ``post_processor`` and ``result_port`` along the pins.
+  The write bus reaches the north band through the ends, and the north tiles'
+  results come back the same way.
+
+Top signals route up to M7 and cross the tiles on M7 only. All 361 signal
+pins lie on the south edge, in the scheduler's pin order. From the west
+corner eastwards, each ingest byte lane n (``ingest_tdata[8n+7:8n]``, bit 8n
+westmost) is preceded by ``result_tdata[2n]`` and ``result_tdata[2n+1]``, so
+``result_tdata[0]`` is the westmost pin. The handshakes, ``clk``, ``rst_n``,
+``scan_en`` and the scan ports form one group after lane 15, placed so that
+``clk`` sits at the middle of the edge, and lanes 16 to 31 follow.
+
+Power grid and IR drop
+----------------------
+
+The tile has M1 and M2 rails and M5 and M6 straps. The top has the same in
+its standard-cell areas and an M8 and M9 mesh over the whole die. Over the
+tiles, the M8 straps run on the tile's M6 strap pitch and drop through via
+stacks onto the tile's supply pins, at most 10 um apart along each tile
+strap. The tile's M6 straps are symmetric about its horizontal centre line,
+so one M8 pitch serves both the R0 and the MX row. Each SRAM gets an M5 grid
+over its M4 pins.
+
+The top is fed through pad-shaped sources on M9 that stand for the SoC's
+bumps, at a pitch of at most 50 um per rail. They are listed in the sign-off
+configuration and stated in the integration notes as what the block assumes
+of the SoC.
+
+Because the drops of the two levels add, the 3% static limit is split as 0.5%
+in the tile and 2.5% in the top, with 1.2 mW for each SRAM. At about 20 mW a
+tile at TT (an estimate from the Liberty energies), the tile array draws about
+2.8 W/mm2. The top's grid over the array carries most of the drop, which is
+why it gets the larger share, the 50 um source pitch and wide M8 and M9
+straps.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Clock ``clk``, mode ``func``
+     - 678.168 ps (1474.56 MHz)
+   * - Clock ``clk``, mode ``scan_shift``
+     - 10 ns (100 MHz)
+   * - Uncertainty, both modes
+     - 20 ps setup, 8 ps hold
+   * - Corners
+     - Setup at SS (0.63 V, 100 C) with 5% OCV. Hold at SS and FF.
+   * - SRAM macros
+     - 10% derate on their timing arcs
+   * - ``ingest_*``
+     - 305 ps input delay on the inputs and 305 ps output delay on
+       ``ingest_tready``, from the mean clock arrival
+   * - ``result_*``
+     - 240 ps output delay on the outputs and 240 ps input delay on
+       ``result_tready``
+   * - ``rst_n``
+     - 305 ps input delay
+   * - Drivers and loads
+     - BUFx2_ASAP7_75t_L and 5 fF on each port
+   * - Scan ports
+     - Separate budgets in ``scan_shift``
+   * - Tile ports
+     - Budgets from the feeder's placement, no driving cell on ``clk``
+   * - Vt
+     - LVT wherever it fits, SLVT on at most 35% of cells
+
+Ports are registered in the block and in the scheduler, which abuts the
+south edge. Each timing exception carries its reason in the constraint
+file.
+
+Sizes and margins
+-----------------
+
+The figures in this section are estimates. They rest on the kit's typical-only
+timing view of the SRAMs and on hand calculation, and none of them has been
+measured on a layout yet. The run records replace them as the flow reaches
+each stage.
+
+.. list-table:: Cell estimates
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Estimate
+   * - Tile
+     - 37,000 cells at K = 4, about 4,900 um2 of cells with scan. K = 2
+       removes about a third.
+   * - Top logic
+     - 32,000 cells, of which about 13,000 are registers (SRAM outputs
+       5,100, operand stages 2,100, write bus 3,000 to 5,000, channel read
+       stages 1,000, ports 600). Hold delay cells come on top and should stay
+       at a few hundred.
+
+Die area
+~~~~~~~~
+
+.. FIXME-SIZE
+
+A tile of 4,900 um2 of cells at 70% needs 7,000 um2, which a 104 x 70 um
+outline covers with room for row and pin rounding. The parts then add up as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - Area
+   * - Eight tiles
+     - 8 x 104 x 70 = 58,200 um2
+   * - SRAMs
+     - 16 x 1,556 + 8 x 1,404 = 36,100 um2
+   * - Top logic and halos
+     - about 25,000 um2
+   * - Sum
+     - about 119,000 um2
+
+The outline follows from the arrangement rather than from the sum. The
+width is four tiles and three channels (4 x 104 + 3 x 10 = 446 um) plus two
+ends of about 50 um, each two channel SRAM columns (2 x 16.72 um) with their
+shared strip and halos, which gives about 545 um. The height is two tiles
+and a channel (150 um) plus two bands of about 64 um, each a precoder SRAM
+(46.8 um) with its halo and the feeder rows, which gives about 278 um. The die
+is then about 151,500 um2, of which cells and macros take about 79%.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The loop from ``acc_re`` (or ``acc_im``) through the 30-bit add, the 28-bit
+saturation and the hold multiplexer back to the same register must close in
+one cycle at SS in every tile instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Left
+   * - Period
+     - 678
+     - 678
+   * - Setup uncertainty
+     - -20
+     - 658
+   * - Clock-to-Q, setup and 5% OCV
+     - about -95
+     - 563
+   * - Wiring between the loop's flops
+     - about -40
+     - about 525
+
+That leaves about 525 ps for the add, the saturation and the multiplexer,
+which is the budget the tile's synthesis and placement must meet.
+
+SRAM read
+~~~~~~~~~
+
+Read data comes 218 ps after the SRAM clock, 240 ps with the 10% derate. With
+20 ps of uncertainty and about 40 ps of setup and OCV at the first register,
+678 - 240 - 20 - 40 leaves about 380 ps for the wire from the macro to that
+register. The early SRAM clock branch adds another 60 ps. The write side pays
+for it. Its inputs need 55 ps of setup (derated), and 678 - 60 - 20 - 55 =
+543 ps remain for the write-bus register and its wire.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+Each macro input needs 50 ps of hold, 55 ps derated, plus 8 ps of
+uncertainty. A write-bus register at FF gives about 33 ps, so with a balanced
+clock each of the 5,328 inputs (16 x 264 + 8 x 138) would be about 30 ps
+short and need three to five delay cells in the narrow strips at the pin
+edges. With the SRAM clock 60 ps early at FF, the requirement moves to about
+3 ps and the same path has about 30 ps of margin.
+
+Tile inputs
+~~~~~~~~~~~
+
+A feeder register drives a tile input register over a few um. Under a stock
+tree the tile's registers would be clocked about 85 ps after the top's, so
+these 8 x 270 paths would fail hold at FF by about 60 ps. Driving each tile's
+clock pin early by its insertion delay removes that difference, and the tile
+keeps 5 ps of hold margin at its inputs.
