@@ -16,6 +16,14 @@ package sinr_pkg;
   localparam int unsigned LEAKAGE_BITS = 35;
   localparam int unsigned SINR_BITS = 16;
 
+  // Lane arithmetic
+  localparam int unsigned COMPONENT_BITS = 16;
+  localparam int unsigned ELEMENT_SUM_BITS = 33;
+  localparam int unsigned LANE_SUM_BITS = ELEMENT_SUM_BITS + $clog2(LANES);
+  localparam int unsigned TRUNCATE_SHIFT = 6;
+  localparam int unsigned TRUNCATED_BITS = LANE_SUM_BITS - TRUNCATE_SHIFT;
+  localparam int unsigned ROUND_SHIFT = 12;
+
   // Group shape
   localparam int unsigned MAX_LAYERS = 8;
   localparam int unsigned USERS = 16;
