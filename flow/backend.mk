@@ -1,0 +1,44 @@
+# Layout from the clock tree to GDS, the routed level's picture, and sign-off
+
+.PHONY: routed signoff-timing signoff-tile
+
+BACKEND_TCL_sinr_tile = flow/sinr_tile/backend.tcl
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Settings beyond the placement's, handed to the stages from the clock tree on
+backend_env = BACKEND_TCL=$(BACKEND_TCL_$(1)) \
+	MACRO_LIBS_TT="$(MACRO_LIBS_TT_$(1))" MACRO_LIBS_FF="$(MACRO_LIBS_FF_$(1))"
+
+BACKEND_COMMON := flow/save.tcl constraints/$$*.flow.sdc $$(BACKEND_TCL_$$*)
+
+routed: build/sinr_tile/final.gds build/sinr_tile/final.png
+
+build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(call backend_env,$*) $(call run_stage,$*,cts,$<,$@)
+
+build/%/8_route.odb: build/%/7_cts.odb flow/route.tcl $(BACKEND_COMMON)
+	$(call backend_env,$*) $(call run_stage,$*,route,$<,$@)
+
+build/%/final.odb: build/%/8_route.odb flow/finish.tcl flow/open.tcl $(BACKEND_COMMON)
+	$(call backend_env,$*) $(call run_stage,$*,finish,$<,$@)
+
+build/%/final.def build/%/final.v: build/%/final.odb ;
+
+build/%/final.gds: build/%/final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*) \
+	  --gds $(CELL_GDS) $(MACRO_GDS_$*) --out $@.tmp > build/$*/gds.log 2>&1 || { tail -5 build/$*/gds.log; exit 1; }
+	mv $@.tmp $@
+
+build/%/final.png: build/%/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(call level_env,$*) \
+	  openroad -no_splash -exit flow/picture.tcl > build/$*/final_picture.log 2>&1 || { tail -20 build/$*/final_picture.log; exit 1; }
+
+# Timing groups first, between layouts; the whole run one at a time on the machine
+signoff-timing: build/sinr_tile/final.gds
+	signoff run signoff/sinr_tile.toml --only slack,electrical,clocks -j $(THREADS) --out $(SIGNOFF_OUT)/sinr_tile.timing
+
+signoff-tile: build/sinr_tile/final.gds
+	signoff run signoff/sinr_tile.toml -j $(THREADS)

@@ -1,0 +1,56 @@
+# Clock tree, then setup and hold repair with SS and FF loaded
+
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(STAGE_IN)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(LAYOUT_DONT_USE)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+source $::env(BACKEND_TCL)
+
+# The platform's clock wire estimate is an average over layers (51 ohm/um),
+# while the tree's long wires go on M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# Tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+repair_clock_nets
+estimate_parasitics -placement
+report_cts
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Results
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+foreach corner {SS FF} {
+    report_checks -path_delay min_max -scenes $corner -format slack_only
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source flow/save.tcl

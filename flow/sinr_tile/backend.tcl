@@ -1,0 +1,34 @@
+# sinr_tile settings from the clock tree on, by stage
+
+# Clock tree
+# The tree is built from one LVT buffer family, so that its delay tracks the
+# top's tree across corners. Skew is bounded, else the builder spends it on
+# timing and the port budgets drift from the mean arrival.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 20
+set cts_cluster_size 24
+set cts_cluster_diameter 30
+
+# Repair after the tree, at SS for setup and FF for hold
+set setup_margin 10
+set hold_margin 8
+
+# Routing
+set clock_layers M4-M6
+set route_layer_adjustment 0.25
+
+# Detailed routing starts only from a global route within these slacks (ps)
+set route_least_setup -5
+set route_least_hold 0
+
+# The kit has no antenna rules and no diode cell, so a violation stops the stage.
+set antenna_diode ""
+set antenna_margin 10
+
+# Filler cells of both Vt flavours, since a gap takes the implant of its neighbours
+set fill_cells {}
+foreach vt {L SL} {
+    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+        DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
