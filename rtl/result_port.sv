@@ -99,6 +99,8 @@ module result_port #(
     end else begin
       if (main_free) begin
         main_valid <= spare_valid || fifo_pop;
+      end
+      if (main_free && (spare_valid || fifo_pop)) begin
         main_beat <= spare_valid ? spare_beat : head_beat;
       end
       spare_valid <= main_free ? (spare_valid && fifo_pop) : (spare_valid || fifo_pop);
