@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := sinr_tile sinr_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad ci clean
+.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -12,6 +12,7 @@ all: tile views
 
 include tools/flow.mk
 include $(wildcard flow/*/config.mk)
+include scripts/checks.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -50,12 +51,28 @@ check-floorplan-bad:
 	fi
 	grep "^FAIL  pin side" build/check_floorplan_north_pins.txt
 
-ci:
+# Setup slack of each placed level; a miss must stand in signoff/pending
+check-slack: $(foreach level,$(LEVELS),build/$(level)/6_placed.odb)
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	  python3 scripts/check_stage_slack.py --level $$level --log build/$$level/6_placed.log || status=1; \
+	done; \
+	exit $$status
+
+# The slack check must reject an unlisted miss
+check-slack-bad:
+	if python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_slack_negative.log --pending /dev/null; then \
+	  echo "slack check passed an unlisted setup miss"; exit 1; \
+	fi
+
+ci:
+	python3 -m pytest -q tests/test_model.py
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
 	$(MAKE) tile top
-	$(MAKE) early check-floorplan check-floorplan-bad
+	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
+	$(MAKE) checks
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

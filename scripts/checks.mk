@@ -1,0 +1,120 @@
+# The project's own checks beyond sign-off
+
+include tools/checks.mk
+
+.PHONY: check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing clock-report checks
+
+CHECKS_DIR := build/checks
+# Layout stage that the checks read, the last one built
+CHECK_STAGE ?= 6_placed
+CHECK_LEVEL_DIRS := $(foreach level,$(LEVELS),build/$(level))
+
+checks: check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing
+
+# The checks read what the flow has built and never start it, so their
+# inputs are no prerequisites here. The netlists are written afresh each time.
+check-always:
+
+# Netlists of each level's layout
+$(CHECKS_DIR)/%/$(CHECK_STAGE).v: scripts/write_netlist.tcl check-always
+	@test -f build/$*/$(CHECK_STAGE).odb || { echo "FAIL missing build/$*/$(CHECK_STAGE).odb"; exit 1; }
+	mkdir -p $(@D)
+	NETLIST_DB=build/$*/$(CHECK_STAGE).odb NETLIST_OUT=$@ $(CHECK_NETLIST_WRITER) scripts/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+TILE_NETLIST := $(CHECKS_DIR)/sinr_tile/$(CHECK_STAGE).v
+TOP_NETLIST := $(CHECKS_DIR)/sinr_top/$(CHECK_STAGE).v
+
+# Scan shift through every chain, the top's through the tile's own netlist
+check-scan: $(TILE_NETLIST) $(TOP_NETLIST) scripts/scan_shift.py scripts/netlist.py
+	python3 scripts/scan_shift.py --level sinr_tile --netlist $(TILE_NETLIST) --out $(CHECKS_DIR)/scan/sinr_tile
+	python3 scripts/scan_shift.py --level sinr_top --netlist $(TOP_NETLIST) --block $(TILE_NETLIST) \
+	  --out $(CHECKS_DIR)/scan/sinr_top
+
+# A tile copy with one scan input cut must fail the trace, and one with a scan
+# enable tied low must fail the shift itself.
+check-scan-bad: $(TILE_NETLIST) scripts/scan_shift.py scripts/netlist.py
+	if python3 scripts/scan_shift.py --level sinr_tile --netlist $(TILE_NETLIST) --break-scan-input 1:400 \
+	    --out $(CHECKS_DIR)/scan/cut_scan_input > $(CHECKS_DIR)/scan/cut_scan_input.txt; then \
+	  echo "scan check passed a chain with a cut scan input"; exit 1; \
+	fi
+	grep "^FAIL sinr_tile chain 1 ends after 400 flops" $(CHECKS_DIR)/scan/cut_scan_input.txt
+	if python3 scripts/scan_shift.py --level sinr_tile --netlist $(TILE_NETLIST) --tie-scan-enable 0:300 \
+	    --out $(CHECKS_DIR)/scan/tied_scan_enable > $(CHECKS_DIR)/scan/tied_scan_enable.txt; then \
+	  echo "scan check passed a chain with a flop out of shift"; exit 1; \
+	fi
+	grep "^FAIL scan_out\[0\]" $(CHECKS_DIR)/scan/tied_scan_enable.txt
+
+# SLVT share per level and for the whole design
+check-vt: scripts/vt_share.py
+	python3 scripts/vt_share.py $(foreach level,$(LEVELS),--def $(level)=build/$(level)/$(CHECK_STAGE).def)
+
+# Exactly 35% passes and 36% fails, with taps, fill and decaps left out of the count
+check-vt-bad: scripts/vt_share.py
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/vt_share.py --def sinr_tile=tests/cases/vt_share_at_limit.def
+	if python3 scripts/vt_share.py --def sinr_tile=tests/cases/vt_share_over_limit.def \
+	    > $(CHECKS_DIR)/vt_share_over_limit.txt; then \
+	  echo "Vt check passed 36% SLVT"; exit 1; \
+	fi
+	grep "^FAIL sinr_tile: 36.00% SLVT" $(CHECKS_DIR)/vt_share_over_limit.txt
+
+# Control outputs known after reset in a four-state run of the RTL
+check-reset-x: scripts/reset_four_state.py
+	status=0; \
+	for level in $(LEVELS); do \
+	  python3 scripts/reset_four_state.py --level $$level --out $(CHECKS_DIR)/reset_x/$$level || status=1; \
+	done; \
+	exit $$status
+
+# A unit whose reset is taken out must leave its control outputs unknown
+check-reset-x-bad: scripts/reset_four_state.py
+	mkdir -p $(CHECKS_DIR)/reset_x
+	if python3 scripts/reset_four_state.py --level sinr_tile --remove-reset rtl/tile_results.sv \
+	    --out $(CHECKS_DIR)/reset_x/tile_results_no_reset > $(CHECKS_DIR)/reset_x/tile_results_no_reset.txt; then \
+	  echo "reset check passed a tile without its result reset"; exit 1; \
+	fi
+	grep "^FAIL res_valid unknown" $(CHECKS_DIR)/reset_x/tile_results_no_reset.txt
+	if python3 scripts/reset_four_state.py --level sinr_top --remove-reset rtl/ingest_port.sv \
+	    --out $(CHECKS_DIR)/reset_x/ingest_port_no_reset > $(CHECKS_DIR)/reset_x/ingest_port_no_reset.txt; then \
+	  echo "reset check passed a top without its ingest port reset"; exit 1; \
+	fi
+	grep "^FAIL ingest_tready not low in reset" $(CHECKS_DIR)/reset_x/ingest_port_no_reset.txt
+
+# Flat timing of the top through the tiles' netlists, and the top with the
+# tile as a Liberty block on the same pins. Routed levels add their SPEF.
+FLAT_TOP_SPEF ?=
+FLAT_TILE_SPEF ?=
+CLOCK_TREE ?= 0
+flat_timing_env = TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TOP_SDC=constraints/sinr_top.func.sdc \
+	SRAM_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib" \
+	TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) CLOCK_TREE=$(CLOCK_TREE) REPORT_DIR=$(CHECKS_DIR)/flat_timing
+
+flat-timing: $(TILE_NETLIST) $(TOP_NETLIST) scripts/flat_timing.tcl
+	mkdir -p $(CHECKS_DIR)/flat_timing
+	status=0; \
+	for corner in SS FF; do \
+	  for view in flat block; do \
+	    tile_lib=; [ $$view = block ] && tile_lib=views/sinr_tile_$$corner.lib; \
+	    $(flat_timing_env) CORNER=$$corner TILE_LIB=$$tile_lib \
+	      $(CHECK_STA) -log $(CHECKS_DIR)/flat_timing/$${view}_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 \
+	      || status=1; \
+	    grep -E "^(corner|accumulator|u_tile|FAIL|PASS)" $(CHECKS_DIR)/flat_timing/$${view}_$$corner.log \
+	      || { echo "FAIL no report in $(CHECKS_DIR)/flat_timing/$${view}_$$corner.log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# Clock arrivals of each level once it has a clock tree
+CLOCK_STAGE ?= $(CHECK_STAGE)
+clock-report: scripts/clock_report.tcl
+	mkdir -p $(CHECKS_DIR)/clock_report
+	status=0; \
+	$(foreach level,$(LEVELS),\
+	LEVEL=$(level) CORNER=SS CLOCK_DB=build/$(level)/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/$(level).func.sdc \
+	MACRO_LIBS="$(MACRO_LIBS_SS_$(level))" \
+	  $(CHECK_STA) -log $(CHECKS_DIR)/clock_report/$(level).log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+	grep -E "^($(level)|registers|SRAM|block|FAIL|PASS)" $(CHECKS_DIR)/clock_report/$(level).log \
+	  || { echo "FAIL no report in $(CHECKS_DIR)/clock_report/$(level).log"; status=1; }; \
+	) \
+	exit $$status

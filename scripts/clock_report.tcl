@@ -1,0 +1,127 @@
+# Clock arrivals of one level after the clock tree: skew, insertion delay, macro clock pins
+
+set corner $::env(CORNER)
+set level $::env(LEVEL)
+set failures 0
+
+foreach path [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(CLOCK_DB) $::env(CLOCK_SDC)] {
+    if {![file exists $path]} {
+        puts "FAIL missing $path"
+        exit 1
+    }
+}
+foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(CLOCK_DB)
+read_sdc $::env(CLOCK_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+proc arrival {pin} {
+    return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+proc mean {values} {
+    if {![llength $values]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Register clock pins, apart from the macros'
+set registers {}
+set macro_pins {}
+foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match *_ASAP7_75t_* $master]} {
+        lappend registers $pin
+    } else {
+        lappend macro_pins $pin
+    }
+}
+if {![llength $registers]} {
+    puts "FAIL $level: no register clock pins"
+    exit 1
+}
+
+set tree_buffers [llength [get_cells -quiet clkbuf*]]
+puts "$level at $corner: [llength $registers] register clock pins, [llength $macro_pins] macro clock pins, $tree_buffers tree buffers, placement parasitics"
+if {$tree_buffers == 0} {
+    puts "FAIL $level: no clock tree in $::env(CLOCK_DB), so the arrivals below are those of a bare clock net"
+    incr failures
+}
+
+# Insertion delay and skew at the registers
+set early {}
+set late {}
+foreach pin $registers {
+    lassign [arrival $pin] minimum maximum
+    lappend early $minimum
+    lappend late $maximum
+}
+set earliest [tcl::mathfunc::min {*}$early]
+set latest [tcl::mathfunc::max {*}$late]
+set register_mean [mean $late]
+puts [format "registers: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    $earliest $latest $register_mean [expr {$latest - $earliest}]]
+report_clock_skew
+report_clock_skew -hold
+
+# Macros against the registers that meet them: loads of their outputs and
+# drivers of their inputs
+proc neighbour_registers {macro} {
+    set found {}
+    foreach pin [get_pins -of_objects $macro] {
+        if {[string match */clk [get_full_name $pin]]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach other [get_pins -of_objects $net] {
+            set inst [get_cells -of_objects $other]
+            if {$inst eq $macro || ![get_property $inst is_sequential]} {
+                continue
+            }
+            if {![string match *_ASAP7_75t_* [get_property $inst ref_name]]} {
+                continue
+            }
+            foreach clock_pin [get_pins -of_objects $inst -filter "is_clock==1"] {
+                lappend found $clock_pin
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+foreach pin $macro_pins {
+    set macro [get_cells -of_objects $pin]
+    set master [get_property $macro ref_name]
+    lassign [arrival $pin] minimum maximum
+    if {[string match fakeram* $master]} {
+        set around {}
+        foreach neighbour [neighbour_registers $macro] {
+            lappend around [lindex [arrival $neighbour] 1]
+        }
+        if {![llength $around]} {
+            puts "FAIL [get_full_name $pin]: no register found next to the SRAM"
+            incr failures
+            continue
+        }
+        set around_mean [mean $around]
+        puts [format "SRAM %-40s clk %7.1f ps, %3d registers around it at %7.1f ps mean, ahead by %6.1f ps" \
+            [get_full_name $macro] $maximum [llength $around] $around_mean [expr {$around_mean - $maximum}]]
+    } else {
+        puts [format "block %-39s clk %7.1f ps, ahead of the top's registers by %6.1f ps" \
+            [get_full_name $macro] $maximum [expr {$register_mean - $maximum}]]
+    }
+}
+
+if {$failures} {
+    puts "FAIL clock report of $level: $failures"
+    exit 1
+}
+puts "PASS clock report of $level"
