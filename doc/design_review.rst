@@ -89,12 +89,14 @@ run records and the sign-off report, not here.
      - The first chunk is saturated like the others. The accumulator
        takes the saturated sum of the chunk and zero (first chunk) or its old
        value, and the hold multiplexer comes after the saturation.
-     - Tile bench ``test=saturation``: a first chunk of exactly +8.0, and +8.0
-       followed by -1.0. Both stay at the rail.
+     - Tile bench ``test=saturation``: a first chunk of exactly +8.0 ends at
+       2^27-1, and +8.0 followed by -1.0 ends at 2^27-1-2^24 (a wrapped first
+       chunk would end on the negative rail instead). The model's pytest
+       checks both values.
    * - 7
      - K changes the bit-exact result once the accumulator saturates (h of
        -1-1j, w of -1-1j on elements 0 to 5 and nearly +1+1j on 6 and 7 give
-       a power of 2^30 at K = 4 and 2^28 at K = 2), but the plan fixed K only
+       a power of 32767^2, about 2^30, at K = 4 and 2^28 at K = 2), but the plan fixed K only
        after the test vectors would exist.
      - Medium
      - K is the single parameter ``LANES`` in ``sinr_pkg``, read by the
