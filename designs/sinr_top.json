@@ -46,7 +46,9 @@
       "+test=rewrite",
       "+test=reset",
       "+test=workload",
-      "+test=channel_update"
+      "+test=channel_update",
+      "+test=low_power",
+      "+test=framing"
     ]
   },
   "spec": null,

@@ -280,6 +280,131 @@ def case_reset_s1():
     return stream.beats
 
 
+# Small powers and every size of interference
+SNR_HIGH = 2560
+SNR_LOWEST = -32768
+SWEEP_SNR = [round(256 * (24 - 66 * layer / 7)) for layer in range(8)]
+
+
+def pre_offset_db(signal, leakage, norm, snr_db):
+    """SINR in Q7.8 dB before the offset and the clamp, or None where a zero decides it."""
+    interference = leakage + model.noise(norm, snr_db)
+    if signal == 0 or interference == 0:
+        return None
+    return ((model.l2(signal) - model.l2(interference)) * 3083) >> 12
+
+
+def centred_offset(channels, precoders, layer, snr_db, target=1280):
+    """Offset that puts the layer's median SINR at the target, so the clamp hides little."""
+    values = []
+    for subband in range(model.SUBBANDS):
+        h = channels[subband]
+        powers = [model.product_power(h, precoder[subband]) for precoder in precoders]
+        leakage = sum(power for index, power in enumerate(powers) if index != layer)
+        value = pre_offset_db(powers[layer], leakage, model.product_power(h, h), snr_db)
+        if value is not None:
+            values.append(value)
+    values.sort()
+    return max(-32768, min(32767, target - values[len(values) // 2]))
+
+
+def rounded_steps(count):
+    """Element of w that gives exactly R = count against an h element of (256, 0)."""
+    return (1024 * count[0], 1024 * count[1])
+
+
+LOW_SIGNAL = [(1, 0), (1, 1), (2, 0), (2, 1), (1, 2), (3, 0), (2, 2), (3, 1),
+              (1, 3), (4, 0), (3, 2), (4, 1), (2, 4), (5, 0), (4, 3), (5, 2)]
+LOW_LEAKAGE = [(1, 0), (1, 1), (1, 1), (2, 0), (1, 2), (2, 1), (2, 2), (2, 2),
+               (3, 0), (3, 1), (3, 2), (4, 0), (4, 1), (3, 3), (5, 0), (5, 1)]
+
+
+def low_power_plan():
+    """CQI table, channels and groups of the low_power case.
+
+    Group 0 layer 0 has a channel of 256 / 32768 on element 0, so its norm
+    rounds to 0 while its signal and leakage are a few units (1 to 29), and
+    its interference is below 32. Layer 1 has a saturated noise plus leakage,
+    at least 2^36. Group 1 puts layer l on element l of every vector, so
+    there is no leakage and the noise alone sweeps from about 2^4 up to the
+    saturation over the 8 layers and 16 subbands.
+    """
+    rng = Random(110)
+    table = [SNR_HIGH, SNR_LOWEST] + SWEEP_SNR + [0] * 6
+    channels = {}
+    channels[0] = every_subband(sparse([(0, (256, 0))]))
+    channels[1] = random_channel(rng)
+    signal = [sparse([(0, rounded_steps(count))]) for count in LOW_SIGNAL]
+    leakage = [sparse([(0, rounded_steps(count))]) for count in LOW_LEAKAGE]
+    first = [signal, leakage]
+    first_layers = [(0, 0, 0), (1, 1, centred_offset(channels[1], first, 1, table[1]))]
+
+    amplitudes = [round(2 ** (9 + 6 * subband / 15)) for subband in range(model.SUBBANDS)]
+    second = []
+    second_layers = []
+    for layer in range(8):
+        user = 2 + layer
+        channels[user] = [sparse([(layer, (amplitude, 0))]) for amplitude in amplitudes]
+        second.append(every_subband(sparse([(layer, (ONE, 0))])))
+    for layer in range(8):
+        user = 2 + layer
+        second_layers.append((user, 2 + layer, centred_offset(channels[user], second, layer, table[2 + layer])))
+    return table, channels, [(0, first, first_layers), (1, second, second_layers)]
+
+
+def case_low_power():
+    table, channels, groups = low_power_plan()
+    stream = Stream()
+    stream.config(table)
+    for user, vectors in channels.items():
+        stream.channel(user, vectors)
+    for group, precoders, layers in groups:
+        stream.precoder(group, precoders)
+        stream.group(group, layers)
+    return stream.beats
+
+
+# Packet framing
+def relast(beats, count):
+    """The first `count` beats of a packet, or the packet padded with random beats, ending on tlast."""
+    rng = Random(111 + count)
+    body = [data for data, _ in beats]
+    if count <= len(body):
+        body = body[:count]
+    else:
+        body += [rng.bits(64) << 192 | rng.bits(64) << 128 | rng.bits(64) << 64 | rng.bits(64)
+                 for _ in range(count - len(body))]
+    return [(data, int(index == count - 1)) for index, data in enumerate(body)]
+
+
+def case_framing():
+    rng = Random(112)
+    stream = Stream()
+    users = [3, 11]
+    for user in users:
+        stream.channel(user, random_channel(rng))
+    stream.config(random_table(rng))
+
+    # Reserved types and a NOP with payload, all skipped through tlast
+    for kind, count in ((5, 3), (9, 1), (15, 2), (model.PACKET_NOP, 4)):
+        stream.beats += relast([(kind | rng.bits(8) << 8, 0)], count)
+
+    # Overlong CONFIG, CHANNEL and PRECODER; the extra beats are dropped
+    stream.beats += relast(model.config_packet(random_table(rng)), 4)
+    stream.beats += relast(model.channel_packet(users[0], random_channel(rng)), 68)
+    precoders = random_precoders(rng, 2)
+    stream.beats += relast(model.precoder_packet(0, precoders), 131)
+    stream.group(0, [(users[0], 3, 0), (users[1], 12, 512)])
+
+    # A header-only CONFIG is not applied, and a short CHANNEL or PRECODER
+    # keeps the beats it wrote over the old contents
+    stream.beats += relast(model.config_packet(random_table(rng)), 1)
+    stream.beats += relast(model.channel_packet(users[1], random_channel(rng)), 23)
+    stream.beats += relast(model.precoder_packet(0, random_precoders(rng, 2)), 70)
+    stream.group(0, [(users[1], 5, -256), (users[0], 9, 0)])
+    return stream.beats
+
+
 TOP_CASES = {
     "random": case_random,
     "saturation": case_saturation,
@@ -290,6 +415,8 @@ TOP_CASES = {
     "channel_update": case_channel_update,
     "reset_s0": case_reset_s0,
     "reset_s1": case_reset_s1,
+    "low_power": case_low_power,
+    "framing": case_framing,
 }
 
 
@@ -359,7 +486,48 @@ def case_tile_saturation(lanes):
         TileLayer(0x07, minus, [(leak, plus)] * 3 + [(signal, minus)] + [(leak, plus)] * 4),
         TileLayer(0x2A, constant((0, 0)), [(signal, plus)]),
     ]
+
+    # Both rails of the imaginary part, about -8.0 and +8.0 per chunk at K = 4
+    layers.append(TileLayer(0x0B, minus, [(signal, constant((MINUS_ONE, ONE))), (leak, constant((ONE, MINUS_ONE)))]))
+
+    # Lane sums that end in six ones, one unit below a rounding step (see carry_layer)
+    carry = Random(203)
+    layers.append(carry_layer(carry, 0x0C, 0, lanes))
+    layers.append(carry_layer(carry, 0x0D, model.chunk_count(lanes) - 1, lanes))
     return tile_ops(rng, layers, lanes, 30)
+
+
+def carry_layer(rng, tag, chunk, lanes):
+    """A layer whose SIGNAL (imaginary part) and LEAK (real part) products are nonzero in one chunk only.
+
+    The lanes before the last have even components, so every partial lane sum
+    is even. The last lane makes the chunk's sum 2^17 - 1 modulo 2^18, so the
+    truncated sum ends in 2047 and the product sits one unit below a rounding
+    step. A partial sum that gains 1 then changes the rounded value.
+    """
+    target = (1 << 17) - 1
+    h = random_vector(rng)
+    im_w = constant((0, 0))
+    re_w = constant((0, 0))
+    first = chunk * lanes
+    last = first + lanes - 1
+    im_sum = 0
+    re_sum = 0
+    for index in range(first, last):
+        h[index] = (2 * rng.between(-5000, 5000), 2 * rng.between(-5000, 5000))
+        im_w[index] = (2 * rng.between(-5000, 5000), 2 * rng.between(-5000, 5000))
+        re_w[index] = (2 * rng.between(-5000, 5000), 2 * rng.between(-5000, 5000))
+        (h_i, h_q), (w_i, w_q), (v_i, v_q) = h[index], im_w[index], re_w[index]
+        im_sum += h_i * w_q - h_q * w_i
+        re_sum += h_i * v_i + h_q * v_q
+
+    # Last lane h = (8, -1): im = 8 wQ + wI and re = 8 wI - wQ
+    h[last] = (8, -1)
+    im_rest = (target - im_sum) % (1 << 18)
+    re_rest = (target - re_sum) % (1 << 18)
+    im_w[last] = (im_rest % 8, im_rest // 8)
+    re_w[last] = (re_rest // 8, -(re_rest % 8))
+    return TileLayer(tag, h, [(model.KIND_SIGNAL, im_w), (model.KIND_LEAK, re_w)])
 
 
 def case_tile_random(lanes):
@@ -375,9 +543,50 @@ def case_tile_random(lanes):
     return tile_ops(rng, layers, lanes, 10)
 
 
+def random_tile_layers(rng, count):
+    layers = []
+    for _ in range(count):
+        products = [(model.KIND_LEAK, random_vector(rng)) for _ in range(rng.between(1, 8))]
+        products[rng.below(len(products))] = (model.KIND_SIGNAL, random_vector(rng))
+        layers.append(TileLayer(rng.bits(6), random_vector(rng), products))
+    return layers
+
+
+def case_tile_reset_s0(lanes):
+    """Whole layers, then a layer cut short: its SIGNAL, two LEAK products and part of a third.
+
+    The bench resets the tile right after the last line, while that product
+    is in flight. Nothing of the open layer comes out.
+    """
+    rng = Random(204)
+    ops = tile_ops(rng, random_tile_layers(rng, 4), lanes, 10)
+    products = [(model.KIND_SIGNAL, random_vector(rng))] + [(model.KIND_LEAK, random_vector(rng)) for _ in range(3)]
+    tail = tile_ops(rng, [TileLayer(0x3F, random_vector(rng), products)], lanes, 10)
+    tail = tail[:[op.valid and op.kind == model.KIND_NORM for op in tail].index(True)]
+
+    # Drop the last three chunks of the third LEAK product, so the line before the reset is a valid chunk
+    for _ in range(3):
+        while not tail.pop().valid:
+            pass
+    while not tail[-1].valid:
+        tail.pop()
+    return ops + tail
+
+
+def case_tile_reset_s1(lanes):
+    # Starts with a valid chunk, sent in the first cycle after the reset
+    rng = Random(205)
+    ops = tile_ops(rng, random_tile_layers(rng, 3), lanes, 10)
+    while not ops[0].valid:
+        ops.pop(0)
+    return ops
+
+
 TILE_CASES = {
     "tile_saturation": case_tile_saturation,
     "tile_random": case_tile_random,
+    "tile_reset_s0": case_tile_reset_s0,
+    "tile_reset_s1": case_tile_reset_s1,
 }
 
 

@@ -80,6 +80,8 @@ module sinr_tile_tb;
   int unsigned reported;
   longint unsigned cycle;
   bit checks_on;
+  bit reset_sampled;
+  logic [RESULT_BITS-1:0] held;
   string test_name;
   string base;
 
@@ -118,15 +120,42 @@ module sinr_tile_tb;
     op_w = '0;
   endtask
 
-  // Result check, on the falling edge where the outputs are settled
+  // Outputs are judged from the first clock edge of the first reset on
+  always @(posedge clk) begin
+    reset_sampled = (rst_n === 1'b0);
+    if (reset_sampled) begin
+      checks_on = 1'b1;
+    end
+  end
+
+  // Result check, on the falling edge where the outputs are settled. The
+  // output registers are cleared by a reset and load only with res_valid, so
+  // between results they must hold the last result, or zero after a reset.
   always @(negedge clk) begin
     logic [RESULT_LINE_BITS-1:0] expected;
 
     cycle++;
-    if (checks_on && $isunknown(res_valid)) begin
+    if (checks_on && reset_sampled) begin
+      held = '0;
+      if (res_valid !== 1'b0 || {res_tag, res_signal, res_leakage, res_norm} !== held) begin
+        fail($sformatf("in reset: res_valid %b tag %h signal %h leakage %h norm %h, all must be zero",
+                       res_valid, res_tag, res_signal, res_leakage, res_norm));
+      end
+    end
+    else if (checks_on && $isunknown(res_valid)) begin
       fail("res_valid is unknown after reset");
     end
-    if (checks_on && res_valid === 1'b1) begin
+    else if (checks_on && res_valid === 1'b0 && {res_tag, res_signal, res_leakage, res_norm} !== held) begin
+      fail($sformatf("res_ outputs changed without res_valid: tag %h signal %h leakage %h norm %h, held tag %h signal %h leakage %h norm %h",
+                     res_tag, res_signal, res_leakage, res_norm,
+                     held[RESULT_BITS-1 -: TAG_BITS],
+                     held[LEAKAGE_BITS + 2 * POWER_BITS - 1 -: POWER_BITS],
+                     held[LEAKAGE_BITS + POWER_BITS - 1 -: LEAKAGE_BITS],
+                     held[POWER_BITS-1:0]));
+      held = {res_tag, res_signal, res_leakage, res_norm};
+    end
+    if (checks_on && !reset_sampled && res_valid === 1'b1) begin
+      held = {res_tag, res_signal, res_leakage, res_norm};
       if (result_index >= result_count) begin
         fail($sformatf("unexpected result: tag %h signal %h leakage %h norm %h", res_tag, res_signal, res_leakage, res_norm));
       end
@@ -146,42 +175,12 @@ module sinr_tile_tb;
     end
   end
 
-  initial begin
+  // Vectors of one case, replacing the last
+  task automatic load_case(input string name);
     logic [OP_LINE_BITS-1:0] line;
     logic [RESULT_LINE_BITS-1:0] result;
-    int unsigned idle;
 
-    errors = 0;
-    reported = 0;
-    cycle = 0;
-    checks_on = 1'b0;
-    result_index = 0;
-    result_count = 0;
-    op_count = 0;
-    rst_n = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    drive_idle();
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "random";
-    end
-    $display("tile test %s, clock period %0.6f ns", test_name, period_ns);
-
-    // Lane count of the vectors against the RTL
-    lanes_words[0] = '1;
-    $readmemh("tests/cases/lanes.hex", lanes_words);
-    if (lanes_words[0] == '1) begin
-      fail("tests/cases/lanes.hex is missing");
-      finish_run();
-    end
-    if (lanes_words[0] != LANES) begin
-      fail($sformatf("vectors are for K = %0d, the RTL has LANES = %0d", lanes_words[0], LANES));
-      finish_run();
-    end
-
-    // Vectors
-    base = {"tests/cases/tile_", test_name};
+    base = {"tests/cases/", name};
     length_words[0] = '1;
     length_words[1] = '1;
     $readmemh({base, ".len.hex"}, length_words);
@@ -195,6 +194,7 @@ module sinr_tile_tb;
     end
     op_count = length_words[0];
     result_count = length_words[1];
+    result_index = 0;
 
     // An all-ones line cannot come from the generator, whose top bit is zero
     for (int unsigned index = 0; index <= op_count; index++) begin
@@ -227,18 +227,14 @@ module sinr_tile_tb;
         finish_run();
       end
     end
-    $display("case tile_%s: %0d op cycles, %0d results", test_name, op_count, result_count);
+    $display("case %s: %0d op cycles, %0d results", name, op_count, result_count);
+  endtask
 
-    // Reset of the minimum length; outputs are judged from its end
-    repeat (RESET_MIN_CYCLES) @(negedge clk);
-    checks_on = 1'b1;
-    if (res_valid !== 1'b0) begin
-      fail($sformatf("res_valid is %b at the end of reset", res_valid));
-    end
-    rst_n = 1'b1;
+  // One op line a cycle, lines first to last - 1
+  task automatic drive_lines(input int unsigned first, input int unsigned last);
+    logic [OP_LINE_BITS-1:0] line;
 
-    // One op line a cycle
-    for (int unsigned index = 0; index < op_count; index++) begin
+    for (int unsigned index = first; index < last; index++) begin
       line = op_lines[index];
       op_w = line[OPERAND_BITS-1:0];
       op_h = line[2*OPERAND_BITS-1:OPERAND_BITS];
@@ -250,16 +246,113 @@ module sinr_tile_tb;
       @(negedge clk);
     end
     drive_idle();
+  endtask
 
-    // Drain
+  task automatic wait_results();
+    int unsigned idle;
+
     idle = 0;
     while (result_index < result_count && idle < DRAIN_CYCLES) begin
       @(negedge clk);
       idle++;
     end
     if (result_index < result_count) begin
-      fail($sformatf("watchdog: no result for %0d cycles after the last op", DRAIN_CYCLES));
+      fail($sformatf("watchdog: %0d of %0d results of %s after %0d idle cycles", result_index, result_count, base, DRAIN_CYCLES));
     end
+  endtask
+
+  // Line after the last chunk of the last NORM product
+  function automatic int unsigned after_last_norm();
+    logic [OP_LINE_BITS-1:0] line;
+    int unsigned found;
+
+    found = 0;
+    for (int unsigned index = 0; index < op_count; index++) begin
+      line = op_lines[index];
+      if (line[2*OPERAND_BITS+TAG_BITS+4] && line[2*OPERAND_BITS+TAG_BITS+2] && line[2*OPERAND_BITS+TAG_BITS +: 2] == KIND_NORM) begin
+        found = index + 1;
+      end
+    end
+    return found;
+  endfunction
+
+  initial begin
+    int unsigned split;
+
+    errors = 0;
+    reported = 0;
+    cycle = 0;
+    checks_on = 1'b0;
+    reset_sampled = 1'b0;
+    held = '0;
+    result_index = 0;
+    result_count = 0;
+    op_count = 0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    drive_idle();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    $display("tile test %s, clock period %0.6f ns", test_name, period_ns);
+
+    // Lane count of the vectors against the RTL
+    lanes_words[0] = '1;
+    $readmemh("tests/cases/lanes.hex", lanes_words);
+    if (lanes_words[0] == '1) begin
+      fail("tests/cases/lanes.hex is missing");
+      finish_run();
+    end
+    if (lanes_words[0] != LANES) begin
+      fail($sformatf("vectors are for K = %0d, the RTL has LANES = %0d", lanes_words[0], LANES));
+      finish_run();
+    end
+
+    case (test_name)
+      "saturation", "random": begin
+        load_case({"tile_", test_name});
+
+        // Reset of the minimum length, then the lines from the first cycle after it
+        repeat (RESET_MIN_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+        drive_lines(0, op_count);
+        wait_results();
+      end
+
+      // Reset while a layer is open and its last product is in flight, then
+      // a new stream from the first cycle after the reset
+      "reset": begin
+        load_case("tile_reset_s0");
+        split = after_last_norm();
+        if (split == 0 || split >= op_count) begin
+          fail($sformatf("%s has no open layer after its last NORM product", base));
+          finish_run();
+        end
+        repeat (RESET_MIN_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+        drive_lines(0, split);
+        wait_results();
+        drive_lines(split, op_count);
+        rst_n = 1'b0;
+        $display("reset at cycle %0d, %0d op cycles after the last NORM chunk", cycle, op_count - split);
+        repeat (RESET_MIN_CYCLES) @(negedge clk);
+        if (result_index != result_count) begin
+          fail($sformatf("%0d of %0d results of %s before the reset", result_index, result_count, base));
+        end
+        load_case("tile_reset_s1");
+        rst_n = 1'b1;
+        drive_lines(0, op_count);
+        wait_results();
+      end
+
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+
     repeat (DRAIN_CYCLES) @(negedge clk);
     finish_run();
   end

@@ -18,6 +18,7 @@ module sinr_top_tb;
   localparam longint unsigned STALL_PASS_OFFSET = 16;
   localparam longint unsigned CONFIG_GAP = 1300;
   localparam int unsigned STALL_PASSES = 3;
+  localparam int unsigned RESET_PHASES = 16;
 
   // Clock from +period_ns
   real period_ns;
@@ -131,6 +132,7 @@ module sinr_top_tb;
   longint unsigned stall_offset;
   int unsigned stalls_done;
   bit result_valid_seen;
+  bit result_quiet;
   bit result_ready_seen;
   logic [63:0] result_data_seen;
   logic result_last_seen;
@@ -394,6 +396,15 @@ module sinr_top_tb;
                        result_data_seen, result_last_seen, result_tdata, result_tlast));
       end
     end
+
+    // Result data is zero in reset and until the first value after it
+    if (result_tvalid === 1'b1) begin
+      result_quiet = 1'b0;
+    end
+    if (checks_on && result_quiet && (result_tdata !== 64'd0 || result_tlast !== 1'b0)) begin
+      fail($sformatf("result_tdata %h result_tlast %b before the first value after reset, both must be zero",
+                     result_tdata, result_tlast));
+    end
     if (checks_on && (^{result_tvalid, ingest_tready} === 1'bx)) begin
       fail($sformatf("unknown handshake: result_tvalid %b ingest_tready %b", result_tvalid, ingest_tready));
     end
@@ -409,6 +420,9 @@ module sinr_top_tb;
       if (reset_low_cycles >= effect_cycles && (ingest_tready !== 1'b0 || result_tvalid !== 1'b0)) begin
         fail($sformatf("after %0d cycles of reset: ingest_tready %b result_tvalid %b, both must be low",
                        reset_low_cycles, ingest_tready, result_tvalid));
+      end
+      if (reset_low_cycles >= effect_cycles) begin
+        result_quiet = 1'b1;
       end
       if (reset_low_cycles >= RESET_MIN_CYCLES) begin
         checks_on = 1'b1;
@@ -597,6 +611,7 @@ module sinr_top_tb;
     stall_anchor_cycle = 0;
     stalls_done = 0;
     result_valid_seen = 1'b0;
+    result_quiet = 1'b0;
     result_ready_seen = 1'b0;
     result_data_seen = '0;
     result_last_seen = 1'b0;
@@ -639,7 +654,7 @@ module sinr_top_tb;
 
     // Every run starts with a reset of the minimum length, held since time zero
     case (test_name)
-      "random", "saturation", "rewrite": begin
+      "random", "saturation", "rewrite", "low_power", "framing": begin
         load_case(0, test_name);
         first_stream(0, 1);
         wait_stream_done();
@@ -715,6 +730,24 @@ module sinr_top_tb;
           wait_reset_done();
           wait_stream_done();
         end
+
+        // Resets in consecutive cycles of the tiles' schedule. Each pass
+        // restarts s0 from a reset, so its results come at the same cycles,
+        // and cuts it one cycle later than the pass before, which puts the
+        // reset on every chunk of two products.
+        for (int unsigned delay = 0; delay < RESET_PHASES; delay++) begin
+          request_reset(0, 1, 1'b0);
+          wait_reset_done();
+          while (out_index < out_length[0] / 2) begin
+            @(posedge clk);
+          end
+          wait_cycles(delay);
+          request_reset(1, 1, 1'b0);
+          wait_reset_done();
+          wait_stream_done();
+        end
+        $display("%0d more resets, 0 to %0d cycles after result beat %0d of reset_s0", RESET_PHASES, RESET_PHASES - 1,
+                 out_length[0] / 2);
       end
 
       "workload": begin

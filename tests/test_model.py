@@ -247,7 +247,8 @@ def test_results_follow_stream_order():
 def test_cases_match_generator():
     files = gen_cases.build(model.LANES)
     cases = ROOT / "tests" / "cases"
-    on_disk = {path.name: path.read_text() for path in cases.iterdir()}
+    # Only the .hex files come from the generator; other checks keep their own fixtures here
+    on_disk = {path.name: path.read_text() for path in cases.glob("*.hex")}
     assert sorted(on_disk) == sorted(files)
     assert [name for name in files if on_disk[name] != files[name]] == []
 
@@ -273,3 +274,58 @@ def test_case_contents():
               and ops[index - 1].valid and not ops[index - 1].last]
     assert inside
     assert {op.kind for op in ops if op.valid} == {model.KIND_LEAK, model.KIND_SIGNAL, model.KIND_NORM}
+
+
+def test_low_power_reaches_every_log2_size():
+    table, channels, groups = gen_cases.low_power_plan()
+    zeros = set()
+    norm_zero_signals = []
+    for _, precoders, layers in groups:
+        for layer, (user, cqi, offset) in enumerate(layers):
+            for subband in range(model.SUBBANDS):
+                h = channels[user][subband]
+                powers = [model.product_power(h, precoder[subband]) for precoder in precoders]
+                leakage = sum(power for index, power in enumerate(powers) if index != layer)
+                norm = model.product_power(h, h)
+                interference = leakage + model.noise(norm, table[cqi])
+                zeros.add(36 - (interference.bit_length() - 1))
+                if norm == 0:
+                    norm_zero_signals.append(powers[layer])
+                    assert 1 <= interference < 32
+                    assert model.SINR_MIN < model.sinr(powers[layer], leakage, norm, table[cqi], offset) < model.SINR_MAX
+
+    # Leading-zero counts of the 37-bit interference, and a zero norm under a live signal
+    assert zeros == set(range(37))
+    assert len(norm_zero_signals) == model.SUBBANDS and min(norm_zero_signals) > 0
+
+
+def test_carry_layer_sits_below_a_rounding_step():
+    rng = gen_cases.Random(5)
+    for chunk in (0, model.chunk_count(4) - 1):
+        layer = gen_cases.carry_layer(rng, 0x11, chunk, 4)
+        h_chunk = model.chunks(layer.h, 4)[chunk]
+        for (kind, w), part in zip(layer.products, (1, 0)):
+            w_chunks = model.chunks(w, 4)
+            assert all(value == (0, 0) for index, vector in enumerate(w_chunks) if index != chunk for value in vector)
+            terms = [(h_i * w_q - h_q * w_i, h_i * w_i + h_q * w_q)[1 - part]
+                     for (h_i, h_q), (w_i, w_q) in zip(h_chunk, w_chunks[chunk])]
+            assert all(sum(terms[:count]) % 2 == 0 for count in range(1, 4))
+            assert sum(terms) % (1 << 18) == (1 << 17) - 1
+
+
+def test_tile_reset_streams():
+    first = gen_cases.case_tile_reset_s0(4)
+    second = gen_cases.case_tile_reset_s1(4)
+    norm_end = max(index for index, op in enumerate(first) if op.valid and op.last and op.kind == model.KIND_NORM)
+    tail = first[norm_end + 1:]
+    assert first[-1].valid and not first[-1].last
+    assert sum(op.valid and op.last for op in tail) == 3
+    assert second[0].valid and second[0].first
+
+
+def test_framing_shapes():
+    shapes = [(packet[0] & 0xF, len(packet)) for packet in packets(gen_cases.case_framing())]
+    assert (5, 3) in shapes and (model.PACKET_NOP, 4) in shapes
+    assert (model.PACKET_CONFIG, 4) in shapes and (model.PACKET_CONFIG, 1) in shapes
+    assert (model.PACKET_CHANNEL, 68) in shapes and (model.PACKET_CHANNEL, 23) in shapes
+    assert (model.PACKET_PRECODER, 131) in shapes and (model.PACKET_PRECODER, 70) in shapes
