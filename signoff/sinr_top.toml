@@ -86,3 +86,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the sixteen chains are stitched after global placement"
+
+# The state register only ever holds the named states, so no input reaches
+# the decoder's default arm; it sends a corrupted state to DISCARD.
+[[coverage.exclude]]
+module = "packet_decoder"
+text = ["default: begin"]
+reason = "the state register holds only the named states, so the default arm is unreachable"
