@@ -19,7 +19,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGETS = {
     "sinr_tile": {"aspect": (1.4, 1.6), "utilization": (60.0, 80.0), "supply_pin_layers": {"M6"},
                   "symmetric_straps": True, "flop_prefix": "SDFH"},
-    "sinr_top": {"aspect": (1.8, 2.2), "utilization": (40.0, 80.0), "supply_pin_layers": {"M9"},
+    # The top's rows are what the tiles, the 24 SRAMs and the 2:1 outline
+    # leave (54,400 um2). The scan netlist fills 18% of them and the placed
+    # one about 20%, so under 17% means logic or scan flops were lost, and
+    # over 40% means repair has doubled the cells.
+    "sinr_top": {"aspect": (1.8, 2.2), "utilization": (17.0, 40.0), "supply_pin_layers": {"M9"},
                  "symmetric_straps": False, "flop_prefix": "SDFH"},
 }
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -346,8 +350,9 @@ def check_scan(report, design, settings, targets):
                 reached.append(("PIN", pin))
                 continue
             master = components.get(inst, {}).get("master", "")
-            # Repair puts buffers and inverter pairs into chains and the enable tree
-            if re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            # Repair puts buffers and inverter pairs into chains and the enable
+            # tree, clock inverters (CKINVDC) among them
+            if re.match(r"(CK)?(BUF|INV)|HB", master) and pin == "A":
                 reached += follow(driver_of.get((inst, "Y")))
             elif pin == "SI" or re.match(r"scan_in\\?\[", pin):
                 reached.append((inst, pin))
@@ -408,7 +413,7 @@ def check_scan(report, design, settings, targets):
         net = pending.pop()
         for inst, pin in loads_of.get(net, []):
             master = components.get(inst, {}).get("master", "")
-            if re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            if re.match(r"(CK)?(BUF|INV)|HB", master) and pin == "A":
                 pending.append(driver_of.get((inst, "Y")))
             elif pin == "SE":
                 reached.add(inst)

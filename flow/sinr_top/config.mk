@@ -14,7 +14,10 @@ build/sinr_top/floorplan.tcl: flow/sinr_top/floorplan.py views/sinr_tile.lef
 	python3 flow/sinr_top/floorplan.py --tile-lef views/sinr_tile.lef --out $@
 MACRO_LEFS_sinr_top = views/sinr_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 MACRO_LIBS_SS_sinr_top = $(TOP_MACRO_LIBS_SS)
-TARGET_UTILIZATION_sinr_top = 60
+# The macros and the 2:1 outline set the die, so the scan netlist fills only
+# about 18% of all rows. The logic rows beside the tiles and the port band are
+# sized for 70% by floorplan.py, and the ends stay mostly empty.
+TARGET_UTILIZATION_sinr_top = 18
 PIN_EDGE_sinr_top = S
 PIN_LAYERS_sinr_top = M5 M7
 
