@@ -48,11 +48,6 @@ build/%/synth.v: tools/synth.tcl designs/%.json constraints/%.flow.sdc $$(call d
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	mv $@.tmp $@
 
-# One layout stage: LEVEL and the stage's input and output named in the environment
-run_stage = LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$(4) $(LAYPNR) -threads $(THREADS) -no_splash -exit \
-	-log build/$(1)/$(basename $(notdir $(4))).log flow/$(2).tcl > /dev/null \
-	|| { tail -30 build/$(1)/$(basename $(notdir $(4))).log; exit 1; }
-
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
 
 # Settings that a level's config.mk gives, handed to every stage
@@ -87,13 +82,17 @@ build/%/5_stitched.odb: build/%/4_global.odb flow/scan_stitch.tcl $(STAGE_COMMON
 build/%/6_placed.odb: build/%/5_stitched.odb flow/place.tcl $(STAGE_COMMON)
 	$(call run_stage,$*,place,$<,$@)
 
-# Abstract and timing views of a placed level, one corner in each session
-build/%/views/done: build/%/6_placed.odb flow/views.tcl constraints/$$*.flow.sdc
+# Abstract and timing views of a routed level, one corner in each session.
+# laypnr stamps its name into each file, and the committed views must not
+# name the tool, so that line is dropped.
+build/%/views/done: build/%/final.odb flow/views.tcl constraints/$$*.flow.sdc
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	  $(call level_env,$*) STAGE_IN=$< VIEWS_DIR=$(@D) CORNER=$$corner \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+	sed -i '/generated-by: laypnr/d' $(@D)/*.lib $(@D)/*.lef
+	! grep -l laypnr $(@D)/*.lib $(@D)/*.lef
 	touch $@
 
