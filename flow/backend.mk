@@ -42,3 +42,37 @@ signoff-timing: build/sinr_tile/final.gds
 
 signoff-tile: build/sinr_tile/final.gds
 	signoff run signoff/sinr_tile.toml -j $(THREADS)
+
+# sinr_top from the clock tree on
+
+.PHONY: routed-top signoff-top-timing signoff-top-power signoff-top
+
+BACKEND_TCL_sinr_top = flow/sinr_top/backend.tcl
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+MACRO_LIBS_TT_sinr_top = views/sinr_tile_TT.lib $(SRAM_LIBS)
+MACRO_LIBS_FF_sinr_top = views/sinr_tile_FF.lib $(SRAM_LIBS)
+
+build/sinr_top/7_cts.odb: flow/sinr_top/clock_plan.tcl views/sinr_tile_FF.lib
+
+routed-top: build/sinr_top/final.gds build/sinr_top/final.png
+
+# The tiles come from their own GDS. The SRAMs have no layout in the kit, so
+# their LEFs stay out of the merge and they are written as empty cells, which
+# sign-off takes as black boxes. KLayout reads LEF paths from the DEF's
+# folder, so every path here is absolute.
+build/sinr_top/final.gds: build/sinr_top/final.def build/sinr_tile/final.gds flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(abspath views/sinr_tile.lef) \
+	  --gds $(CELL_GDS) $(abspath build/sinr_tile/final.gds) --out $@.tmp > build/sinr_top/gds.log 2>&1 \
+	  || { tail -5 build/sinr_top/gds.log; exit 1; }
+	mv $@.tmp $@
+
+# Timing groups first; the whole run only when no other whole run is going
+signoff-top-timing: build/sinr_top/final.gds
+	signoff run signoff/sinr_top.toml --only slack,electrical,clocks -j $(THREADS) --out $(SIGNOFF_OUT)/sinr_top.timing
+
+signoff-top-power: build/sinr_top/final.gds
+	signoff run signoff/sinr_top.toml --only grid,power,ir -j $(THREADS) --out $(SIGNOFF_OUT)/sinr_top.power
+
+signoff-top: build/sinr_top/final.gds
+	signoff run signoff/sinr_top.toml -j $(THREADS)

@@ -13,13 +13,59 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
 source $::env(BACKEND_TCL)
 
+# Cells that drive nothing
+# The scan stitch takes scan_out off the buffers that tied it low in the RTL,
+# and leaves them on a dangling net named like the port, which sign-off then
+# reads as a second driver of scan_out. They go here, with the ties behind them.
+set block [ord::get_db_block]
+set removed {}
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set loads 0
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            lappend nets $net
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {$loads == 0} {
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                odb::dbNet_destroy $net
+            }
+            set found 1
+        }
+    }
+}
+puts "removed [llength $removed] cells that drive nothing: $removed"
+
 # The platform's clock wire estimate is an average over layers (51 ohm/um),
 # while the tree's long wires go on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
 # Tree
+# A level's backend settings may define steps of its own around the tree and
+# around hold repair; the tile defines none.
+if {[llength [info procs before_clock_tree]]} {
+    before_clock_tree
+}
+if {![info exists cts_options]} {
+    set cts_options {}
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_options
+if {[llength [info procs after_clock_tree]]} {
+    after_clock_tree
+}
 repair_clock_nets
 estimate_parasitics -placement
 report_cts
@@ -33,7 +79,16 @@ read_sdc $::env(FLOW_SDC)
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+if {[llength [info procs before_hold_repair]]} {
+    before_hold_repair
+}
+if {![info exists hold_repair_options]} {
+    set hold_repair_options {}
+}
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+if {[llength [info procs after_hold_repair]]} {
+    after_hold_repair
+}
 detailed_placement
 optimize_mirroring
 check_placement

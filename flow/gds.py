@@ -62,7 +62,8 @@ def main():
     write_options.format = "GDS2"
     write_options.gds2_write_timestamps = False
     layout.write(args.out, write_options)
-    print(f"{args.out}: top cell {top.name}, {len(placed)} cell kinds, {top.child_instances()} instances")
+    count = sum(1 for instance in top.each_inst() if instance.cell.name in placed)
+    print(f"{args.out}: top cell {top.name}, {count} cells of {len(placed)} kinds")
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $clock_lay
 set stage [file rootname $::env(STAGE_OUT)]
 
 # Global route
+# Any overflow left stops the stage, because -allow_congestion is not given.
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $route_layer_adjustment
 global_route -congestion_report_file $stage.congestion.rpt -verbose
 
@@ -28,7 +29,10 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+if {![info exists hold_repair_options]} {
+    set hold_repair_options {}
+}
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -71,8 +75,10 @@ global_connect
 check_placement
 
 # Detailed route
+# Violations left here are counted again, and stop the flow, in the final stage.
 detailed_route -output_drc $stage.drc.rpt -verbose 1
-set violations [detailed_route -check_only]
-puts "detailed route: $violations violations"
+set handle [open $stage.drc.rpt]
+puts "detailed route: [regexp -all -line {^\s*violation type} [read $handle]] violations"
+close $handle
 
 source flow/save.tcl

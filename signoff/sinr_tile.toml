@@ -62,3 +62,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the two chains are stitched after global placement"
+
+# Views of the routed tile, committed for the top
+[[rebuilt]]
+committed = "views/sinr_tile.lef"
+built = "build/sinr_tile/views/sinr_tile.lef"
+
+[[rebuilt]]
+committed = "views/sinr_tile_*.lib"
+built = "build/sinr_tile/views/sinr_tile_*.lib"

@@ -1,9 +1,9 @@
 # sinr_tile settings from the clock tree on, by stage
 
 # Clock tree
-# The tree is built from one LVT buffer family, so that its delay tracks the
-# top's tree across corners. Skew is bounded, else the builder spends it on
-# timing and the port budgets drift from the mean arrival.
+# The tree takes LVT buffers alone, which count nothing against the SLVT
+# share. Skew is bounded, since the builder otherwise spends it on data paths
+# and the port registers drift from the mean arrival that the budgets follow.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 20
