@@ -13,6 +13,7 @@ all: tile views
 include tools/flow.mk
 include $(wildcard flow/*/config.mk)
 include scripts/checks.mk
+include flow/backend.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -51,11 +52,12 @@ check-floorplan-bad:
 	fi
 	grep "^FAIL  pin side" build/check_floorplan_north_pins.txt
 
-# Setup slack of each placed level; a miss must stand in signoff/pending
-check-slack: $(foreach level,$(LEVELS),build/$(level)/6_placed.odb)
+# Setup (and, after the tree, hold) slack of each level at a stage; a miss must stand in signoff/pending
+SLACK_STAGE ?= 6_placed
+check-slack: $(foreach level,$(LEVELS),build/$(level)/$(SLACK_STAGE).odb)
 	status=0; \
 	for level in $(LEVELS); do \
-	  python3 scripts/check_stage_slack.py --level $$level --log build/$$level/6_placed.log || status=1; \
+	  python3 scripts/check_stage_slack.py --level $$level --log build/$$level/$(SLACK_STAGE).log || status=1; \
 	done; \
 	exit $$status
 
@@ -63,6 +65,9 @@ check-slack: $(foreach level,$(LEVELS),build/$(level)/6_placed.odb)
 check-slack-bad:
 	if python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_slack_negative.log --pending /dev/null; then \
 	  echo "slack check passed an unlisted setup miss"; exit 1; \
+	fi
+	if python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_hold_negative.log --pending /dev/null; then \
+	  echo "slack check passed an unlisted hold miss"; exit 1; \
 	fi
 
 ci:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a layout stage's setup slack to zero unless signoff/pending lists the miss."""
+"""Hold a layout stage's setup and hold slack to zero unless signoff/pending lists the miss."""
 
 import argparse
 import re
@@ -41,9 +41,22 @@ def main():
         print(f"FAIL {args.level}: unreadable slack '{worst[-1]}' or '{total[-1]}' in {args.log}")
         return 1
 
+    # Stages after the clock tree also report hold
+    hold_lines = re.findall(r"^worst slack min (\S+)$", text, re.M)
+    hold = None
+    if hold_lines:
+        try:
+            hold = float(hold_lines[-1])
+        except ValueError:
+            print(f"FAIL {args.level}: unreadable hold slack '{hold_lines[-1]}' in {args.log}")
+            return 1
+
     key = f"stage_slack_{args.level}"
-    figure = f"{args.level}: WNS {wns:.1f} ps, TNS {tns:.1f} ps ({args.log})"
-    if wns >= 0.0:
+    figure = f"{args.level}: WNS {wns:.1f} ps, TNS {tns:.1f} ps"
+    if hold is not None:
+        figure += f", hold {hold:.1f} ps"
+    figure += f" ({args.log})"
+    if wns >= 0.0 and (hold is None or hold >= 0.0):
         print(f"PASS {figure}")
         return 0
     if key in pending_keys(args.pending):
