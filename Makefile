@@ -1,19 +1,20 @@
-# Dessau-SINR build: synthesis, layout to placement, views and checks
+# Dessau-SINR build: synthesis, layout, views, hand-off and checks
 
 SHELL := /bin/bash
 LEVELS := sinr_tile sinr_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci clean
+.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci handoff signoff vectors clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: tile views
+all: routed routed-top views
 
 include tools/flow.mk
 include $(wildcard flow/*/config.mk)
 include scripts/checks.mk
 include flow/backend.mk
+include tools/equiv.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -70,14 +71,45 @@ check-slack-bad:
 	  echo "slack check passed an unlisted hold miss"; exit 1; \
 	fi
 
+# Test vectors from the model
+vectors:
+	python3 model/gen_cases.py
+
+# Hand-off views of the top, with the tile's models behind them
+HANDOFF := build/handoff
+handoff: build/sinr_top/final.gds build/sinr_top/views/done build/sinr_tile/views/done
+	mkdir -p $(HANDOFF)
+	cp build/sinr_top/final.gds $(HANDOFF)/sinr_top.gds
+	cp build/sinr_top/final.v $(HANDOFF)/sinr_top.v
+	cp build/sinr_top/final.spef $(HANDOFF)/sinr_top.spef
+	cp build/sinr_top/final.sdc $(HANDOFF)/sinr_top.sdc
+	cp build/sinr_top/views/sinr_top.lef build/sinr_top/views/sinr_top_{SS,TT,FF}.lib $(HANDOFF)/
+	cp build/sinr_tile/final.gds $(HANDOFF)/sinr_tile.gds
+	cp build/sinr_tile/final.v $(HANDOFF)/sinr_tile.v
+	cp build/sinr_tile/views/sinr_tile.lef build/sinr_tile/views/sinr_tile_{SS,TT,FF}.lib $(HANDOFF)/
+
+# Every level from the checkout to GDS, then sign-off and the project's own checks
+FINAL_CHECKS := CHECK_STAGE=final SLACK_STAGE=final CLOCK_TREE=1 \
+	FLAT_TOP_SPEF=build/sinr_top/final.spef FLAT_TILE_SPEF=build/sinr_tile/final.spef
+signoff: build/sinr_tile/final.gds build/sinr_top/final.gds
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report check-floorplan equiv || status=1; \
+	exit $$status
+
+# What CI runs on every landing
 ci:
 	python3 -m pytest -q tests/test_model.py
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
 	$(MAKE) tile top
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
-	$(MAKE) checks
+	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds
+	$(MAKE) $(FINAL_CHECKS) check-slack checks equiv equiv-bad
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -81,4 +81,9 @@ set handle [open $stage.drc.rpt]
 puts "detailed route: [regexp -all -line {^\s*violation type} [read $handle]] violations"
 close $handle
 
+# A level's backend settings may add a repair on the routed wires
+if {[llength [info procs after_detailed_route]]} {
+    after_detailed_route
+}
+
 source flow/save.tcl

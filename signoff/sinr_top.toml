@@ -93,3 +93,9 @@ reason = "flops become scan flops after the floorplan and the sixteen chains are
 module = "packet_decoder"
 text = ["default: begin"]
 reason = "the state register holds only the named states, so the default arm is unreachable"
+
+# The kit's SRAM views are typical-only placeholders, so each SRAM also
+# carries the specification's 1.2 mW for power and drop.
+[power]
+macro_mw.fakeram_256x128 = 1.2
+macro_mw.fakeram7_64x256 = 1.2

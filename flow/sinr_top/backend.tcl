@@ -1,0 +1,111 @@
+# sinr_top settings from the clock tree on, by stage
+
+# Clock tree
+# LVT buffers only, as in the tile. The SRAMs go on their own branch after
+# the tree (clock_plan.tcl), and the tiles are balanced by their views.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 40
+set cts_cluster_size 32
+set cts_cluster_diameter 60
+set cts_options {-distance_between_buffers 150}
+source flow/sinr_top/clock_plan.tcl
+
+# Repair after the tree, at SS for setup and at SS and FF for hold
+set setup_margin 10
+set hold_margin 8
+
+# Scan shift paths between neighbours on different gated branches miss hold
+# by up to 45 ps before repair, and there are about 3,500 of them at FF. The
+# default cap of 20% more buffers stops hold repair short of that.
+set hold_repair_options {-max_buffer_percent 50}
+
+# Routing
+# The tiles take M1 to M6, so clock and signal wires cross them on M7.
+set clock_layers M4-M7
+set route_layer_adjustment 0.25
+
+# Detailed routing starts only from a global route within these slacks (ps)
+set route_least_setup -5
+set route_least_hold 0
+
+# Hold on extracted wires
+# Global-route estimates left three scan hops 0.6 ps short of hold at FF in
+# sign-off, so the routed top gets one round of hold repair on extracted
+# parasitics, with a small margin for the difference between the extractors.
+set routed_hold_margin 2
+
+# The kit has no antenna rules and no diode cell, so a violation stops the stage.
+set antenna_diode ""
+set antenna_margin 10
+
+# Filler cells of both Vt flavours
+set fill_cells {}
+foreach vt {L SL} {
+    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+        DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Steps of the top's own in the clock tree stage
+proc before_clock_tree {} {
+    detach_sram_clocks
+}
+
+proc after_clock_tree {} {
+    attach_sram_clocks
+    report_tile_clocks
+}
+
+# Hold at every SRAM input at FF ahead of hold repair, and the cells that
+# repair then adds
+proc before_hold_repair {} {
+    set report [file rootname $::env(STAGE_OUT)].sram_hold.rpt
+    set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input && name != clk"]
+    estimate_parasitics -placement
+    report_checks -path_delay min -scenes FF -to $inputs -endpoint_path_count 1 -group_path_count 100000 \
+        -format end > $report
+    set handle [open $report]
+    set slacks {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\S+ \(fakeram\S*\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> slack]} {
+            lappend slacks $slack
+        }
+    }
+    close $handle
+    if {[llength $slacks] != [llength $inputs]} {
+        error "$report gives [llength $slacks] of [llength $inputs] SRAM inputs"
+    }
+    set slacks [lsort -real $slacks]
+    set failing 0
+    foreach slack $slacks {
+        if {$slack < 0} {
+            incr failing
+        }
+    }
+    puts [format "SRAM inputs before hold repair: %d pins, worst hold %.1f ps, median %.1f ps, %d failing (%s)" \
+        [llength $slacks] [lindex $slacks 0] [lindex $slacks [expr {[llength $slacks] / 2}]] $failing $report]
+    set ::cells_before_hold [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::cells_before_hold [$inst getName] 1
+    }
+}
+
+proc after_hold_repair {} {
+    set added [dict create]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::cells_before_hold [$inst getName]]} {
+            dict incr added [[$inst getMaster] getName]
+            incr total
+        }
+    }
+    puts "hold repair added $total cells: $added"
+}
+
+# Repair on the routed wires, in the routing stage
+proc after_detailed_route {} {
+    set before [llength [[ord::get_db_block] getInsts]]
+    repair_routed_timing -setup_margin 5 -hold_margin $::routed_hold_margin -rounds 2 \
+        -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+    puts "routed repair: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells more, fillers included"
+}
