@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := sinr_tile sinr_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci handoff signoff vectors clean
+.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci handoff signoff vectors images clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -70,6 +70,11 @@ check-slack-bad:
 	if python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_hold_negative.log --pending /dev/null; then \
 	  echo "slack check passed an unlisted hold miss"; exit 1; \
 	fi
+
+# The README's pictures, reduced from the routed levels' pictures
+images: build/sinr_top/final.png build/sinr_tile/final.png
+	convert build/sinr_top/final.png -resize 800x -strip -colors 64 doc/images/sinr_top.png
+	convert build/sinr_tile/final.png -resize 500x -strip -colors 64 doc/images/sinr_tile.png
 
 # Test vectors from the model
 vectors:

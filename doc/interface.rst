@@ -518,11 +518,10 @@ flight are dropped with the results they have not yet sent), the CQI table
 accumulators. SRAM contents are not cleared and count as undefined until they
 are written again.
 
-.. FIXME-LATENCY
-
-The reset reaches the units through a tree of register stages. It takes
-effect a fixed number of cycles after ``rst_n`` falls at the pin, and the
-ports open a fixed number of cycles after it rises.
+The reset reaches the units through a tree of four register stages (the
+pin register and three tree stages). It takes effect in every unit four
+cycles after ``rst_n`` falls at the pin, and ``ingest_tready`` rises five
+cycles after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +573,8 @@ top's flops and through chain k of tile t (k = 0, 1), and leaves at
 ``scan_out[2t+k]``. The flops invert their data along the chain. A change from
 scan shift back to functional mode must be followed by a reset.
 
-.. FIXME-SIZE
-
-The chains have roughly equal length, which is fixed by scan insertion.
+The tile has two chains of 855 flops. The top has 16 chains of 2,190 flops
+(one of 2,181), each passing through one tile chain of 855.
 
 Tile ports
 ----------
@@ -667,7 +665,7 @@ in between. A layer is any number of LEAK products and one SIGNAL product, in
 any order, followed by its NORM product. The end of the NORM product emits
 the layer's sums on the ``res_`` ports and clears them for the next layer.
 
-.. FIXME-LATENCY
-
-``res_valid`` follows the last chunk of the NORM product after a fixed number
-of cycles, whatever the bubbles before it.
+``res_valid`` follows the last chunk of the NORM product on ``op_`` by 8
+cycles, whatever the bubbles before it. Between results the ``res_``
+outputs keep the last result, and a reset clears them from its first
+clock edge.

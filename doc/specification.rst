@@ -338,8 +338,6 @@ Inside the tile the modules are ``tile_operands``, ``lane_product``,
 must close in a single cycle. The per-layer sums are also one-cycle loops,
 but they see a new term only once per product and have slack.
 
-.. FIXME-LATENCY
-
 .. list-table:: Tile pipeline
    :header-rows: 1
    :widths: 40 15 45
@@ -366,9 +364,12 @@ but they see a new term only once per product and have slack.
      - 1
      - All ``res_`` outputs
 
-.. FIXME-LATENCY
-
-The feeder adds the SRAM read, a register on each SRAM output, a register
+From the sequencer's issue register, a chunk reaches the tile's ``op_``
+pins 8 cycles later: three stages of the read bus (issue, side and region
+registers, then the feeder's SRAM port register), the SRAM read, and the
+feeder's own stages. ``res_valid`` follows the last chunk of a NORM product
+on ``op_`` by 8 cycles, the result return adds 2 stages for every tile, and
+the post-processor takes 24 cycles to its first value. The feeder adds the SRAM read, a register on each SRAM output, a register
 stage on the channel read bus in the band, the lane select and the operand
 registers in front of the tile's pins. The post-processor is pipelined over
 several cycles, and the eight results of one layer leave it in eight
@@ -443,9 +444,8 @@ the result FIFO, one for each tile's result. While they are not free it waits,
 sending cycles with ``op_valid`` low. This is the only place where the block
 stalls on a full result path.
 
-.. FIXME-LATENCY
-
-The result FIFO is deep enough for credits to return before the sequencer
+The result FIFO holds 32 entries, and the sequencer reserves 8 of them
+before the first chunk of each layer. The FIFO is deep enough for credits to return before the sequencer
 needs them. A sink that is always ready then never stalls the tiles.
 
 Ordering
@@ -494,8 +494,6 @@ delay lines of the post-processor, for example) have none, since their
 contents are never used without it. The clock gates are enabled while their
 registers are in reset, to clear the registers behind them as well. SRAM
 contents are not reset and are undefined until written.
-
-.. FIXME-LATENCY
 
 The minimum assertion is 16 cycles. The tree itself is four stages deep (pin
 register, halves, regions and leaves), which delays the reset but does not
@@ -569,11 +567,11 @@ Partitions and floorplan
 Tile
 ~~~~
 
-.. FIXME-SIZE
-
-The tile is a rectangle of about 3:2, sized for 70% starting utilization,
-about 104 x 70 um at the estimated 37,000 cells. It is resized from the first
-synthesis.
+The tile is a rectangle of about 3:2, sized for 70% starting utilization
+from its first synthesis: 71.064 x 48.060 um (1.48:1) for 15,119 cells
+(2,089 um2), 72% utilized once the scan flops are in. The plan's estimate of
+37,000 cells and 104 x 70 um did not hold, because K = 4 is the largest
+accepted lane count and the tile came out at well under half that size.
 
 It routes on M1 to M6. All 380 signal pins at K = 4 (267 operand inputs, 106
 result outputs, and clock, reset and scan) lie on its south long edge on M5
@@ -583,9 +581,7 @@ straps.
 Top
 ~~~
 
-.. FIXME-SIZE
-
-The top is a rectangle of about 2:1, about 545 x 278 um at the estimates.
+The top is a rectangle of 522.936 x 261.360 um (2.00:1).
 
 - The eight tiles form one array of two rows of four in the middle, with
   plain channels of at most 10 um between them. Tiles 0 to 3 form the south
@@ -702,11 +698,16 @@ each stage.
 Die area
 ~~~~~~~~
 
-.. FIXME-SIZE
-
-A tile of 4,900 um2 of cells at 70% needs 7,000 um2, which a 104 x 70 um
-outline covers with room for row and pin rounding. The parts then add up as
-follows:
+The die follows from the arrangement rather than from the sum of areas.
+The width is four tile columns at a pitch of 80.928 um (a 71.064 um tile
+and a 9.864 um channel), which is set by the two 33.25 um precoder SRAMs in
+front of each tile with an 11.4 um strip between their pin edges, plus two
+ends of 101.1 um, each holding two 16.72 um channel-SRAM columns around a
+20 um logic strip. The height is two tile rows of 48.06 um with a 5.94 um
+channel (the smallest that keeps both rows' M6 straps on one M8 pitch),
+the 84.1 um south band (a 13.5 um port band, the 46.8 um SRAMs and a
+17.82 um logic row in front of the tile pins) and the 73.0 um north band.
+That gives 522.936 x 261.360 um.
 
 .. list-table::
    :header-rows: 1
@@ -715,21 +716,17 @@ follows:
    * - Part
      - Area
    * - Eight tiles
-     - 8 x 104 x 70 = 58,200 um2
+     - 8 x 71.064 x 48.060 = 27,300 um2
    * - SRAMs
      - 16 x 1,556 + 8 x 1,404 = 36,100 um2
-   * - Top logic and halos
-     - about 25,000 um2
-   * - Sum
-     - about 119,000 um2
+   * - Top standard cells after repair
+     - about 13,000 um2 (half of it hold buffers)
+   * - Die
+     - 136,700 um2
 
-The outline follows from the arrangement rather than from the sum. The
-width is four tiles and three channels (4 x 104 + 3 x 10 = 446 um) plus two
-ends of about 50 um, each two channel SRAM columns (2 x 16.72 um) with their
-shared strip and halos, which gives about 545 um. The height is two tiles
-and a channel (150 um) plus two bands of about 64 um, each a precoder SRAM
-(46.8 um) with its halo and the feeder rows, which gives about 278 um. The die
-is then about 151,500 um2, of which cells and macros take about 79%.
+With the tiles this small, the 2:1 outline and the SRAM bands leave the top
+at about 19% utilization of its own rows, which the floorplan check allows
+for.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
@@ -789,3 +786,10 @@ tree the tile's registers would be clocked about 85 ps after the top's, so
 these 8 x 270 paths would fail hold at FF by about 60 ps. Driving each tile's
 clock pin early by its insertion delay removes that difference, and the tile
 keeps 5 ps of hold margin at its inputs.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that first took both levels to GDS. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
