@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing clock-report checks
+.PHONY: clock-report-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing clock-report checks
 
 CHECKS_DIR := build/checks
 # Layout stage that the checks read, the last one built
@@ -118,3 +118,13 @@ clock-report: scripts/clock_report.tcl
 	  || { echo "FAIL no report in $(CHECKS_DIR)/clock_report/$(level).log"; status=1; }; \
 	) \
 	exit $$status
+
+# A placed tile has no clock tree, so the report must refuse it
+clock-report-bad: scripts/clock_report.tcl
+	mkdir -p $(CHECKS_DIR)/clock_report
+	if LEVEL=sinr_tile CORNER=SS CLOCK_DB=build/sinr_tile/6_placed.odb CLOCK_SDC=constraints/sinr_tile.func.sdc MACRO_LIBS="" \
+	    $(CHECK_STA) -log $(CHECKS_DIR)/clock_report/sinr_tile_placed.log scripts/clock_report.tcl > /dev/null 2>&1 \
+	    && ! grep -q "^FAIL" $(CHECKS_DIR)/clock_report/sinr_tile_placed.log; then \
+	  echo "clock report passed a level without a clock tree"; exit 1; \
+	fi
+	grep "^FAIL sinr_tile: no clock tree" $(CHECKS_DIR)/clock_report/sinr_tile_placed.log
