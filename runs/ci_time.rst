@@ -1,0 +1,25 @@
+CI time by stage
+================
+
+Design review finding 11 asked for CI's time by stage at the first
+full-size landing. ``bash .ci/run`` ran on a fresh clone of the commit
+that first routed both levels, on this 15-core machine, with a whole
+sign-off run of the top going on beside it. It passed in 23 min 51 s.
+
+==========================================================  ==========
+Stage                                                       Time
+==========================================================  ==========
+packages, model tests                                       1 min 30 s
+tile: lock, design, bench, coverage, mutants                about 2 min
+top: lock, design, bench, coverage, mutants                 7 min 36 s
+synthesis and placement, both levels                        1 min 31 s
+early sign-off, floorplan and slack checks, both levels     6 min 31 s
+clock tree, routing and GDS, both levels                    3 min 43 s
+final slack, scan, reset, Vt, flat timing, equivalence      about 6 min
+==========================================================  ==========
+
+The committed tile views let the top be laid out without waiting for a
+routed tile, as the finding proposed; in practice the tile routes in under
+a minute, so the top's mutants and the early runs dominate. The flow runs
+four threads a step, so the two levels could also go side by side if the
+time grows.
