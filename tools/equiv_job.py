@@ -187,12 +187,13 @@ def main():
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(netlist)
 
-    # An x in the reference may take any value only where the reference
-    # itself has one, so dont_care is set from its findings alone.
+    # golden_x stays free: an x of the reference must not be observable, so
+    # the proof holds for every value it could take. The reference's own x
+    # findings are printed; one that reaches an output makes the proof fail.
     kinds = findings(reference + ".findings")
     x_sources = [f"{kind} {place}" for kind in X_FINDINGS for place in kinds.get(kind, [])]
     if x_sources:
-        print(f"equiv_job: golden_x is dont_care, because the reference holds an x at: {', '.join(x_sources)}")
+        print(f"equiv_job: the reference holds an x at: {', '.join(x_sources)}; golden_x stays free")
     for kind in ("z", "latch", "async", "init"):
         for place in kinds.get(kind, []):
             print(f"equiv_job: reference finding {kind} {place}")
@@ -218,7 +219,7 @@ def main():
         f"verilog_design2_top: {quoted(top)}",
         f"liberty_files: {yaml_list(libraries)}",
         "mode: replace",
-        f"golden_x: {'dont_care' if x_sources else 'free'}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {yaml_list(clocks)}",
     ]
