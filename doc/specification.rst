@@ -793,3 +793,11 @@ RTL freeze
 The RTL is frozen from the commit that first took both levels to GDS. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
+
+Changes after the freeze:
+
+- Reads past the end of the three-entry arrays: the ingest buffer and the
+  descriptor table index their three entries with two bits. Index 3 is not
+  reached from reset, but from other register states it read an unknown
+  value. Such reads now return zeros (reason: the equivalence report, whose
+  top proof could otherwise only take the unknown as free to match).

@@ -112,6 +112,24 @@ module descriptor_table
     assign layers[slot] = slot_layers;
   end
 
+  // Reads with a two-bit slot index see zeros past the last slot, so that
+  // they are defined from any register state, not only from reset.
+  logic [7:0]   group_read [4];
+  logic [2:0]   last_layer_read [4];
+  logic [191:0] layers_read [4];
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_read
+    if (slot < SLOTS) begin : g_used
+      assign group_read[slot] = group[slot];
+      assign last_layer_read[slot] = last_layer[slot];
+      assign layers_read[slot] = layers[slot];
+    end else begin : g_unused
+      assign group_read[slot] = '0;
+      assign last_layer_read[slot] = '0;
+      assign layers_read[slot] = '0;
+    end
+  end
+
   // Ordering conditions
   always_comb begin
     channel_busy = 1'b0;
@@ -148,22 +166,22 @@ module descriptor_table
 
   assign head_valid = order_count != 2'd0;
   assign head_slot = order[0];
-  assign head_last_layer = last_layer[head_slot];
-  assign head_bank = group[head_slot][0];
+  assign head_last_layer = last_layer_read[head_slot];
+  assign head_bank = group_read[head_slot][0];
 
   for (genvar layer = 0; layer < MAX_LAYERS; layer++) begin : g_user
-    assign head_users[4 * layer +: 4] = layers[head_slot][24 * layer +: 4];
+    assign head_users[4 * layer +: 4] = layers_read[head_slot][24 * layer +: 4];
   end
 
   // Post-processor lookup
   logic [23:0] desc_fields;
 
-  assign desc_fields = layers[desc_slot][24 * desc_layer +: 24];
+  assign desc_fields = layers_read[desc_slot][24 * desc_layer +: 24];
   assign desc_user = desc_fields[3:0];
   assign desc_cqi = desc_fields[7:4];
   assign desc_offset = desc_fields[23:8];
-  assign desc_group = group[desc_slot];
-  assign desc_last_layer = last_layer[desc_slot];
+  assign desc_group = group_read[desc_slot];
+  assign desc_last_layer = last_layer_read[desc_slot];
 
   // Table consistency
   always_ff @(posedge clk) begin

@@ -100,9 +100,24 @@ module ingest_port (
     end
   end
 
+  // The two-bit read index reads zeros past the last entry, so that the
+  // output is defined from any register state, not only from reset.
+  logic [255:0] read_data [4];
+  logic         read_last [4];
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_read
+    if (entry < DEPTH) begin : g_used
+      assign read_data[entry] = entry_data[entry];
+      assign read_last[entry] = entry_last[entry];
+    end else begin : g_unused
+      assign read_data[entry] = '0;
+      assign read_last[entry] = 1'b0;
+    end
+  end
+
   assign beat_valid = count != 2'd0;
-  assign beat_data = entry_data[read_index];
-  assign beat_last = entry_last[read_index];
+  assign beat_data = read_data[read_index];
+  assign beat_last = read_last[read_index];
 
   // Flow control
   // Beats still to land are the one in the pin register, one that tready may
