@@ -16,7 +16,7 @@ BACKEND_COMMON := flow/save.tcl constraints/$$*.flow.sdc $$(BACKEND_TCL_$$*)
 
 routed: build/sinr_tile/final.gds build/sinr_tile/final.png
 
-build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl $(BACKEND_COMMON)
+build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl flow/unloaded.tcl $(BACKEND_COMMON)
 	$(call backend_env,$*) $(call run_stage,$*,cts,$<,$@)
 
 build/%/8_route.odb: build/%/7_cts.odb flow/route.tcl $(BACKEND_COMMON)
@@ -52,7 +52,7 @@ SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NL
 MACRO_LIBS_TT_sinr_top = views/sinr_tile_TT.lib $(SRAM_LIBS)
 MACRO_LIBS_FF_sinr_top = views/sinr_tile_FF.lib $(SRAM_LIBS)
 
-build/sinr_top/7_cts.odb: flow/sinr_top/clock_plan.tcl views/sinr_tile_FF.lib
+build/sinr_top/7_cts.odb: flow/sinr_top/clock_plan.tcl flow/scan_restitch.tcl views/sinr_tile_FF.lib
 
 routed-top: build/sinr_top/final.gds build/sinr_top/final.png
 

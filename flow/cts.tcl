@@ -17,36 +17,8 @@ source $::env(BACKEND_TCL)
 # The scan stitch takes scan_out off the buffers that tied it low in the RTL,
 # and leaves them on a dangling net named like the port, which sign-off then
 # reads as a second driver of scan_out. They go here, with the ties behind them.
-set block [ord::get_db_block]
-set removed {}
-set found 1
-while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set loads 0
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} {
-                continue
-            }
-            lappend nets $net
-            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        }
-        if {$loads == 0} {
-            lappend removed [$inst getName]
-            odb::dbInst_destroy $inst
-            foreach net $nets {
-                odb::dbNet_destroy $net
-            }
-            set found 1
-        }
-    }
-}
-puts "removed [llength $removed] cells that drive nothing: $removed"
+source flow/unloaded.tcl
+remove_unloaded_cells
 
 # The platform's clock wire estimate is an average over layers (51 ohm/um),
 # while the tree's long wires go on M5 (19 ohm/um).

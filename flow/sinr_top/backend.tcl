@@ -10,6 +10,7 @@ set cts_cluster_size 32
 set cts_cluster_diameter 60
 set cts_options {-distance_between_buffers 150}
 source flow/sinr_top/clock_plan.tcl
+source flow/scan_restitch.tcl
 
 # Repair after the tree, at SS for setup and at SS and FF for hold
 set setup_margin 10
@@ -53,6 +54,8 @@ proc before_clock_tree {} {
 
 proc after_clock_tree {} {
     attach_sram_clocks
+    restitch_scan_chains $::env(SCAN_CHAINS)
+    remove_unloaded_cells
     report_tile_clocks
 }
 
