@@ -82,10 +82,10 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sinr_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the sixteen chains are stitched after global placement"
+reason = "flops become scan flops after the floorplan and the sixteen chains are stitched after global placement; the stitch threads top flops into each tile's scan_in, which the tile reads only in shift mode"
 
 # The state register only ever holds the named states, so no input reaches
 # the decoder's default arm; it sends a corrupted state to DISCARD.
