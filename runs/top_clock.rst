@@ -9,27 +9,64 @@ balanced by the tile's Liberty view, so they lead their feeder registers
 by the tile's own insertion delay.
 
 =====================================  ==================  ==================
-Figure                                 FF                  SS
+Figure (run R7, then R8)               FF                  SS
 =====================================  ==================  ==================
-SRAM clock lead over nearby registers  48 to 66 ps         73 to 119 ps
-tile clock pin lead over feeder regs   102 to 111 ps       162 to 181 ps
+SRAM clock lead over nearby registers  R7: 48 to 66 ps     R7: 73 to 119 ps
+                                       R8: 16.7 to 64.4    R8: 28.9 to 116.6
+tile clock pin lead over feeder regs   R7: 102 to 111 ps   R7: 162 to 181 ps
+                                       R8: 90 to 112 ps    R8: 147 to 184 ps
 =====================================  ==================  ==================
 
 Design review finding 3. The min-delay report to every SRAM input at FF,
 written after the tree and before hold repair
-(``build/sinr_top/7_cts.sram_hold.rpt``), shows all 5,328 inputs passing:
-worst +15.1 ps, median +52.1 ps. Only 11 of the final hold buffers sit at
-SRAM inputs.
+(``build/sinr_top/7_cts.sram_hold.rpt``), showed all 5,328 inputs passing
+in R7: worst +15.1 ps, median +52.1 ps, and only 11 of the final hold
+buffers sat at SRAM inputs. In R8 (new synthesis after the RTL change, so
+a new placement) 111 inputs fail before repair, all of one SRAM
+(``u_feeder5.u_channel``): worst -25.0 ps, median of all inputs +47.5 ps.
+The plan picked for it a tap 79 um away whose arrival suited a branch of
+32 ps, but that branch took 68 ps, so the SRAM leads its registers by
+18 ps instead of 60. Hold repair mends those
+inputs and sign-off's hold passes. A branch delay growing with the
+distance to the tap (31 ps plus 0.3 ps/um, a fit over R8's 24 branches)
+was tried and made it worse (least lead 11.0 ps, 185 inputs failing,
+routed setup +8.8 ps), so it was not kept; measuring each branch after it
+is built and moving the ones that come out late is the next step, not
+done.
 
-Hold repair as a whole is far above the specification's expectation of a
-few hundred cells: 13,496 buffers after the tree (8,760 BUFx2 and 4,736
-BUFx4) and 21,794 in the final top. Of the 3,479 hold misses at FF before
-repair, 2,700 were on scan inputs, worst -46 ps: chain hops between flops
-on different gated branches of the tree. Re-stitching the chains after the
-tree so that neighbours share a leaf would remove most of them; freeing the
-HB delay cells for hold repair alone cut the first round to 8,490 cells in
-a trial, but those cells are on the layout's don't-use list. Neither is
-done yet, and the count stands as a listed weakness.
+Hold repair as a whole: with the chains stitched by location before the
+tree (run R7), repair added 13,496 buffers after the tree (8,760 BUFx2 and
+4,736 BUFx4) and the routed top held 21,794. Of the 3,479 hold misses at FF
+before repair, 2,700 were on scan inputs, worst -46 ps. They were not
+skew between neighbours (median launch-to-capture arrival difference
+-2.8 ps) but the 5% OCV on the clock path that the two flops do not share:
+in the worst case two flops 1.9 um apart, under two clock gates of the
+ingest buffer, parted at the second level of the tree, and the derated
+unshared path cost 26.6 ps after reconvergence credit.
+
+Re-stitching (run R8, ``flow/scan_restitch.tcl``): after the tree each
+chain keeps its flops and its tile but visits the flops in the order of a
+depth-first walk of the clock tree, taking at each net the sink nearest to
+the last flop. Leaf changes along the chains fell from 10,558 to 1,731 and
+scan wire rose from 62,846 to 74,074 um (estimate by Manhattan distance).
+Scan hops failing hold at FF after the tree fell from 2,700 to 19. Hold
+repair then added 4,900 buffers after the tree and 4,645 at global route;
+the routed top holds 9,735 hold buffers.
+
+What remains is functional: 1,271 register and SRAM inputs below the 8 ps
+hold margin at FF after the tree, nearly all between flops under different
+clock gates whose data goes straight from one register to the next
+(router side to region stages 350, channel word to band stage in a feeder
+124, ungated port registers to and from the result stages 220, decoder
+write stage to router sides 96, router regions to feeder write stages 80,
+and 247 from tile and SRAM outputs). The tree is 270 to 370 ps deep at FF
+and the gated branches part near its root, so the OCV on the unshared path
+is 20 to 30 ps. A tighter skew limit for the tree builder (15 ps for 40)
+was tried and gave 8,806 hold buffers in the routed top, 951 of them from
+the repair on extracted wires after a routed hold of -1.2 ps at SS; it was
+not kept. Closing this gap to the
+plan's few hundred needs gated branches that share more of the tree (the
+clock gates of one pipeline hung on one leaf), which is not done.
 
 Routing: the top routes with a layer adjustment of 0.10 (0.25 left 144
 overflowing gcells in the feeder strips). After detailed routing the
