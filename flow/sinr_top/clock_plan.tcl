@@ -6,6 +6,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_neighbour_radius 40
 set sram_branch_reach 100
 set sram_branch_delay 32
+# A branch that comes out more than sram_lead_tolerance short of the lead
+# is moved once, to a tap chosen with its own measured delay, which changes
+# by about sram_branch_delay_per_um for each um of distance to the tap
+# (a fit over the 24 branches of one run).
+set sram_lead_tolerance 20
+set sram_branch_delay_per_um 0.3
 
 proc sram_instances {} {
     set found {}
@@ -167,6 +173,54 @@ proc attach_sram_clocks {} {
     }
     set_dont_touch [get_cells sram_clock_buffer_*]
     detailed_placement
+
+    # Late branches, measured and moved once
+    estimate_parasitics -placement
+    set moved {}
+    set corrected {}
+    foreach entry $plan {
+        lassign $entry name index neighbours count net_name arrival reach
+        set sram_ff [clock_arrival $name/clk FF]
+        if {$neighbours - $sram_ff >= $::sram_clock_lead - $::sram_lead_tolerance} {
+            lappend corrected $entry
+            continue
+        }
+        set measured [expr {$sram_ff - $arrival}]
+        set target [expr {$neighbours - $::sram_clock_lead}]
+        lassign [pin_xy [[$block findInst $name] findITerm clk]] x y
+        set best ""
+        set best_cost 1e9
+        foreach tap $taps {
+            lassign $tap net tap_pin tap_arrival px py
+            set tap_reach [expr {(abs($px - $x) + abs($py - $y)) / double($microns)}]
+            if {$tap_reach > $::sram_branch_reach || [$net getName] ne $net_name && [dict exists $branches $net] && [dict get $branches $net] >= 2} {
+                continue
+            }
+            set estimate [expr {$measured + $::sram_branch_delay_per_um * ($tap_reach - $reach)}]
+            set cost [expr {abs($tap_arrival + $estimate - $target) + 0.2 * $tap_reach}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $net $tap_arrival $tap_reach]
+            }
+        }
+        lassign $best net tap_arrival tap_reach
+        if {$best eq "" || [$net getName] eq $net_name} {
+            lappend corrected $entry
+            continue
+        }
+        set old_net [$block findNet $net_name]
+        dict incr branches $old_net -1
+        dict incr branches $net
+        set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+        unset_dont_touch [get_cells sram_clock_buffer_$index]
+        $input disconnect
+        $input connect $net
+        set_dont_touch [get_cells sram_clock_buffer_$index]
+        lappend moved [format "%s %.1f ps late, %s to %s" $name [expr {$::sram_clock_lead - $neighbours + $sram_ff}] $net_name [$net getName]]
+        lappend corrected [list $name $index $neighbours $count [$net getName] $tap_arrival $tap_reach]
+    }
+    set plan $corrected
+    puts "clock plan: [llength $moved] late SRAM branches moved: [join $moved {; }]"
 
     # Arrivals as built
     estimate_parasitics -placement
