@@ -70,29 +70,52 @@ report_clock_skew
 report_clock_skew -hold
 
 # Macros against the registers that meet them: loads of their outputs and
-# drivers of their inputs
+# drivers of their inputs, also through up to four buffers or inverters
+# (hold repair and long-wire repair put them in between)
 proc neighbour_registers {macro} {
     set found {}
+    set nets {}
     foreach pin [get_pins -of_objects $macro] {
         if {[string match */clk [get_full_name $pin]]} {
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
+        if {$net ne ""} {
+            lappend nets $net
         }
-        foreach other [get_pins -of_objects $net] {
-            set inst [get_cells -of_objects $other]
-            if {$inst eq $macro || ![get_property $inst is_sequential]} {
+    }
+    set seen [dict create]
+    for {set depth 0} {$depth <= 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [get_full_name $net]]} {
                 continue
             }
-            if {![string match *_ASAP7_75t_* [get_property $inst ref_name]]} {
-                continue
-            }
-            foreach clock_pin [get_pins -of_objects $inst -filter "is_clock==1"] {
-                lappend found $clock_pin
+            dict set seen [get_full_name $net] 1
+            foreach other [get_pins -of_objects $net] {
+                set inst [get_cells -of_objects $other]
+                if {$inst eq $macro} {
+                    continue
+                }
+                set master [get_property $inst ref_name]
+                if {![string match *_ASAP7_75t_* $master]} {
+                    continue
+                }
+                if {[get_property $inst is_sequential]} {
+                    foreach clock_pin [get_pins -of_objects $inst -filter "is_clock==1"] {
+                        lappend found $clock_pin
+                    }
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    foreach pass [get_pins -of_objects $inst] {
+                        set pass_net [get_nets -quiet -of_objects $pass]
+                        if {$pass_net ne ""} {
+                            lappend next $pass_net
+                        }
+                    }
+                }
             }
         }
+        set nets $next
     }
     return [lsort -unique $found]
 }
