@@ -44,9 +44,9 @@ Clock
 
 There is one clock, ``clk``, at 1474.56 MHz (678.168 ps) in function.
 Scan shift runs at 100 MHz (10 ns) on the same pin. The block's tree is
-526 ps deep at SS from the pin to the registers (skew 50.5 ps), and the
-port budgets above count from its mean arrival, so the SoC's clock
-arrival at the pin must be planned with that latency. After a change from
+415 ps deep at SS from the pin to the registers (skew 78.8 ps, sign-off
+run S7), and the port budgets above count from its mean arrival, so the
+SoC's clock arrival at the pin must be planned with that latency. After a change from
 scan shift to function the block must be reset.
 
 Power
@@ -57,9 +57,9 @@ pads at a pitch of at most 50 um on each rail, VDD and VSS offset by half a
 pitch. The feed points used for the static IR analysis are listed as
 ``power.sources`` in the top's sign-off configuration (generated from the
 built grid). The static drop budget is 2.5% in the top and 0.5% in each
-tile; the analysis gave 0.86% on VDD and 0.78% on VSS in the top and 0.20%
-in the tile, with 1.2 mW for each SRAM. The block drew 199.9 mW at TT on
-the throughput workload.
+tile; the analysis gave 0.89% on VDD and 1.09% on VSS in the top (sign-off
+run S7) and 0.20% in the tile, with 1.2 mW for each SRAM. The block drew
+199.1 mW at TT on the throughput workload (S7).
 
 Reset
 -----

@@ -720,7 +720,8 @@ That gives 522.936 x 261.360 um.
    * - SRAMs
      - 16 x 1,556 + 8 x 1,404 = 36,100 um2
    * - Top standard cells after repair
-     - about 13,000 um2 (half of it hold buffers)
+     - about 11,200 um2 (sign-off run S7), of which 733 um2 are the 8,940
+       hold buffers
    * - Die
      - 136,700 um2
 

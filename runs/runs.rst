@@ -89,6 +89,26 @@ this table explain the runs that changed the design or the flow.
      - 0
      - 76,124 [1]_
      - SRAM clock branch, hold repair on extracted wires (``top_clock.rst``)
+   * - R8
+     - top
+     - routed
+     - +19.4
+     - 0
+     - +15.4 (SS)
+     - 0
+     - 0
+     - 75,109 [1]_
+     - guarded array reads, scan chains re-stitched along the tree, 9,735 hold buffers (``top_clock.rst``)
+   * - R9
+     - top
+     - routed
+     - +11.0
+     - 0
+     - +19.5 (SS)
+     - 0
+     - 0
+     - 75,054 [1]_
+     - late SRAM clock branches measured and moved, no SRAM input short of hold before repair, 8,940 hold buffers (``top_clock.rst``)
 
 .. [1] design area including the SRAM and tile macros
 
@@ -107,9 +127,27 @@ this table explain the runs that changed the design or the flow.
    * - S3
      - ``signoff run signoff/sinr_top.toml --only grid,power,ir`` on the layout before R7's routed hold repair
      - PASS: 199.9 mW at TT, IR 0.86% VDD and 0.78% VSS
+   * - S4
+     - ``signoff run signoff/sinr_top.toml -j 10 --record`` on R7, 48 min
+     - SIGNOFF FAIL: 27 checks passed (DRC and LVS among them); structure (a tile's scan output net kept the name of a scan_out port), equiv and rtl (11 tile scan_in pins differ, being threaded by the stitch; rtl also counted 47 post-processor registers that its proof left undecided as failures beside that difference) and record (a pending row with no miss under it) failed; fixed in R8, the configuration and the pending list
+   * - S5
+     - ``signoff run signoff/sinr_top.toml -j 12 --record`` on R8, 40 min
+     - SIGNOFF FAIL on levels alone: the tile's own whole run was in another build folder; 29 checks passed, setup +24.2, hold +4.8 (FF), 174.3 mW
+   * - S6
+     - ``signoff run signoff/sinr_tile.toml -j 8 --record`` on R5, rebuilt from this checkout (identical GDS)
+     - SIGNOFF PASS: the figures of S1
+   * - S7
+     - ``signoff run signoff/sinr_top.toml -j 12 --record`` on R9, 40 min, after S6 in the same build folder
+     - SIGNOFF PASS: 30 checks passed; setup +20.8, hold +5.0 (FF), clock latency 415 ps, skew 78.8 ps, port skew 19.9 ps, IR 0.89% VDD and 1.09% VSS, 199.1 mW at TT (``signoff_top.rst``)
    * - F1
      - ``make checks clock-report`` on the final databases of R5 and R7
      - PASS: scan shift 2 x 855 and 16 x 2,190 (one 2,181), SLVT 17.6%, accumulator loops +71.9 ps, tile pins hold at FF +16.1 ps flat
    * - B1
      - top bench ``+test=workload``
      - ``FIGURE group_cycles 1152``, ``FIGURE group_chunks 8``
+   * - F2
+     - ``make checks clock-report equiv check-slack`` with the final-stage settings on R5 and R8
+     - PASS: scan shift 2 x 855 and 16 x 2,190 (one 2,181), SLVT tile 27.0%, top 3.1%, design 19.3%, accumulator loops +71.9 ps, tile pins hold at FF +7.1 ps flat (+6.7 through the views), equivalence at both levels with x free (tile 29 s, top 98 s)
+   * - F3
+     - the same on R5 and R9
+     - PASS: scan shift as F2, SLVT tile 27.0%, top 2.5%, design 19.2%, accumulator loops +71.9 ps, tile pins hold at FF +6.9 ps flat (+6.5 through the views), flow slack at the final stage setup +11.0 and hold +19.5 (SS); equivalence at both levels with x free (tile 22 s, top 75 s); the clock report first failed on one SRAM whose pins all sat behind buffers, and passed once it looked through them (SRAM leads 38.5 to 135.6 ps at SS, placement parasitics)

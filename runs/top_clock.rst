@@ -9,10 +9,11 @@ balanced by the tile's Liberty view, so they lead their feeder registers
 by the tile's own insertion delay.
 
 =====================================  ==================  ==================
-Figure (run R7, then R8)               FF                  SS
+Figure (runs R7, R8, R9)               FF                  SS
 =====================================  ==================  ==================
 SRAM clock lead over nearby registers  R7: 48 to 66 ps     R7: 73 to 119 ps
                                        R8: 16.7 to 64.4    R8: 28.9 to 116.6
+                                       R9: 16.7 to 63.7    R9: 41.3 to 141.5
 tile clock pin lead over feeder regs   R7: 102 to 111 ps   R7: 162 to 181 ps
                                        R8: 90 to 112 ps    R8: 147 to 184 ps
 =====================================  ==================  ==================
@@ -30,9 +31,13 @@ The plan picked for it a tap 79 um away whose arrival suited a branch of
 inputs and sign-off's hold passes. A branch delay growing with the
 distance to the tap (31 ps plus 0.3 ps/um, a fit over R8's 24 branches)
 was tried and made it worse (least lead 11.0 ps, 185 inputs failing,
-routed setup +8.8 ps), so it was not kept; measuring each branch after it
-is built and moving the ones that come out late is the next step, not
-done.
+routed setup +8.8 ps), so it was not kept. Run R9 instead measures each
+branch once it is built and moves those more than 20 ps short of the lead
+to the tap that gives the lead with the branch's own measured delay
+(corrected by 0.3 ps/um for the new distance). Four branches moved, and
+no SRAM input misses hold at FF before repair: worst +0.7 ps, median
++49.9 ps. The moved branches load their new taps, and the least lead is
+still 16.7 ps (``u_feeder7.u_channel``, whose best tap was its own).
 
 Hold repair as a whole: with the chains stitched by location before the
 tree (run R7), repair added 13,496 buffers after the tree (8,760 BUFx2 and
@@ -51,7 +56,8 @@ the last flop. Leaf changes along the chains fell from 10,558 to 1,731 and
 scan wire rose from 62,846 to 74,074 um (estimate by Manhattan distance).
 Scan hops failing hold at FF after the tree fell from 2,700 to 19. Hold
 repair then added 4,900 buffers after the tree and 4,645 at global route;
-the routed top holds 9,735 hold buffers.
+the routed top holds 9,735 hold buffers. With the late SRAM branches moved
+(R9), repair adds 4,672 after the tree and the routed top holds 8,940.
 
 What remains is functional: 1,271 register and SRAM inputs below the 8 ps
 hold margin at FF after the tree, nearly all between flops under different
