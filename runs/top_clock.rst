@@ -68,11 +68,15 @@ write stage to router sides 96, router regions to feeder write stages 80,
 and 247 from tile and SRAM outputs). The tree is 270 to 370 ps deep at FF
 and the gated branches part near its root, so the OCV on the unshared path
 is 20 to 30 ps. A tighter skew limit for the tree builder (15 ps for 40)
-was tried and gave 8,806 hold buffers in the routed top, 951 of them from
-the repair on extracted wires after a routed hold of -1.2 ps at SS; it was
-not kept. Closing this gap to the
-plan's few hundred needs gated branches that share more of the tree (the
-clock gates of one pipeline hung on one leaf), which is not done.
+was tried on R8's placement and gave 8,806 hold buffers in the routed top
+(R8: 9,735), 951 of them from the repair on extracted wires after a routed hold of -1.2 ps at SS; it was
+not kept. Gathering each unit's clock gates at their centroid before the
+tree, so that the builder would hang them on one leaf (trial on R9's
+placement, not kept), gave 10,161 hold buffers in the routed top against
+R9's 8,940, and 107 SRAM inputs short of hold before repair again; why it
+came out worse was not analysed. Closing
+the gap to the plan's few hundred is not done; the count stands as a
+listed weakness.
 
 Routing: the top routes with a layer adjustment of 0.10 (0.25 left 144
 overflowing gcells in the feeder strips). After detailed routing the
