@@ -23,3 +23,8 @@ routed tile, as the finding proposed; in practice the tile routes in under
 a minute, so the top's mutants and the early runs dominate. The flow runs
 four threads a step, so the two levels could also go side by side if the
 time grows.
+
+After the re-stitched top and the moved SRAM branches (run R9), the same
+``bash .ci/run`` on a fresh clone of the commit that was signed off
+(S6, S7), with an empty HOME and no other whole run beside it, passed in
+25 min 31 s, and its top DEF was byte-identical to R9's.
