@@ -28,3 +28,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 71.064 x 48.060 um, sized for 70% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3416.0

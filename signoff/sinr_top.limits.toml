@@ -65,3 +65,8 @@ macro_mw.fakeram7_64x256 = 1.2
 figure = "group_cycles_per_chunk"
 value = "bench_group_cycles / bench_group_chunks"
 max = 144.0
+
+# outline at RTL freeze: 522.936 x 261.360 um, 2:1, set by the tile array, the SRAM bands and the channel SRAM ends
+[[goal]]
+figure = "die_area_um2"
+max = 136675.0
