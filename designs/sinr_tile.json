@@ -19,7 +19,7 @@
     "files": ["tb/sinr_tile_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=saturation", "+test=random", "+test=reset"]
+    "plusargs": ["+test=saturation", "+test=random", "+test=reset", "+test=workload"]
   },
   "spec": null,
   "model": null,

@@ -582,11 +582,30 @@ def case_tile_reset_s1(lanes):
     return ops
 
 
+def case_tile_workload(lanes):
+    """The full issue rate: groups of eight layers back to back, no idle cycle.
+
+    Every layer carries its SIGNAL product, a LEAK product for each other
+    layer of the group and its NORM product, with random operands at full
+    scale on every lane. The tile's power is measured on this run.
+    """
+    rng = Random(206)
+    layers = []
+    for group in range(8):
+        signal_slots = rng.sample(range(model.MAX_LAYERS), model.MAX_LAYERS)
+        for layer in range(model.MAX_LAYERS):
+            products = [(model.KIND_LEAK, random_vector(rng, 32767)) for _ in range(model.MAX_LAYERS - 1)]
+            products.insert(signal_slots[layer] % model.MAX_LAYERS, (model.KIND_SIGNAL, random_vector(rng, 32767)))
+            layers.append(TileLayer(group * model.MAX_LAYERS + layer, random_vector(rng, 32767), products))
+    return tile_ops(rng, layers, lanes, 0)
+
+
 TILE_CASES = {
     "tile_saturation": case_tile_saturation,
     "tile_random": case_tile_random,
     "tile_reset_s0": case_tile_reset_s0,
     "tile_reset_s1": case_tile_reset_s1,
+    "tile_workload": case_tile_workload,
 }
 
 

@@ -6,6 +6,11 @@ synth = "build/sinr_tile/synth.v"
 def = "build/sinr_tile/final.def"
 gds = "build/sinr_tile/final.gds"
 
+# Power and IR from the full issue rate: groups of eight layers back to
+# back, random operands at full scale on every lane, no idle cycle
+[power]
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sinr_tile.func.sdc"]

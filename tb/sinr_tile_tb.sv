@@ -311,7 +311,7 @@ module sinr_tile_tb;
     end
 
     case (test_name)
-      "saturation", "random": begin
+      "saturation", "random", "workload": begin
         load_case({"tile_", test_name});
 
         // Reset of the minimum length, then the lines from the first cycle after it
