@@ -1,0 +1,8 @@
+# Timing repair on the routed wires, with laypnr's own command
+
+# Extracts the routed wires, repairs setup and then hold, and reroutes what it
+# changed, in at most two rounds.
+proc repair_on_routed_wires {setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds 2 \
+        -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+}
