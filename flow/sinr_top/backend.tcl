@@ -108,7 +108,7 @@ proc after_hold_repair {} {
 # Repair on the routed wires, in the routing stage
 proc after_detailed_route {} {
     set before [llength [[ord::get_db_block] getInsts]]
-    repair_routed_timing -setup_margin 5 -hold_margin $::routed_hold_margin -rounds 2 \
-        -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+    source $::env(ROUTED_REPAIR_TCL)
+    repair_on_routed_wires 5 $::routed_hold_margin
     puts "routed repair: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells more, fillers included"
 }
