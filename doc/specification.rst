@@ -318,7 +318,11 @@ Units and pipelines
        per-layer sums.
    * - ``result_return``
      - Brings the eight tile results back to the post-processor with equal
-       latency.
+       latency. The eight tiles run in lockstep, so the eight valid bits
+       that reach the post-processor are equal in every cycle, and in a
+       cycle with a result the eight tags are equal too. The collector
+       starts an event on any valid bit and keeps tile 0's tag, which is
+       only right under that rule, so the RTL asserts it.
    * - ``post_processor``
      - Takes the eight tile results of a layer in one cycle, serializes them
        in tile order (``result_collector``), looks up the group's descriptor
@@ -802,3 +806,9 @@ Changes after the freeze:
   reached from reset, but from other register states it read an unknown
   value. Such reads now return zeros (reason: the equivalence report, whose
   top proof could otherwise only take the unknown as free to match).
+- Lockstep assertion: ``result_collector`` asserts that the tiles' valid
+  bits agree in every cycle and their tags in every cycle with a result
+  (reason: the design review's finding that nothing checked the lockstep
+  that the collector relies on). Assertions add no logic. The top testbench
+  passes all its runs with it, and it fired on two altered copies of the
+  top, one with tile 0's valid held low and one with tile 3's tag inverted.

@@ -60,6 +60,17 @@ module result_collector (
     end
   end
 
+  // The eight tiles run in lockstep, so their valid bits agree in every cycle
+  // and their tags in every cycle with a result. The collector relies on that
+  // when it starts an event on any valid bit and takes the tag of tile 0. The
+  // tags between results are not reset, so they are not compared.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      tiles_valid_together: assert (tile_valid == 8'h00 || tile_valid == 8'hff);
+      tiles_tag_together: assert (!capture || tile_tag == {8{tile_tag[5:0]}});
+    end
+  end
+
   assign head_signal = signal_chain[0];
   assign head_leakage = leakage_chain[0];
   assign head_norm = norm_chain[0];
