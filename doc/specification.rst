@@ -808,7 +808,7 @@ Changes after the freeze:
   top proof could otherwise only take the unknown as free to match).
 - Lockstep assertion: ``result_collector`` asserts that the tiles' valid
   bits agree in every cycle and their tags in every cycle with a result
-  (reason: the design review's finding that nothing checked the lockstep
+  (reason: a reading of the repository found that nothing checked the lockstep
   that the collector relies on). Assertions add no logic. The top testbench
   passes all its runs with it, and it fired on two altered copies of the
   top, one with tile 0's valid held low and one with tile 3's tag inverted.
