@@ -10,6 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # are then symmetric about the centre line, so the top's M8 straps meet the
 # same nets over R0 and MX tiles.
 set strap_pitch 5.4
+
+# M5 straps at half the M6 pitch. At the full issue rate a 5.4 um pitch left
+# 0.73% of static drop on VSS, against the tile's 0.5%, most of it along the
+# M1 and M2 rails between straps and at the busy port cells by the south edge.
+set m5_pitch 2.7
 set m6_width 0.288
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -19,7 +24,7 @@ set centre_offset [expr {fmod($core_height / 2.0, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.192 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.192 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$strap_pitch / 2.0 - $m6_width}] \
   -pitch $strap_pitch -offset $centre_offset
 add_pdn_connect -grid core -layers {M1 M2}
