@@ -38,7 +38,7 @@ while {[llength $queue]} {
         }
         incr fanout
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]]} {
             incr scan_buffers
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -125,7 +125,7 @@ proc restitch_next {net} {
                 lappend found [list flop $inst $iterm]
             } elseif {[$master isBlock] && [string match "scan_in*" $pin]} {
                 lappend found [list block $iterm $iterm]
-            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+            } elseif {[regexp {^(CK)?(BUF|INV)|^HB} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend frontier [$output getNet]
@@ -155,7 +155,7 @@ proc restitch_tail_sink {port} {
                 set driver $iterm
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(CK)?(BUF|INV)|^HB} [[[$driver getInst] getMaster] getName]]} {
             return $sink
         }
         set input ""

@@ -8,7 +8,7 @@ proc remove_unloaded_cells {} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+            if {![regexp {^(CK)?(BUF|INV)|^TIE} [[$inst getMaster] getName]]} {
                 continue
             }
             set loads 0

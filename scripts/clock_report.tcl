@@ -105,7 +105,7 @@ proc neighbour_registers {macro} {
                     foreach clock_pin [get_pins -of_objects $inst -filter "is_clock==1"] {
                         lappend found $clock_pin
                     }
-                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                } elseif {[regexp {^(CK)?(BUF|INV)|^HB} $master]} {
                     foreach pass [get_pins -of_objects $inst] {
                         set pass_net [get_nets -quiet -of_objects $pass]
                         if {$pass_net ne ""} {
