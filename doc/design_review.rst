@@ -154,6 +154,39 @@ run records and the sign-off report, not here.
        first one with ``tlast``. A source that was cut mid-packet finishes
        its packet, and a source that starts afresh sends a NOP first.
      - ``test=reset``, with both source behaviours.
+   * - 13
+     - Closure reading of the repository. Sign-off took the tile's power
+       from its first bench run, which idles between chunks, and gave
+       3.10 mW. That figure set the tile's IR drop and was counted for every
+       tile at the top.
+     - High
+     - A tile run at the full issue rate (groups of eight layers back to
+       back, full-scale random operands, every product kind, no idle cycle)
+       is the tile's power run. It gives 16.4 mW, and the tile's drop
+       (0.73% on VSS) then passed its 0.5% share, so the tile's M5 straps
+       went from a 5.4 um to a 2.7 um pitch.
+     - Tile ``test=workload``. Power and IR of both levels in the record
+       "Clean-build sign-off" in ``runs/``.
+   * - 14
+     - Closure reading. The post-processor starts an event on any tile's
+       valid bit and keeps tile 0's tag, and nothing checked that the tiles
+       deliver in lockstep.
+     - Medium
+     - ``result_collector`` asserts that the eight valid bits agree in
+       every cycle and the eight tags in every cycle with a result. The rule
+       is in the specification.
+     - Every top testbench run. Both assertions fired on altered copies of
+       the top (specification, RTL freeze).
+   * - 15
+     - Closure reading. The specification's sizes still gave the plan's
+       estimates (37,000 cells a tile, a few hundred hold buffers, 20 mW a
+       tile), and the run records showed no timing paths.
+     - Low
+     - Measured figures replace the estimates, each naming its run, and the
+       sign-off records carry the three worst setup and hold paths of each
+       level.
+     - Specification, section "Sizes and margins". The record "Clean-build
+       sign-off" in ``runs/``.
 
 The review also raised smaller points that the plan left to the designers.
 Each is settled in the specification: saturation of a rounded value of
