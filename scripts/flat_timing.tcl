@@ -94,6 +94,12 @@ proc describe_path {path_end} {
     return [list [get_property $path_end slack] $depth $cells]
 }
 
+# Delay from the launching flop's output to the capturing flop's input
+proc data_delay {path_end} {
+    set points [get_property $path_end points]
+    return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+
 # Loads of a tile output's net in the top, ports included
 proc outside_loads {pin} {
     set net [get_nets -of_objects $pin]
@@ -111,48 +117,6 @@ proc slack_text {slack} {
         return "-"
     }
     return [format %.1f $slack]
-}
-
-# Accumulator loops: paths that start and end at acc_re or acc_im of one tile
-if {$flat && $corner eq "SS"} {
-    set loop_report [open $report_dir/accumulator_loops_SS.txt w]
-    puts $loop_report "Accumulator loops at SS, worst path to each of the 20 worst endpoints per tile ($parasitics; clocks $clocks)"
-    foreach tile $tiles {
-        set registers [concat [get_cells $tile/*acc_re*] [get_cells $tile/*acc_im*]]
-        if {[llength $registers] == 0} {
-            fail "$tile has no acc_re or acc_im registers"
-            continue
-        }
-        set paths [find_timing_paths -from $registers -to $registers -path_delay max \
-            -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
-        if {[llength $paths] < 20} {
-            fail "$tile: [llength $paths] accumulator-loop paths found, not 20"
-        }
-        puts $loop_report "\n$tile ([llength $registers] registers)"
-        set worst ""
-        set rank 0
-        foreach path_end $paths {
-            incr rank
-            lassign [describe_path $path_end] slack depth cells
-            if {$worst eq ""} {
-                set worst $slack
-            }
-            set start [get_full_name [get_property [get_property $path_end startpoint] instance]]
-            set end [get_full_name [get_property [get_property $path_end endpoint] instance]]
-            puts $loop_report [format "%2d  slack %7.1f ps  depth %2d  %s -> %s" $rank $slack $depth $start $end]
-            set vts {}
-            foreach cell $cells {
-                lassign $cell name master
-                lappend vts "$master ([vt_of $master])"
-            }
-            puts $loop_report "    [join $vts {, }]"
-            if {$slack < 0} {
-                fail "$tile accumulator loop $start -> $end: slack [slack_text $slack] ps"
-            }
-        }
-        puts [format "accumulator loop %-8s worst slack %7s ps over %d paths" $tile [slack_text $worst] [llength $paths]]
-    }
-    close $loop_report
 }
 
 # Paths across each tile's pins: op_* in, res_* out
@@ -250,6 +214,120 @@ if {!$flat && [file exists $flat_file]} {
     }
 } elseif {!$flat} {
     fail "no flat report at $corner to compare with ($flat_file)"
+}
+
+# Accumulator loops: the 20 worst paths that start and end at acc_re or acc_im
+# of one tile, several to an endpoint where they are among the worst. They
+# come last because the OCV check below takes the derates off.
+if {$flat && $corner eq "SS"} {
+    set loop_lines {}
+    set loop_summary {}
+    set loop_ends {}
+    foreach tile $tiles {
+        set registers [concat [get_cells $tile/*acc_re*] [get_cells $tile/*acc_im*]]
+        if {[llength $registers] == 0} {
+            fail "$tile has no acc_re or acc_im registers"
+            continue
+        }
+        set paths [find_timing_paths -from $registers -to $registers -path_delay max \
+            -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint -sort_by_slack]
+        if {[llength $paths] < 20} {
+            fail "$tile: [llength $paths] accumulator-loop paths found, not 20"
+        }
+        lappend loop_lines "" "$tile ([llength $registers] registers)"
+        set rank 0
+        set depths {}
+        set slacks {}
+        set vt_of_cell {}
+        foreach path_end $paths {
+            incr rank
+            lassign [describe_path $path_end] slack depth cells
+            lappend depths $depth
+            lappend slacks $slack
+            set start [get_full_name [get_property [get_property $path_end startpoint] instance]]
+            set end [get_full_name [get_property [get_property $path_end endpoint] instance]]
+            lappend loop_lines [format "%2d  slack %7.1f ps  depth %2d  %s -> %s" $rank $slack $depth $start $end]
+            set vts {}
+            foreach cell $cells {
+                lassign $cell name master
+                lappend vts "$master ([vt_of $master])"
+                dict set vt_of_cell $name [vt_of $master]
+            }
+            lappend loop_lines "    [join $vts {, }]"
+            if {$slack < 0} {
+                fail "$tile accumulator loop $start -> $end: slack [slack_text $slack] ps"
+            }
+        }
+        if {$rank == 0} {
+            continue
+        }
+        lappend loop_ends [list $tile [lindex $paths 0]]
+
+        set depths [lsort -integer $depths]
+        set mix [dict create SLVT 0 LVT 0 RVT 0 macro 0]
+        dict for {name vt} $vt_of_cell {
+            dict incr mix $vt
+        }
+        dict set loop_summary $tile [list [lindex $slacks 0] [lindex $slacks end] \
+            "[lindex $depths 0]-[lindex $depths end]" [dict size $vt_of_cell] [dict get $mix SLVT] [dict get $mix LVT] \
+            [expr {[dict get $mix RVT] + [dict get $mix macro]}]]
+    }
+
+    # OCV: the SDC's late derate must show on the worst loop path of each tile.
+    # Its data delay is taken again with the derates off, through the same pins.
+    set ocv_late 1.05
+    set ocv_tolerance 0.002
+    set delays {}
+    set ratios {}
+    foreach entry $loop_ends {
+        lassign $entry tile path_end
+        set through {}
+        foreach point [lrange [get_property $path_end points] 0 end-1] {
+            lappend through -through [get_property $point pin]
+        }
+        dict set delays $tile [list [data_delay $path_end] [get_property $path_end startpoint] \
+            [get_property $path_end endpoint] $through]
+    }
+    unset_timing_derate
+    dict for {tile entry} $delays {
+        lassign $entry derated start end through
+        set plain [data_delay [find_timing_paths -from $start -to $end {*}$through -path_delay max -group_path_count 1]]
+        set ratio [expr {$derated / $plain}]
+        dict set ratios $tile $ratio
+        if {abs($ratio - $ocv_late) > $ocv_tolerance} {
+            fail [format "OCV: %s worst loop path takes %.3f times its data delay without derates (%.1f against %.1f ps), not %.2f" \
+                $tile $ratio $derated $plain $ocv_late]
+        }
+    }
+
+    set loop_report [open $report_dir/accumulator_loops_SS.txt w]
+    puts $loop_report "Accumulator loops at SS, the 20 worst paths per tile, several to an endpoint where they are among the worst"
+    puts $loop_report "Parasitics $parasitics; clocks $clocks"
+    if {[dict size $ratios] == 0} {
+        fail "no accumulator-loop path to check OCV on"
+        puts $loop_report "OCV not checked: no accumulator-loop path"
+    } else {
+        set lowest [tcl::mathfunc::min {*}[dict values $ratios]]
+        set highest [tcl::mathfunc::max {*}[dict values $ratios]]
+        set verdict [expr {max(abs($lowest - $ocv_late), abs($highest - $ocv_late)) <= $ocv_tolerance ? "in effect" : "NOT in effect"}]
+        puts $loop_report [format "OCV of %s %s: the worst loop path of each tile takes %.3f to %.3f times its data delay without derates" \
+            $::env(TOP_SDC) $verdict $lowest $highest]
+    }
+    puts $loop_report "Depth counts the cells between the launching and the capturing flop, and slack is in ps. Two paths to one"
+    puts $loop_report "endpoint differ in at least one pin, so they can pass the same cells (a full adder's SN from CI directly or through CON)."
+    foreach line $loop_lines {
+        puts $loop_report $line
+    }
+    puts $loop_report "\nSummary (cells: every cell on the 20 paths once, flops included)\n"
+    puts $loop_report [format "%-8s %7s %7s %6s %6s %5s %5s %6s %6s" tile worst 20th depth cells SLVT LVT other derate]
+    dict for {tile row} $loop_summary {
+        lassign $row worst last depth count slvt lvt other
+        puts $loop_report [format "%-8s %7.1f %7.1f %6s %6d %5d %5d %6d %6.3f" $tile $worst $last $depth $count $slvt $lvt $other \
+            [dict get $ratios $tile]]
+        puts [format "accumulator loop %-8s worst %7s ps, 20th %7s ps, depth %s, %d cells: %d SLVT, %d LVT, %d other, derate %.3f" \
+            $tile [slack_text $worst] [slack_text $last] $depth $count $slvt $lvt $other [dict get $ratios $tile]]
+    }
+    close $loop_report
 }
 
 if {$failures} {
