@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: clock-report-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing clock-report checks
+.PHONY: clock-report-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR := build/checks
 # Layout stage that the checks read, the last one built
@@ -104,6 +104,35 @@ flat-timing: $(TILE_NETLIST) $(TOP_NETLIST) scripts/flat_timing.tcl
 	  done; \
 	done; \
 	exit $$status
+
+# The accumulator-loop report of the routed levels, kept in runs/ under the name of its run
+LOOP_RUN ?= layout R9, tile R5
+loop-report:
+	rm -f $(CHECKS_DIR)/flat_timing/accumulator_loops_SS.txt
+	$(MAKE) $(FINAL_CHECKS) flat-timing
+	{ echo "make loop-report, flat timing of $(LOOP_RUN) (scripts/flat_timing.tcl)"; \
+	  cat $(CHECKS_DIR)/flat_timing/accumulator_loops_SS.txt; } > runs/accumulator_loops.txt
+
+# The same session must fail with the period cut 100 ps, past the loops' worst
+# slack, and with the SDC's derates taken out.
+LOOP_BAD_DIR := $(CHECKS_DIR)/flat_timing/bad
+LOOP_BAD_PERIOD := 578.168
+loop-report-bad: $(TILE_NETLIST) $(TOP_NETLIST) scripts/flat_timing.tcl
+	mkdir -p $(LOOP_BAD_DIR)
+	sed 's/-period [0-9.]*/-period $(LOOP_BAD_PERIOD)/' constraints/sinr_top.func.sdc > $(LOOP_BAD_DIR)/short_period.sdc
+	grep -q -- "-period $(LOOP_BAD_PERIOD) " $(LOOP_BAD_DIR)/short_period.sdc
+	if $(flat_timing_env) TOP_SDC=$(LOOP_BAD_DIR)/short_period.sdc REPORT_DIR=$(LOOP_BAD_DIR) CORNER=SS TILE_LIB= \
+	    $(CHECK_STA) -log $(LOOP_BAD_DIR)/short_period.log scripts/flat_timing.tcl > /dev/null 2>&1; then \
+	  echo "flat timing passed the accumulator loops at $(LOOP_BAD_PERIOD) ps"; exit 1; \
+	fi
+	grep -m 1 "^FAIL u_tile0 accumulator loop .*: slack -" $(LOOP_BAD_DIR)/short_period.log
+	sed '/set_timing_derate/d' constraints/sinr_top.func.sdc > $(LOOP_BAD_DIR)/no_derate.sdc
+	! grep -q set_timing_derate $(LOOP_BAD_DIR)/no_derate.sdc
+	if $(flat_timing_env) TOP_SDC=$(LOOP_BAD_DIR)/no_derate.sdc REPORT_DIR=$(LOOP_BAD_DIR) CORNER=SS TILE_LIB= \
+	    $(CHECK_STA) -log $(LOOP_BAD_DIR)/no_derate.log scripts/flat_timing.tcl > /dev/null 2>&1; then \
+	  echo "flat timing passed the accumulator loops without OCV"; exit 1; \
+	fi
+	grep "^FAIL OCV: u_tile0 " $(LOOP_BAD_DIR)/no_derate.log
 
 # Clock arrivals of each level once it has a clock tree
 CLOCK_STAGE ?= $(CHECK_STAGE)
