@@ -616,7 +616,8 @@ westmost) is preceded by ``result_tdata[2n]`` and ``result_tdata[2n+1]``, so
 Power grid and IR drop
 ----------------------
 
-The tile has M1 and M2 rails and M5 and M6 straps. The top has the same in
+The tile has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every
+5.4 um for each rail. The top has the same in
 its standard-cell areas and an M8 and M9 mesh over the whole die. Over the
 tiles, the M8 straps run on the tile's M6 strap pitch and drop through via
 stacks onto the tile's supply pins, at most 10 um apart along each tile

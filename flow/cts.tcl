@@ -57,7 +57,13 @@ if {[llength [info procs before_hold_repair]]} {
 if {![info exists hold_repair_options]} {
     set hold_repair_options {}
 }
+if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+}
 if {[llength [info procs after_hold_repair]]} {
     after_hold_repair
 }

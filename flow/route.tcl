@@ -32,7 +32,13 @@ repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin
 if {![info exists hold_repair_options]} {
     set hold_repair_options {}
 }
+if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -21,6 +21,10 @@ set hold_margin 8
 # default cap of 20% more buffers stops hold repair short of that.
 set hold_repair_options {-max_buffer_percent 50}
 
+# Hold repair may use the kit's delay cells, which the layout otherwise bars
+# with the other weak cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Routing
 # The tiles take M1 to M6, so clock and signal wires cross them on M7.
 set clock_layers M4-M7
