@@ -96,10 +96,12 @@ handoff: build/sinr_top/final.gds build/sinr_top/views/done build/sinr_tile/view
 # Every level from the checkout to GDS, then sign-off and the project's own checks
 FINAL_CHECKS := CHECK_STAGE=final SLACK_STAGE=final CLOCK_TREE=1 \
 	FLAT_TOP_SPEF=build/sinr_top/final.spef FLAT_TILE_SPEF=build/sinr_tile/final.spef
+# SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv instead of comparing with it
+SIGNOFF_ARGS ?=
 signoff: build/sinr_tile/final.gds build/sinr_top/final.gds
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report check-floorplan equiv || status=1; \
 	exit $$status
