@@ -617,7 +617,7 @@ Power grid and IR drop
 ----------------------
 
 The tile has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every
-5.4 um for each rail. The top has the same in
+5.4 um for each rail. The top has M1 and M2 rails and M5 and M6 straps in
 its standard-cell areas and an M8 and M9 mesh over the whole die. Over the
 tiles, the M8 straps run on the tile's M6 strap pitch and drop through via
 stacks onto the tile's supply pins, at most 10 um apart along each tile
@@ -631,11 +631,13 @@ configuration and stated in the integration notes as what the block assumes
 of the SoC.
 
 Because the drops of the two levels add, the 3% static limit is split as 0.5%
-in the tile and 2.5% in the top, with 1.2 mW for each SRAM. At about 20 mW a
-tile at TT (an estimate from the Liberty energies), the tile array draws about
-2.8 W/mm2. The top's grid over the array carries most of the drop, which is
-why it gets the larger share, the 50 um source pitch and wide M8 and M9
-straps.
+in the tile and 2.5% in the top, with 1.2 mW for each SRAM. A tile draws
+16.4 mW at TT at the full issue rate (C1), so the tile array draws about
+4.1 W/mm2 over its outline. The top's grid over the array carries most of the
+drop, which is why it gets the larger share, the 50 um source pitch and wide
+M8 and M9 straps. At the tile's first M5 pitch of 5.4 um the tile alone
+dropped 0.73% on VSS at that power, most of it along the M1 and M2 rails
+between straps, so the M5 pitch was halved.
 
 Constraints
 -----------
@@ -680,25 +682,45 @@ file.
 Sizes and margins
 -----------------
 
-The figures in this section are estimates. They rest on the kit's typical-only
-timing view of the SRAMs and on hand calculation, and none of them has been
-measured on a layout yet. The run records replace them as the flow reaches
-each stage.
+The figures here are measured on the clean-build layouts of commit CLEAN_COMMIT
+(tile layout R10, top layout R12, sign-off run C1 in the run records) unless a
+row names another run. Paths and power that involve the SRAMs rest on the
+kit's typical-only views, so those figures are estimates.
 
-.. list-table:: Cell estimates
+.. list-table:: Cells
    :header-rows: 1
    :widths: 25 75
 
    * - Item
-     - Estimate
+     - Measured
    * - Tile
-     - 37,000 cells at K = 4, about 4,900 um2 of cells with scan. K = 2
-       removes about a third.
+     - 15,119 cells from synthesis at K = 4 (2,089 um2), 1,710 of them
+       registers. After scan, the clock tree and repair the routed tile has
+       16,181 cells and 2,322 um2 without fill (R10).
    * - Top logic
-     - 32,000 cells, of which about 13,000 are registers (SRAM outputs
-       5,100, operand stages 2,100, write bus 3,000 to 5,000, channel read
-       stages 1,000, ports 600). Hold delay cells come on top and should stay
-       at a few hundred.
+     - 44,306 cells from synthesis. The routed top has 61,854 cells without
+       fill and taps (R12), of which 10,054 are hold cells and 1,433 clock
+       buffers.
+   * - Whole design
+     - 8 x 16,181 + 61,854 = 191,302 cells without fill and taps.
+   * - Power at TT
+     - A tile draws 16.4 mW at the full issue rate (tile ``test=workload``,
+       C1). The top draws TOP_MW mW on the throughput workload with the eight
+       tiles counted at that figure and 1.2 mW for each SRAM (C1).
+
+The plan's estimate of 37,000 cells a tile did not hold. Synthesis maps the
+lane products and sums onto 2,274 full adders and many compound AO and OA
+cells, so a cell holds more logic than the estimate allowed for, and the
+tile came out at 15,119 cells with an average cell of 0.14 um2, close to the
+estimate's. The top's own logic is larger than its 32,000-cell estimate
+because it holds 21,351 registers against the 13,000 estimated. The eight
+feeders take 11,768 of them and the post-processor 2,501.
+
+The plan expected a few hundred hold cells. The routed top has 10,054,
+which stands as a weakness. Most paths that need them run between registers
+under different clock gates, whose clock paths part near the root of a tree
+270 to 370 ps deep at FF, so the 5% OCV on the unshared path costs 20 to
+30 ps. The records of the top's clock tree give the attempts so far.
 
 Die area
 ~~~~~~~~
@@ -725,8 +747,8 @@ That gives 522.936 x 261.360 um.
    * - SRAMs
      - 16 x 1,556 + 8 x 1,404 = 36,100 um2
    * - Top standard cells after repair
-     - about 11,200 um2 (sign-off run S7), of which 733 um2 are the 8,940
-       hold buffers
+     - about 11,600 um2 (R12), of which about 700 um2 are the 10,054 hold
+       cells
    * - Die
      - 136,700 um2
 

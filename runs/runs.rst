@@ -109,6 +109,36 @@ this table explain the runs that changed the design or the flow.
      - 0
      - 75,054 [1]_
      - late SRAM clock branches measured and moved, no SRAM input short of hold before repair, 8,940 hold buffers (``top_clock.rst``)
+   * - R10
+     - tile
+     - routed
+     - +22.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,337
+     - M5 straps every 2.7 um for the tile's drop at the full issue rate
+   * - R11
+     - top
+     - routed
+     - +7.3
+     - 0
+     - +26.2 (SS)
+     - 0
+     - 0
+     - 75,381 [1]_
+     - synthesized and placed again on R10's views, scan restitch past CK inverters, 12,529 hold buffers (``top_clock.rst``)
+   * - R12
+     - top
+     - routed
+     - +6.2
+     - 0
+     - +25.7 (SS)
+     - 0
+     - 0
+     - 75,033 [1]_
+     - R11's placement, delay cells freed for hold repair, 10,054 hold cells (``top_clock.rst``)
 
 .. [1] design area including the SRAM and tile macros
 
@@ -151,3 +181,18 @@ this table explain the runs that changed the design or the flow.
    * - F3
      - the same on R5 and R9
      - PASS: scan shift as F2, SLVT tile 27.0%, top 2.5%, design 19.2%, accumulator loops +71.9 ps, tile pins hold at FF +6.9 ps flat (+6.5 through the views), flow slack at the final stage setup +11.0 and hold +19.5 (SS); equivalence at both levels with x free (tile 22 s, top 75 s); the clock report first failed on one SRAM whose pins all sat behind buffers, and passed once it looked through them (SRAM leads 38.5 to 135.6 ps at SS, placement parasitics)
+   * - S8
+     - ``signoff run signoff/sinr_tile.toml -j 6 --record`` on R10, 15 min
+     - SIGNOFF PASS: setup +27.9, hold +8.1 (FF), 16.43 mW on the full-rate tile workload, IR 0.30%
+   * - S9
+     - ``signoff run signoff/sinr_top.toml --only slack,electrical,clocks`` on R11
+     - PASS: setup +18.6, hold +8.1 (FF), latency 446 ps, skew 47.2 ps, port skew 20.3 ps
+   * - S10
+     - ``signoff run signoff/sinr_top.toml --only grid,power,ir`` on R11, tiles at S8's 16.43 mW
+     - PASS: 306.4 mW at TT, IR 2.01% VDD and 2.24% VSS (at u_tile2)
+   * - S11
+     - ``signoff run signoff/sinr_top.toml --only slack,electrical,clocks`` on R12
+     - PASS: setup +24.7, hold +8.1 (FF)
+   * - L1
+     - ``make loop-report`` on R5 and R9 (``accumulator_loops.txt``)
+     - PASS: 20 worst loop paths per instance, +71.9 to +78.3 ps, depth 14 to 15; the bad case (period cut to 578.168 ps) fails as it must

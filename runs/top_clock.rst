@@ -74,9 +74,24 @@ not kept. Gathering each unit's clock gates at their centroid before the
 tree, so that the builder would hang them on one leaf (trial on R9's
 placement, not kept), gave 10,161 hold buffers in the routed top against
 R9's 8,940, and 107 SRAM inputs short of hold before repair again; why it
-came out worse was not analysed. Closing
-the gap to the plan's few hundred is not done; the count stands as a
-listed weakness.
+came out worse was not analysed.
+
+With the tile's denser grid its views moved by fractions of a ps, and the
+top was synthesized and placed again from them (R11, 44,306 cells from
+synthesis against 44,279). Hold repair after the tree added about the same
+as in R9 (4,650), but at global route it found 633 endpoints below the
+margin against R9's 369 and added 5,923 buffers, and the routed top held
+12,529. Why the global-route stage needed so many more was not analysed.
+
+The layout bars every weak ``*xp*`` cell, and with them the kit's delay
+cells HB1xp67 to HB4xp67, so hold repair could only stack BUFx2 and BUFx4.
+R12 frees the delay cells for hold repair alone, on R11's placement: repair
+after the tree added 2,699 cells (4,650 in R11), and the routed top holds
+10,054 hold cells (5,185 HB1, 1,736 HB2, 946 HB3, 373 HB4, the rest
+buffers) in about 700 um2 against R11's 12,529 in about 1,050 um2. Sign-off
+timing: setup +24.7 ps at SS against +18.6, hold +8.1 ps at FF in both.
+This is kept. Closing the gap to the plan's few hundred is not done, and
+the count stands as a listed weakness.
 
 Routing: the top routes with a layer adjustment of 0.10 (0.25 left 144
 overflowing gcells in the feeder strips). After detailed routing the
