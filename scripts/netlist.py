@@ -1,5 +1,6 @@
 """Structural Verilog netlists as written by the layout database, one bit per net."""
 
+import gzip
 import re
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -151,3 +152,96 @@ def _bits(module, tokens):
 def pin_bit(bits, index):
     """Bit index of a pin whose connection lists its bits most significant first."""
     return bits[len(bits) - 1 - index]
+
+
+LIBERTY_LINE = re.compile(r'^\s*(cell|pin|bus|direction|ff|clock_gating_integrated_cell)\s*[(:]\s*"?([^")\s;,]*)')
+
+
+def read_liberty(paths):
+    """Pin directions of each Liberty cell, and whether it is a flop, a clock gate or logic."""
+    cells = {}
+    cell = pin = None
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = LIBERTY_LINE.match(line)
+                if not match:
+                    continue
+                key, value = match.groups()
+                if key == "cell":
+                    cell = cells.setdefault(value, {"pins": {}, "kind": "logic"})
+                    pin = None
+                elif cell is None:
+                    continue
+                elif key in ("pin", "bus"):
+                    pin = value
+                elif key == "direction" and pin is not None:
+                    cell["pins"].setdefault(pin, value)
+                elif key == "ff":
+                    cell["kind"] = "flop"
+                elif key == "clock_gating_integrated_cell":
+                    cell["kind"] = "clock gate"
+    return cells
+
+
+def pin_direction(cells, cell, label):
+    """Direction of a pin bit such as A or rd_out[3] of a Liberty cell."""
+    return cells[cell]["pins"][label.split("[")[0]]
+
+
+def port_bits(module, port):
+    direction, msb, lsb = module.ports[port]
+    if msb is None:
+        return [port]
+    step = -1 if msb >= lsb else 1
+    return [f"{port}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+
+class Connections:
+    """Drivers and loads of each net of a module, its ports included, with assigns merged.
+
+    A driver or load is (instance, cell, pin), with the module's own ports as
+    ("port", None, bit). Cells that no Liberty file describes are kept in
+    unknown_cells, because their pins cannot be told apart."""
+
+    def __init__(self, module, cells):
+        parent = {}
+
+        def find(net):
+            while parent.get(net, net) != net:
+                net = parent[net]
+            return net
+
+        for left, right in module.aliases:
+            parent[find(left)] = find(right)
+        self.find = find
+        self.drivers = {}
+        self.loads = {}
+        self.instances = {}
+        self.unknown_cells = set()
+        for port, (direction, _, _) in module.ports.items():
+            for bit in port_bits(module, port):
+                side = self.drivers if direction == "input" else self.loads
+                side.setdefault(find(bit), []).append(("port", None, bit))
+        for cell, name, pins, _ in module.instances:
+            if cell not in cells:
+                # Fill, decaps and taps are in the netlist without pins
+                if pins:
+                    self.unknown_cells.add(cell)
+                continue
+            connected = {}
+            for pin, bits in pins.items():
+                direction = cells[cell]["pins"].get(pin)
+                if direction is None:
+                    self.unknown_cells.add(f"{cell}/{pin}")
+                    continue
+                for index, bit in enumerate(reversed(bits)):
+                    if bit.startswith("1'b"):
+                        continue
+                    label = pin if len(bits) == 1 else f"{pin}[{index}]"
+                    net = find(bit)
+                    connected[label] = net
+                    side = self.drivers if direction == "output" else self.loads
+                    side.setdefault(net, []).append((name, cell, label))
+            self.instances[name] = (cell, connected)
