@@ -2,14 +2,15 @@
 
 include tools/checks.mk
 
-.PHONY: clock-report-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: clock-report-bad check-port-registers check-port-registers-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR := build/checks
 # Layout stage that the checks read, the last one built
 CHECK_STAGE ?= 6_placed
 CHECK_LEVEL_DIRS := $(foreach level,$(LEVELS),build/$(level))
 
-checks: check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing
+checks: check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing \
+	check-port-registers
 
 # The checks read what the flow has built and never start it, so their
 # inputs are no prerequisites here. The netlists are written afresh each time.
@@ -157,3 +158,29 @@ clock-report-bad: scripts/clock_report.tcl
 	  echo "clock report passed a level without a clock tree"; exit 1; \
 	fi
 	grep "^FAIL sinr_tile: no clock tree" $(CHECKS_DIR)/clock_report/sinr_tile_placed.log
+
+# Pin directions for the netlist checks: the kit at SS, the tile's view and the SRAMs
+NETLIST_LIBS = $(LIBS_SS) $(MACRO_LIBS_SS_sinr_top)
+
+# Every signal port of each level meets a register on its own side of the pin
+check-port-registers: $(TILE_NETLIST) $(TOP_NETLIST) scripts/port_registers.py scripts/netlist.py
+	status=0; \
+	for level in $(LEVELS); do \
+	  python3 scripts/port_registers.py --level $$level --netlist $(CHECKS_DIR)/$$level/$(CHECK_STAGE).v \
+	    --liberty $(NETLIST_LIBS) || status=1; \
+	done; \
+	exit $$status
+
+# A tile copy whose op_valid also drives a NAND gate must fail
+PORT_BAD_DIR := $(CHECKS_DIR)/port_registers
+check-port-registers-bad: $(TILE_NETLIST) scripts/port_registers.py scripts/netlist.py
+	mkdir -p $(PORT_BAD_DIR)
+	sed 's/^endmodule/ NAND2xp5_ASAP7_75t_L port_nand (.A(op_valid), .B(1'"'"'b1), .Y(port_nand_out));\nendmodule/' \
+	  $(TILE_NETLIST) > $(PORT_BAD_DIR)/op_valid_nand.v
+	grep -q "port_nand (.A(op_valid)" $(PORT_BAD_DIR)/op_valid_nand.v
+	if python3 scripts/port_registers.py --level sinr_tile --netlist $(PORT_BAD_DIR)/op_valid_nand.v \
+	    --liberty $(NETLIST_LIBS) > $(PORT_BAD_DIR)/op_valid_nand.txt; then \
+	  echo "port check passed op_valid into a NAND gate"; exit 1; \
+	fi
+	grep "^FAIL sinr_tile: op_valid (input) reaches NAND2xp5_ASAP7_75t_L port_nand/A" $(PORT_BAD_DIR)/op_valid_nand.txt
+
