@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: clock-report-bad check-port-registers check-port-registers-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR := build/checks
 # Layout stage that the checks read, the last one built
@@ -10,7 +10,7 @@ CHECK_STAGE ?= 6_placed
 CHECK_LEVEL_DIRS := $(foreach level,$(LEVELS),build/$(level))
 
 checks: check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing \
-	check-port-registers
+	check-clock-gating check-port-registers
 
 # The checks read what the flow has built and never start it, so their
 # inputs are no prerequisites here. The netlists are written afresh each time.
@@ -184,3 +184,23 @@ check-port-registers-bad: $(TILE_NETLIST) scripts/port_registers.py scripts/netl
 	fi
 	grep "^FAIL sinr_tile: op_valid (input) reaches NAND2xp5_ASAP7_75t_L port_nand/A" $(PORT_BAD_DIR)/op_valid_nand.txt
 
+# Clock gates of each level and the registers behind them
+check-clock-gating: $(TILE_NETLIST) $(TOP_NETLIST) scripts/clock_gating.py scripts/netlist.py
+	status=0; \
+	for level in $(LEVELS); do \
+	  python3 scripts/clock_gating.py --level $$level --netlist $(CHECKS_DIR)/$$level/$(CHECK_STAGE).v \
+	    --liberty $(NETLIST_LIBS) || status=1; \
+	done; \
+	exit $$status
+
+# A tile copy with one gate's output left open must fail on that gate
+GATING_BAD_DIR := $(CHECKS_DIR)/clock_gating
+check-clock-gating-bad: $(TILE_NETLIST) scripts/clock_gating.py scripts/netlist.py
+	mkdir -p $(GATING_BAD_DIR)
+	sed '0,/\.GCLK(/s/\.GCLK([^)]*)/.GCLK(gate_left_open)/' $(TILE_NETLIST) > $(GATING_BAD_DIR)/open_gate.v
+	grep -q "GCLK(gate_left_open)" $(GATING_BAD_DIR)/open_gate.v
+	if python3 scripts/clock_gating.py --level sinr_tile --netlist $(GATING_BAD_DIR)/open_gate.v \
+	    --liberty $(NETLIST_LIBS) > $(GATING_BAD_DIR)/open_gate.txt; then \
+	  echo "clock gating check passed a gate that drives nothing"; exit 1; \
+	fi
+	grep "^FAIL sinr_tile: clock gate .* drives no register" $(GATING_BAD_DIR)/open_gate.txt
