@@ -117,7 +117,7 @@ ci:
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report clock-report-bad loop-report-bad equiv equiv-bad \
-	  check-port-registers-bad check-clock-gating-bad
+	  check-port-registers-bad check-clock-gating-bad check-port-slack-bad
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR := build/checks
 # Layout stage that the checks read, the last one built
@@ -10,7 +10,7 @@ CHECK_STAGE ?= 6_placed
 CHECK_LEVEL_DIRS := $(foreach level,$(LEVELS),build/$(level))
 
 checks: check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing \
-	check-clock-gating check-port-registers
+	check-clock-gating check-port-slack check-port-registers
 
 # The checks read what the flow has built and never start it, so their
 # inputs are no prerequisites here. The netlists are written afresh each time.
@@ -204,3 +204,39 @@ check-clock-gating-bad: $(TILE_NETLIST) scripts/clock_gating.py scripts/netlist.
 	  echo "clock gating check passed a gate that drives nothing"; exit 1; \
 	fi
 	grep "^FAIL sinr_tile: clock gate .* drives no register" $(GATING_BAD_DIR)/open_gate.txt
+
+# Setup at SS and hold at FF of each port group, on the routed level with its
+# SPEF. The top sees the tile through its Liberty view of the corner.
+PORT_SLACK_DIR := $(CHECKS_DIR)/port_slack
+SRAM_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+port_slack_env = LEVEL=$(1) CORNER=$(2) PORT_DB=build/$(1)/$(CHECK_STAGE).odb PORT_SPEF=build/$(1)/$(CHECK_STAGE).spef
+
+check-port-slack: scripts/port_slack.tcl
+	mkdir -p $(PORT_SLACK_DIR)
+	rm -f $(PORT_SLACK_DIR)/*.txt
+	status=0; \
+	for level in $(LEVELS); do \
+	  for corner in SS FF; do \
+	    macro_libs=; [ $$level = sinr_top ] && macro_libs="views/sinr_tile_$$corner.lib $(SRAM_LIB_FILES)"; \
+	    $(call port_slack_env,$$level,$$corner) PORT_SDC=constraints/$$level.func.sdc MACRO_LIBS="$$macro_libs" \
+	    REPORT_DIR=$(PORT_SLACK_DIR) $(CHECK_STA) -log $(PORT_SLACK_DIR)/$${level}_$$corner.log scripts/port_slack.tcl \
+	      > /dev/null 2>&1 || status=1; \
+	    grep -E "^(sinr_|level|FAIL|PASS)" $(PORT_SLACK_DIR)/$${level}_$$corner.log \
+	      || { echo "FAIL no report in $(PORT_SLACK_DIR)/$${level}_$$corner.log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# The tile with its op_ input delay raised from 110 to 700 ps must miss setup
+PORT_SLACK_BAD_DIR := $(PORT_SLACK_DIR)/bad
+check-port-slack-bad: scripts/port_slack.tcl
+	mkdir -p $(PORT_SLACK_BAD_DIR)
+	sed 's/-max 110 \[get_ports {op_\*}\]/-max 700 [get_ports {op_*}]/' constraints/sinr_tile.func.sdc \
+	  > $(PORT_SLACK_BAD_DIR)/op_budget_700.sdc
+	grep -q -- "-max 700 \[get_ports {op_\*}\]" $(PORT_SLACK_BAD_DIR)/op_budget_700.sdc
+	if $(call port_slack_env,sinr_tile,SS) PORT_SDC=$(PORT_SLACK_BAD_DIR)/op_budget_700.sdc MACRO_LIBS= \
+	    REPORT_DIR=$(PORT_SLACK_BAD_DIR) $(CHECK_STA) -log $(PORT_SLACK_BAD_DIR)/op_budget_700.log scripts/port_slack.tcl \
+	    > /dev/null 2>&1; then \
+	  echo "port slack passed op_* at a 700 ps input delay"; exit 1; \
+	fi
+	grep "^FAIL sinr_tile op_\*: setup slack -" $(PORT_SLACK_BAD_DIR)/op_budget_700.log
