@@ -16,7 +16,29 @@ BLOCKS = ("sinr_tile",)
 EXCEPTIONS = {
     ("sinr_tile", "rst_n"): "synchronous reset from the last stage of the top's reset pipeline, "
                             "used in the units' reset logic as the interface allows",
+    ("sinr_top", "result_tready"): "load enables of the two-entry output slice, which the interface "
+                                   "states; its cone ends at registers only",
 }
+
+
+def cone_ends(connections, cells, net):
+    """Everything a net reaches through any combinational cell: registers, gates, blocks or ports."""
+    ends = set()
+    frontier = [net]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for end in connections.loads.get(net, []):
+            instance, cell, pin = end
+            if instance == "port" or cell in BLOCKS or cells[cell]["kind"] in ("flop", "clock gate"):
+                ends.add(end)
+            else:
+                frontier.extend(other for label, other in connections.instances[instance][1].items()
+                                if netlist.pin_direction(cells, cell, label) == "output")
+    return ends
 
 
 def follow(connections, cells, net, towards):
@@ -143,6 +165,12 @@ def main():
                 registered += 1
             elif (args.level, port) in EXCEPTIONS:
                 exceptions.setdefault(port, [EXCEPTIONS[(args.level, port)], 0])[1] += 1
+                if direction == "input" and port != "rst_n":
+                    leaks = [end for end in cone_ends(connections, cells, net)
+                             if end[0] == "port" or not input_sink_ok(end, port, cells)]
+                    if leaks:
+                        shown = ", ".join(describe(end) for end in leaks[:3])
+                        failures.append(f"{bit} (input, excepted) reaches {shown} through logic")
             else:
                 verb = "reaches" if direction == "input" else "comes from"
                 shown = ", ".join(describe(end) for end in bad[:3])
