@@ -93,12 +93,13 @@ handoff: build/sinr_top/final.gds build/sinr_top/views/done build/sinr_tile/view
 	cp build/sinr_tile/final.v $(HANDOFF)/sinr_tile.v
 	cp build/sinr_tile/views/sinr_tile.lef build/sinr_tile/views/sinr_tile_{SS,TT,FF}.lib $(HANDOFF)/
 
-# Every level from the checkout to GDS, then sign-off and the project's own checks
+# Every level from the checkout to GDS, then sign-off and the project's own checks.
+# Sign-off compares the tile's committed views with views built afresh.
 FINAL_CHECKS := CHECK_STAGE=final SLACK_STAGE=final CLOCK_TREE=1 \
 	FLAT_TOP_SPEF=build/sinr_top/final.spef FLAT_TILE_SPEF=build/sinr_tile/final.spef
 # SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv instead of comparing with it
 SIGNOFF_ARGS ?=
-signoff: build/sinr_tile/final.gds build/sinr_top/final.gds
+signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/final.gds
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
