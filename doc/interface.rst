@@ -13,7 +13,9 @@ Arithmetic.
 Ports
 -----
 
-All ports are registered inside the block.
+All ports are registered inside the block. Every input ends at registers
+and every output comes from one, and ``result_tready`` passes only the load
+enables of the output slice before it reaches the slice's registers.
 
 .. list-table::
    :header-rows: 1
