@@ -86,12 +86,15 @@ build/%/6_placed.odb: build/%/5_stitched.odb flow/place.tcl $(STAGE_COMMON)
 	$(call run_stage,$*,place,$<,$@)
 
 # Abstract and timing views of a routed level, one corner in each session.
+# Each session gets the macros' Liberty of every corner and reads only its own.
 # laypnr stamps its name into each file, and the committed views must not
 # name the tool, so that line is dropped.
-build/%/views/done: build/%/final.odb flow/views.tcl constraints/$$*.flow.sdc
+build/%/views/done: build/%/final.odb flow/views.tcl constraints/$$*.flow.sdc \
+    $$(MACRO_LIBS_SS_$$*) $$(MACRO_LIBS_TT_$$*) $$(MACRO_LIBS_FF_$$*)
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
-	  $(call level_env,$*) STAGE_IN=$< VIEWS_DIR=$(@D) CORNER=$$corner \
+	  $(call level_env,$*) MACRO_LIBS_TT="$(MACRO_LIBS_TT_$*)" MACRO_LIBS_FF="$(MACRO_LIBS_FF_$*)" \
+	  STAGE_IN=$< VIEWS_DIR=$(@D) CORNER=$$corner \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
 	done
