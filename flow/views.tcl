@@ -1,7 +1,9 @@
 # Abstract LEF and a Liberty timing model of a routed level, one corner a session
 
+# The cells' and the macros' Liberty of this corner only: with another
+# corner loaded beside it, the model could take that corner's delays.
 set corner $::env(CORNER)
-foreach lib $::env(LIBS_$corner) {
+foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
     read_liberty $lib
 }
 read_db $::env(STAGE_IN)
