@@ -25,7 +25,7 @@ build/%/8_route.odb: build/%/7_cts.odb flow/route.tcl $(ROUTED_REPAIR_TCL) $(BAC
 build/%/final.odb: build/%/8_route.odb flow/finish.tcl flow/open.tcl $(BACKEND_COMMON)
 	$(call backend_env,$*) $(call run_stage,$*,finish,$<,$@)
 
-build/%/final.def build/%/final.v: build/%/final.odb ;
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
 build/%/final.gds: build/%/final.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*) \
