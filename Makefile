@@ -80,14 +80,40 @@ images: build/sinr_top/final.png build/sinr_tile/final.png
 vectors:
 	python3 model/gen_cases.py
 
-# Hand-off views of the top, with the tile's models behind them
+# Hand-off of the top, with the tile's models behind it
 HANDOFF := build/handoff
-handoff: build/sinr_top/final.gds build/sinr_top/views/done build/sinr_tile/views/done
+HANDOFF_WORK := build/sinr_top/handoff
+HANDOFF_MODES := func scan_shift
+HANDOFF_RUN_sinr_top ?= R9
+HANDOFF_RUN_sinr_tile ?= R5
+CORNERS := SS TT FF
+
+handoff_env = LEVEL=sinr_top NETLIST=build/sinr_top/final.v SPEF=build/sinr_top/final.spef \
+	MACRO_LIBS_SS="$(MACRO_LIBS_SS_sinr_top)" MACRO_LIBS_TT="$(MACRO_LIBS_TT_sinr_top)" MACRO_LIBS_FF="$(MACRO_LIBS_FF_sinr_top)"
+HANDOFF_INPUTS := build/sinr_top/final.v build/sinr_top/final.spef \
+	$(sort $(MACRO_LIBS_SS_sinr_top) $(MACRO_LIBS_TT_sinr_top) $(MACRO_LIBS_FF_sinr_top))
+
+# Each mode's SDC with its port budgets resolved, then read back without the
+# sign-off helper, which must give the same constraints and port timing
+$(HANDOFF_WORK)/sinr_top.%.sdc: constraints/sinr_top.%.sdc $(HANDOFF_INPUTS) \
+    scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl scripts/handoff_ports.tcl
+	mkdir -p $(@D)
+	$(handoff_env) MODE_SDC=$< OUT=$@.new RUN="layout $(HANDOFF_RUN_sinr_top)" \
+	  sta -no_splash -exit scripts/handoff_sdc.tcl > $(@D)/$*.write.log 2>&1 || { tail -20 $(@D)/$*.write.log; exit 1; }
+	$(handoff_env) SDC=$@.new \
+	  sta -no_splash -exit scripts/handoff_sdc_check.tcl > $(@D)/$*.check.log 2>&1 || { tail -20 $(@D)/$*.check.log; exit 1; }
+	grep -E "^(constraints|ports):" $(@D)/$*.check.log
+	mv $@.new.ports $@.ports
+	mv $@.new $@
+
+# Hand-off views of the top, with the tile's models behind them
+handoff: build/sinr_top/final.gds build/sinr_top/views/done build/sinr_tile/views/done \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sinr_top.$(mode).sdc)
 	mkdir -p $(HANDOFF)
 	cp build/sinr_top/final.gds $(HANDOFF)/sinr_top.gds
 	cp build/sinr_top/final.v $(HANDOFF)/sinr_top.v
 	cp build/sinr_top/final.spef $(HANDOFF)/sinr_top.spef
-	cp build/sinr_top/final.sdc $(HANDOFF)/sinr_top.sdc
+	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sinr_top.$(mode).sdc) $(HANDOFF)/
 	cp build/sinr_top/views/sinr_top.lef build/sinr_top/views/sinr_top_{SS,TT,FF}.lib $(HANDOFF)/
 	cp build/sinr_tile/final.gds $(HANDOFF)/sinr_tile.gds
 	cp build/sinr_tile/final.v $(HANDOFF)/sinr_tile.v
