@@ -106,9 +106,22 @@ $(HANDOFF_WORK)/sinr_top.%.sdc: constraints/sinr_top.%.sdc $(HANDOFF_INPUTS) \
 	mv $@.new.ports $@.ports
 	mv $@.new $@
 
+# Clock insertion delay and port figures, one corner a session on the func SDC
+$(HANDOFF_WORK)/clock_%.txt: $(HANDOFF_WORK)/sinr_top.func.sdc scripts/handoff_clock.tcl
+	$(handoff_env) CORNER=$* SDC=$< OUT=$@.tmp \
+	  sta -no_splash -exit scripts/handoff_clock.tcl > $(@D)/clock_$*.log 2>&1 || { tail -20 $(@D)/clock_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# The top's Liberty arcs on the stream ports beside the func budgets
+$(HANDOFF_WORK)/port_budgets.rst: build/sinr_top/views/done $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/clock_$(corner).txt) \
+    constraints/sinr_top.func.sdc scripts/port_budgets.py
+	python3 scripts/port_budgets.py $(foreach corner,$(CORNERS),\
+	  --lib $(corner)=build/sinr_top/views/sinr_top_$(corner).lib --clock $(corner)=$(HANDOFF_WORK)/clock_$(corner).txt) \
+	  --sdc constraints/sinr_top.func.sdc --run "the hand-off views of layout $(HANDOFF_RUN_sinr_top)" --out $@
+
 # Hand-off views of the top, with the tile's models behind them
 handoff: build/sinr_top/final.gds build/sinr_top/views/done build/sinr_tile/views/done \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sinr_top.$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sinr_top.$(mode).sdc) $(HANDOFF_WORK)/port_budgets.rst
 	mkdir -p $(HANDOFF)
 	cp build/sinr_top/final.gds $(HANDOFF)/sinr_top.gds
 	cp build/sinr_top/final.v $(HANDOFF)/sinr_top.v
