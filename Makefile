@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := sinr_tile sinr_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci handoff signoff vectors images clean
+.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci handoff handoff-bad signoff vectors images clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -80,13 +80,25 @@ images: build/sinr_top/final.png build/sinr_tile/final.png
 vectors:
 	python3 model/gen_cases.py
 
-# Hand-off of the top, with the tile's models behind it
+# Hand-off of the top, with the tile's models behind it. The runs name the
+# layouts that the files come from, for the manifest.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/sinr_top/handoff
 HANDOFF_MODES := func scan_shift
 HANDOFF_RUN_sinr_top ?= R9
 HANDOFF_RUN_sinr_tile ?= R5
 CORNERS := SS TT FF
+
+# Hand-off name, source, make target and run of each file
+handoff_views = $(1).gds:build/$(1)/final.gds:build/$(1)/final.gds:$(HANDOFF_RUN_$(1)) \
+	$(1).v:build/$(1)/final.v:build/$(1)/final.v:$(HANDOFF_RUN_$(1)) \
+	$(1).spef:build/$(1)/final.spef:build/$(1)/final.spef:$(HANDOFF_RUN_$(1)) \
+	$(1).lef:build/$(1)/views/$(1).lef:build/$(1)/views/done:$(HANDOFF_RUN_$(1)) \
+	$(foreach corner,$(CORNERS),$(1)_$(corner).lib:build/$(1)/views/$(1)_$(corner).lib:build/$(1)/views/done:$(HANDOFF_RUN_$(1)))
+handoff_sdc = sinr_top.$(1).sdc:$(HANDOFF_WORK)/sinr_top.$(1).sdc:$(HANDOFF_WORK)/sinr_top.$(1).sdc:$(HANDOFF_RUN_sinr_top)
+HANDOFF_FILES := $(call handoff_views,sinr_top) $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode))) \
+	$(call handoff_views,sinr_tile)
+handoff_field = $(word $(2),$(subst :, ,$(1)))
 
 handoff_env = LEVEL=sinr_top NETLIST=build/sinr_top/final.v SPEF=build/sinr_top/final.spef \
 	MACRO_LIBS_SS="$(MACRO_LIBS_SS_sinr_top)" MACRO_LIBS_TT="$(MACRO_LIBS_TT_sinr_top)" MACRO_LIBS_FF="$(MACRO_LIBS_FF_sinr_top)"
@@ -119,18 +131,36 @@ $(HANDOFF_WORK)/port_budgets.rst: build/sinr_top/views/done $(foreach corner,$(C
 	  --lib $(corner)=build/sinr_top/views/sinr_top_$(corner).lib --clock $(corner)=$(HANDOFF_WORK)/clock_$(corner).txt) \
 	  --sdc constraints/sinr_top.func.sdc --run "the hand-off views of layout $(HANDOFF_RUN_sinr_top)" --out $@
 
-# Hand-off views of the top, with the tile's models behind them
-handoff: build/sinr_top/final.gds build/sinr_top/views/done build/sinr_tile/views/done \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sinr_top.$(mode).sdc) $(HANDOFF_WORK)/port_budgets.rst
+# The tile's views must be those the top was built and timed with
+handoff: $(foreach file,$(HANDOFF_FILES),$(call handoff_field,$(file),3)) $(HANDOFF_WORK)/port_budgets.rst scripts/handoff_manifest.py
+	for file in sinr_tile.lef $(foreach corner,$(CORNERS),sinr_tile_$(corner).lib); do \
+	  cmp views/$$file build/sinr_tile/views/$$file || exit 1; \
+	done
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp build/sinr_top/final.gds $(HANDOFF)/sinr_top.gds
-	cp build/sinr_top/final.v $(HANDOFF)/sinr_top.v
-	cp build/sinr_top/final.spef $(HANDOFF)/sinr_top.spef
-	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sinr_top.$(mode).sdc) $(HANDOFF)/
-	cp build/sinr_top/views/sinr_top.lef build/sinr_top/views/sinr_top_{SS,TT,FF}.lib $(HANDOFF)/
-	cp build/sinr_tile/final.gds $(HANDOFF)/sinr_tile.gds
-	cp build/sinr_tile/final.v $(HANDOFF)/sinr_tile.v
-	cp build/sinr_tile/views/sinr_tile.lef build/sinr_tile/views/sinr_tile_{SS,TT,FF}.lib $(HANDOFF)/
+	$(foreach file,$(HANDOFF_FILES),cp $(call handoff_field,$(file),2) $(HANDOFF)/$(call handoff_field,$(file),1);)
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --level sinr_top \
+	  $(foreach file,$(HANDOFF_FILES),--file $(call handoff_field,$(file),1):$(call handoff_field,$(file),3):$(call handoff_field,$(file),4))
+
+# The manifest must refuse an empty view, and the SDC check a budget changed after writing
+HANDOFF_BAD := build/handoff_bad
+handoff-bad: $(HANDOFF_WORK)/sinr_top.func.sdc scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/views
+	cp build/sinr_top/views/sinr_top_SS.lib $(HANDOFF_BAD)/views/
+	touch $(HANDOFF_BAD)/views/sinr_top_FF.lib
+	if python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/views --level sinr_top \
+	    --file sinr_top_SS.lib:views:R9 --file sinr_top_FF.lib:views:R9 > $(HANDOFF_BAD)/manifest.txt; then \
+	  echo "manifest passed an empty view"; exit 1; \
+	fi
+	grep "^FAIL .*sinr_top_FF.lib is empty" $(HANDOFF_BAD)/manifest.txt
+	sed '0,/^set_input_delay 305.0000 /s//set_input_delay 300.0000 /' $< > $(HANDOFF_BAD)/sinr_top.func.sdc
+	cp $<.ports $(HANDOFF_BAD)/sinr_top.func.sdc.ports
+	if $(handoff_env) SDC=$(HANDOFF_BAD)/sinr_top.func.sdc \
+	    sta -no_splash -exit scripts/handoff_sdc_check.tcl > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  echo "SDC check passed a changed input delay"; exit 1; \
+	fi
+	grep "port figures differ" $(HANDOFF_BAD)/check.log
 
 # Every level from the checkout to GDS, then sign-off and the project's own checks.
 # Sign-off compares the tile's committed views with views built afresh.
