@@ -2,70 +2,223 @@ Integration notes
 =================
 
 ``sinr_top`` is a hard macro of 522.936 x 261.360 um that abuts the MU
-scheduler partition on its south edge. Everything the SoC must provide or
-respect is listed here. Port behaviour, packet formats and reset are in the
-interface document.
+scheduler partition on its south edge. These notes give what the SoC must
+know about the block and provide to it. Port behaviour and packet formats
+are in the interface document, and the runs named here (R for layout, S for
+sign-off) are in ``runs/runs.rst``.
 
 Views
 -----
 
-``make handoff`` collects the top's GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF and SDC into ``build/handoff``, with the tile's GDS, LEF,
-Liberty and netlist behind them. The SRAMs are the kit's fakeram_256x128
-and fakeram7_64x256, which have no layout; the GDS holds them as empty
-cells of those names. Timing views are written one corner a session from
-an SDC without a driving cell on ``clk``.
+``make handoff`` gathers the views into ``build/handoff`` and lists each
+file in ``MANIFEST`` with its size, checksum, make target, run and commit.
+
+============================================  ==========================================
+File                                          Contents
+============================================  ==========================================
+``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R9) and the tile (R5)
+``sinr_top.lef``, ``sinr_tile.lef``           Abstracts
+``sinr_top.v``, ``sinr_tile.v``               Routed netlists
+``sinr_top.spef``, ``sinr_tile.spef``         Extracted parasitics
+``sinr_top_SS.lib``, ``sinr_tile_SS.lib``     Timing models at SS, and the same at TT, FF
+``sinr_top.func.sdc``                         Function at 1474.56 MHz
+``sinr_top.scan_shift.sdc``                   Scan shift at 100 MHz
+============================================  ==========================================
+
+The SRAMs are the kit's fakeram_256x128 and fakeram7_64x256, which have no
+layout. The GDS holds them as empty cells of those names, and their timing
+is the kit's one typical view. Each timing model was written in a session
+that loaded only its own corner, with the tile's model and the SRAMs' view,
+and without a driving cell on ``clk``. Its arcs carry the 5% OCV derates
+but no clock uncertainty.
+
+The SDCs are the sign-off modes resolved on the routed netlist. Every port
+budget counts from ``-reference_pin``, the register whose clock arrival is
+nearest the mean at SS, TT and FF (within 0.1 ps at each), so the SDCs need
+propagated clocks and the SPEF. ``make handoff`` reads each one back into
+OpenSTA alone and checks that it gives the constraints, port arrivals and
+port slacks of the mode SDC at all three corners.
 
 Pins and routing
 ----------------
 
-Every signal pin is on the south edge on M5, at one pitch, in the
-scheduler's order: from the west corner, ``result_tdata[2n]`` and
-``result_tdata[2n+1]`` and then ingest byte lane n for n = 0 to 15, then the
-handshakes, ``clk``, ``rst_n``, ``scan_en`` and the scan ports with ``clk``
-at the centre of the edge, then the same pattern for n = 16 to 31. No
-signal pin lies on another edge. Signals inside the block use M1 to M7;
-M8 and M9 carry the supplies.
+All 361 signal pins lie on the south edge on M5, 0.024 x 0.084 um each, at
+a pitch of 1.392 um from x = 10.908 um to x = 512.028 um. From the west
+corner they run in this order:
 
-Every port is registered inside the block. The budgets assumed of the
-SoC, from the mean arrival of the clock at the port registers:
+- ``result_tdata[2n]``, ``result_tdata[2n+1]`` and ingest byte lane n
+  (``ingest_tdata[8n]`` to ``ingest_tdata[8n+7]``), for n = 0 to 15
+- the scan pins of chains 0, 1, 8, 9, 2, 3, 10 and 11, each pair of chains
+  as two ``scan_in`` and then two ``scan_out``
+- ``ingest_tvalid``, ``ingest_tready``, ``ingest_tlast``, ``rst_n``,
+  ``clk``, ``scan_en``, ``result_tvalid``, ``result_tready`` and
+  ``result_tlast``, with ``clk`` at the centre of the edge (x = 261.468 um)
+- the scan pins of chains 4, 5, 12, 13, 6, 7, 14 and 15 in the same way
+- the first pattern again for n = 16 to 31
 
-================  ==================================================
-Port group        Budget
-================  ==================================================
-``ingest_*``      305 ps input delay; 305 ps output delay on tready
-``result_*``      240 ps output delay; 240 ps input delay on tready
-``rst_n``         305 ps input delay
-every port        driven by BUFx2_ASAP7_75t_L, 5 fF load
-================  ==================================================
-
-Clock
------
-
-There is one clock, ``clk``, at 1474.56 MHz (678.168 ps) in function.
-Scan shift runs at 100 MHz (10 ns) on the same pin. The block's tree is
-415 ps deep at SS from the pin to the registers (skew 78.8 ps, sign-off
-run S7), and the port budgets above count from its mean arrival, so the
-SoC's clock arrival at the pin must be planned with that latency. After a change from
-scan shift to function the block must be reset.
+Signals inside the block use M1 to M7, and M8 and M9 carry the supplies.
+The LEF obstructs M1 to M9 over the whole outline, so no SoC wiring
+crosses the block.
 
 Power
 -----
 
-The block assumes the SoC's bumps feed its M9 mesh directly: 16 um square
-pads at a pitch of at most 50 um on each rail, VDD and VSS offset by half a
-pitch. The feed points used for the static IR analysis are listed as
-``power.sources`` in the top's sign-off configuration (generated from the
-built grid). The static drop budget is 2.5% in the top and 0.5% in each
-tile; the analysis gave 0.89% on VDD and 1.09% on VSS in the top (sign-off
-run S7) and 0.20% in the tile, with 1.2 mW for each SRAM. The block drew
-199.1 mW at TT on the throughput workload (S7).
+The supply pins are the block's M9 straps, ``VDD`` and ``VSS``, which run
+north to south over the full height. Each rail has 65 straps of 1.6 um at a
+pitch of 8 um, ``VDD`` centred at x = 3.16 um plus multiples of 8 um and
+``VSS`` 4 um east of each.
+
+The IR figures assume that the SoC's bumps feed these straps directly.
+The bumps are 16 um square at a pitch of 50 um on each rail. The 55
+``VDD`` bumps are centred at (11.468 + 50i, 18.180 + 50j) um and the 50
+``VSS`` bumps at (36.468 + 50i, 43.180 + 50j) um, so each rail's bumps sit
+half a pitch from the other's in x and y. Each bump feeds the M9 and M8
+crossings of its rail beneath it, 285 points for ``VDD`` and 255 for
+``VSS``. They are listed as ``power.sources`` in
+``signoff/sinr_top.power.toml``, which ``flow/sinr_top/power_sources.py``
+writes from the built grid.
+
+The 3% static drop is split as 2.5% in the top and 0.5% in each tile. The
+power and drop figures are kept in this one table.
+
+===================================  =========================  =====
+Figure                               Value                      Run
+===================================  =========================  =====
+Tile power at TT                     3.10 mW                    S6
+Tile static drop, 0.5% share         0.20%                      S6
+Top power at TT, macros included     199.1 mW, estimate         S7
+Top static drop, 2.5% share          0.89% VDD, 1.09% VSS,      S7
+                                     estimate
+===================================  =========================  =====
+
+The top's figures count each tile at the power of its own run and each
+SRAM at 1.2 mW, the specification's figure, because the kit's SRAM views
+hold no power.
+
+Clock
+-----
+
+``clk`` is the only clock, at 1474.56 MHz (678.168 ps) in function and
+100 MHz (10 ns) in scan shift. We measured its insertion delay with OpenSTA
+on the routed top (R9), with propagated clocks, the parasitics of its SPEF
+and the hand-off func SDC, one corner a session
+(``scripts/handoff_clock.tcl``). Each of the 21,383 flops counts midway
+between its early and late arrival, and clock gates and macros are left
+out. The figures count from the input of the tree's first buffer, 2 um
+from the pin, so the BUFx2_ASAP7_75t_L that the SDC puts in front of
+``clk`` (8.7 ps at FF to 17.5 ps at SS) is not included.
+Sign-off S7 reported 415 ps at SS by its own measure.
+
+.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R9
+
+   ======================================  =====  =====  =====
+   Figure                                  SS     TT     FF
+   ======================================  =====  =====  =====
+   Mean over the registers                 393.5  290.7  232.7
+   Earliest register, early derate         205.3  151.3  120.6
+   Latest register, late derate            472.2  354.7  291.0
+   Slew at ``clk`` from BUFx2_ASAP7_75t_L  42.3   27.9   20.4
+   ======================================  =====  =====  =====
+
+The port budgets count from the mean arrival at the registers, so the SoC
+must plan the clock at the pin with this latency.
+
+Port timing
+-----------
+
+Every port is registered inside the block. The budgets of the func SDC
+count from the mean clock arrival at the registers, with
+BUFx2_ASAP7_75t_L driving every input and 5 fF on every port.
+
+================  ==================================================
+Port group        Budget
+================  ==================================================
+``ingest_*``      305 ps input delay, 305 ps output delay on tready
+``result_*``      240 ps output delay, 240 ps input delay on tready
+``rst_n``         305 ps input delay
+scan ports        305 ps in function, 1,000 ps in scan shift
+================  ==================================================
+
+The table below sets the top's Liberty arcs beside these budgets
+(``scripts/port_budgets.py``, whose output is kept in
+``scripts/port_budgets.rst``). Each arc is read at the slews of the
+budgets' drivers and given for the worst pin of its group. A margin counts
+from the mean insertion delay above and takes off 20 ps of setup or 8 ps
+of hold uncertainty. The flat slack of the same ports on the routed top
+under the hand-off SDC is given in brackets. It is lower on the inputs
+because it also counts the BUFx2 drive and derates the outside launch by
+the block's 5% OCV.
+
+.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R9
+
+   =======================================  ===============  ===============  ===============
+   Figure                                   SS               TT               FF
+   =======================================  ===============  ===============  ===============
+   ``ingest_*`` setup arc, worst            -106.5           -94.1            -83.8
+   ``ingest_*`` hold arc, worst             332.1            238.2            193.9
+   ``result_*`` clock to output, latest     586.1            424.7            333.5
+   ``result_*`` clock to output, earliest   493.3            358.3            281.0
+   Margin on the 305 ps input delay         +66.2 (+21.0)    +156.6 (+124.1)  +204.2 (+177.9)
+   Margin on the 0 ps minimum input delay   +53.4 (+49.8)    +44.5 (+35.6)    +30.8 (+21.6)
+   Margin on the 240 ps output delay        +225.6 (+218.0)  +284.1 (+281.2)  +317.3 (+315.4)
+   Margin on the 0 ps minimum output delay  +91.8 (+95.0)    +59.6 (+61.8)    +40.3 (+42.1)
+   =======================================  ===============  ===============  ===============
+
+The ingest setup margin is smallest at SS, where the worst input
+(``ingest_tdata[61]``) passes ten buffers that hold repair added for FF.
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low and must be held for at least 16
-clock cycles. After each reset the block discards ingest beats up to and
-including the first one with ``tlast``, so a source that was cut
-mid-packet finishes its packet and a source that starts afresh sends a NOP
-first.
+``rst_n`` is synchronous and active low, and it acts only while
+``scan_en`` is low. It must be held low for at least 16 cycles. It takes
+effect in every unit four cycles after it falls at the pin, and
+``ingest_tready`` rises five cycles after it rises. A reset drops the
+groups in flight, and a group whose results were being sent ends without
+``result_tlast``. SRAM contents are kept but count as undefined until they
+are written again.
+
+After each reset the block discards ingest beats up to and including the
+first one with ``ingest_tlast``. A source that was cut in the middle of a
+packet therefore finishes that packet, and a source that starts afresh
+sends a NOP first. The block must also be reset after scan shift, before
+it is used in function.
+
+Scan
+----
+
+There are 16 chains. Chain 2t+k enters at ``scan_in[2t+k]``, passes
+through top flops and through chain k of tile t, and leaves at
+``scan_out[2t+k]``. Counted in the routed netlists (R9 and R5), every
+chain holds 2,190 flops, 855 of them in the tile, except chain 7 with
+2,181. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a full
+load takes 2,190 cycles (21.9 us). The flops invert their data along the
+chains. Chains 4 and 6 pass an odd number of inversions, so they return
+the complement of what was shifted in, and the others return it as it
+went in.
+
+``scan_en`` must be held low throughout function. Sign-off times function
+with it at a constant 0, and its equivalence checks compare the netlists
+with the RTL under that value. ``scan_en`` changes only between shift and
+capture, and layout gave that change ten functional cycles (6.78 ns). Each
+sign-off mode holds ``scan_en`` constant, so this change is not checked at
+sign-off.
+
+Estimates and partial checks
+----------------------------
+
+- SRAM timing is an estimate. The kit's SRAM views are typical only, so
+  every corner uses the same view with a 10% derate each way. This covers
+  every path and model arc through an SRAM. The stream port arcs above pass
+  through none.
+- The top's power and static drop are estimates, because each SRAM counts
+  at 1.2 mW.
+- DRC ran on 287 of the top's 1,431 windows of 10 um (S7) and on 36 of the
+  tile's 40 (S6). The other windows are unchecked.
+- Sign-off's rtl check proves all but 11 of the top's 71,648 compare points
+  (S7). Those 11, in the post-processor's log and scaling stages, rest on
+  20,000 random cycles. The project's own proof of the whole top passes
+  (F3).
+- The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
+  the cells' pins without extracting devices, and it took the SRAMs as
+  black boxes at their LEF pins (S7).
