@@ -65,7 +65,7 @@ def main():
     except OSError as error:
         print(f"FAIL {error}")
         return 1
-    state = f"dirty, {len(changed)} paths differ from it" if changed else "clean"
+    state = f"dirty, {len(changed)} {'path differs' if len(changed) == 1 else 'paths differ'} from it" if changed else "clean"
 
     width = max(len(entry[0]) for entry in entries)
     lines = [
