@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := sinr_tile sinr_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci handoff handoff-bad signoff vectors images clean
+.PHONY: all synth tile top views pictures early check-floorplan check-floorplan-bad check-slack check-slack-bad ci handoff handoff-bad path-excerpts signoff vectors images clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -175,6 +175,16 @@ signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/fin
 	done; \
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report check-floorplan equiv || status=1; \
 	exit $$status
+
+# The three worst setup paths at SS and hold paths at FF of each level's whole sign-off run
+path-excerpts: scripts/path_excerpt.py
+	mkdir -p $(CHECKS_DIR)
+	for level in $(LEVELS); do \
+	  python3 scripts/path_excerpt.py --report $(SIGNOFF_OUT)/$$level/timing/func/SS/setup.rpt \
+	    --title "$$level, setup at SS, mode func" && echo && \
+	  python3 scripts/path_excerpt.py --report $(SIGNOFF_OUT)/$$level/timing/func/FF/hold.rpt \
+	    --title "$$level, hold at FF, mode func" && echo || exit 1; \
+	done > $(CHECKS_DIR)/paths.rst
 
 # What CI runs on every landing
 ci:
