@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Counts a level's clock gates and the share of its registers clocked through one."""
 
-import argparse
 import re
 import sys
 from pathlib import Path
@@ -33,25 +32,10 @@ def clock_root(connections, cells, net):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--clock", default="clk")
-    args = parser.parse_args()
-
-    for path in [args.netlist] + args.liberty:
-        if not Path(path).is_file():
-            print(f"FAIL {args.level}: missing {path}")
-            return 1
-    cells = netlist.read_liberty(args.liberty)
-    modules = netlist.parse(args.netlist)
-    if args.level not in modules:
-        print(f"FAIL {args.level}: no module {args.level} in {args.netlist}")
-        return 1
-    connections = netlist.Connections(modules[args.level], cells)
-    if connections.unknown_cells:
-        print(f"FAIL {args.level}: no Liberty for {sorted(connections.unknown_cells)[:5]}")
+    args = netlist.level_arguments(__doc__).parse_args()
+    cells, connections, error = netlist.load_level(args.level, args.netlist, args.liberty)
+    if error:
+        print(error)
         return 1
 
     gates = {name: 0 for name, (cell, _) in connections.instances.items() if cells[cell]["kind"] == "clock gate"}

@@ -1,7 +1,9 @@
 """Structural Verilog netlists as written by the layout database, one bit per net."""
 
+import argparse
 import gzip
 import re
+from pathlib import Path
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -198,6 +200,45 @@ def port_bits(module, port):
     return [f"{port}[{bit}]" for bit in range(msb, lsb + step, step)]
 
 
+def level_arguments(description):
+    """Command line of a check on one level's netlist."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--clock", default="clk")
+    return parser
+
+
+def load_level(level, netlist_path, liberty):
+    """Liberty cells and the level's connections, or None and a FAIL line."""
+    for path in [netlist_path] + liberty:
+        if not Path(path).is_file():
+            return None, None, f"FAIL {level}: missing {path}"
+    cells = read_liberty(liberty)
+    modules = parse(netlist_path)
+    if level not in modules:
+        return None, None, f"FAIL {level}: no module {level} in {netlist_path}"
+    connections = Connections(modules[level], cells)
+    if connections.unknown_cells:
+        return None, None, f"FAIL {level}: no Liberty for {sorted(connections.unknown_cells)[:5]}"
+    return cells, connections, None
+
+
+def net_finder(module):
+    """Maps each bit net to one name for all the nets that assigns join to it."""
+    parent = {}
+
+    def find(net):
+        while parent.get(net, net) != net:
+            net = parent[net]
+        return net
+
+    for left, right in module.aliases:
+        parent[find(left)] = find(right)
+    return find
+
+
 class Connections:
     """Drivers and loads of each net of a module, its ports included, with assigns merged.
 
@@ -206,15 +247,8 @@ class Connections:
     unknown_cells, because their pins cannot be told apart."""
 
     def __init__(self, module, cells):
-        parent = {}
-
-        def find(net):
-            while parent.get(net, net) != net:
-                net = parent[net]
-            return net
-
-        for left, right in module.aliases:
-            parent[find(left)] = find(right)
+        self.module = module
+        find = net_finder(module)
         self.find = find
         self.drivers = {}
         self.loads = {}

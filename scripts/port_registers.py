@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Holds every signal port of a level to a register on its own side of the pin."""
 
-import argparse
 import re
 import sys
 from pathlib import Path
@@ -21,28 +20,8 @@ EXCEPTIONS = {
 }
 
 
-def cone_ends(connections, cells, net):
-    """Everything a net reaches through any combinational cell: registers, gates, blocks or ports."""
-    ends = set()
-    frontier = [net]
-    seen = set()
-    while frontier:
-        net = frontier.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for end in connections.loads.get(net, []):
-            instance, cell, pin = end
-            if instance == "port" or cell in BLOCKS or cells[cell]["kind"] in ("flop", "clock gate"):
-                ends.add(end)
-            else:
-                frontier.extend(other for label, other in connections.instances[instance][1].items()
-                                if netlist.pin_direction(cells, cell, label) == "output")
-    return ends
-
-
-def follow(connections, cells, net, towards):
-    """Loads (towards "output") or drivers (towards "input") of a net, through buffers and inverters."""
+def follow(connections, cells, net, towards, passes=lambda cell: bool(PASS_THROUGH.match(cell))):
+    """Loads (towards "output") or drivers (towards "input") of a net, through the cells that pass."""
     ends = []
     frontier = [net]
     seen = set()
@@ -54,12 +33,19 @@ def follow(connections, cells, net, towards):
         side = connections.loads if towards == "output" else connections.drivers
         for end in side.get(net, []):
             instance, cell, pin = end
-            if cell and PASS_THROUGH.match(cell):
+            if cell and passes(cell):
                 frontier.extend(other for label, other in connections.instances[instance][1].items()
                                 if netlist.pin_direction(cells, cell, label) == towards)
             else:
                 ends.append(end)
     return ends
+
+
+def cone_ends(connections, cells, net):
+    """Everything a net reaches through any combinational cell: registers, gates, blocks or ports."""
+    def combinational(cell):
+        return cell not in BLOCKS and cells[cell]["kind"] not in ("flop", "clock gate")
+    return set(follow(connections, cells, net, "output", combinational))
 
 
 def reset_source(connections, cells, net):
@@ -117,27 +103,12 @@ def output_driver_ok(end, cells):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--clock", default="clk")
-    args = parser.parse_args()
-
-    for path in [args.netlist] + args.liberty:
-        if not Path(path).is_file():
-            print(f"FAIL {args.level}: missing {path}")
-            return 1
-    cells = netlist.read_liberty(args.liberty)
-    modules = netlist.parse(args.netlist)
-    if args.level not in modules:
-        print(f"FAIL {args.level}: no module {args.level} in {args.netlist}")
+    args = netlist.level_arguments(__doc__).parse_args()
+    cells, connections, error = netlist.load_level(args.level, args.netlist, args.liberty)
+    if error:
+        print(error)
         return 1
-    module = modules[args.level]
-    connections = netlist.Connections(module, cells)
-    if connections.unknown_cells:
-        print(f"FAIL {args.level}: no Liberty for {sorted(connections.unknown_cells)[:5]}")
-        return 1
+    module = connections.module
 
     checked = registered = behind_reset = 0
     exceptions = {}

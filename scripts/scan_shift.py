@@ -32,15 +32,7 @@ class Level:
 
     def __init__(self, module):
         self.module = module
-        parent = {}
-
-        def find(net):
-            while parent.get(net, net) != net:
-                net = parent[net]
-            return net
-
-        for left, right in module.aliases:
-            parent[find(left)] = find(right)
+        find = netlist.net_finder(module)
         self.find = find
         self.loads = {}
         self.outputs = {}
