@@ -5,7 +5,7 @@ Integration notes
 scheduler partition on its south edge. These notes give what the SoC must
 know about the block and provide to it. Port behaviour and packet formats
 are in the interface document, and the runs named here (R for layout, S for
-sign-off) are in ``runs/runs.rst``.
+sign-off, C for a whole sign-off of a clean build) are in ``runs/runs.rst``.
 
 Views
 -----
@@ -16,7 +16,7 @@ file in ``MANIFEST`` with its size, checksum, make target, run and commit.
 ============================================  ==========================================
 File                                          Contents
 ============================================  ==========================================
-``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R9) and the tile (R5)
+``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R12) and the tile (R10)
 ``sinr_top.lef``, ``sinr_tile.lef``           Abstracts
 ``sinr_top.v``, ``sinr_tile.v``               Routed netlists
 ``sinr_top.spef``, ``sinr_tile.spef``         Extracted parasitics
@@ -84,13 +84,14 @@ power and drop figures are kept in this one table.
 ===================================  =========================  =====
 Figure                               Value                      Run
 ===================================  =========================  =====
-Tile power at TT                     3.10 mW                    S6
-Tile static drop, 0.5% share         0.20%                      S6
-Top power at TT, macros included     199.1 mW, estimate         S7
-Top static drop, 2.5% share          0.89% VDD, 1.09% VSS,      S7
+Tile power at TT, full issue rate    16.43 mW                   C2
+Tile static drop, 0.5% share         0.23% VDD, 0.30% VSS       C2
+Top power at TT, macros included     305.2 mW, estimate         C2
+Top static drop, 2.5% share          2.01% VDD, 2.24% VSS,      C2
                                      estimate
 ===================================  =========================  =====
 
+The worst rails of the two levels drop 2.54% together, within the 3%.
 The top's figures count each tile at the power of its own run and each
 SRAM at 1.2 mW, the specification's figure, because the kit's SRAM views
 hold no power.
@@ -100,24 +101,24 @@ Clock
 
 ``clk`` is the only clock, at 1474.56 MHz (678.168 ps) in function and
 100 MHz (10 ns) in scan shift. We measured its insertion delay with OpenSTA
-on the routed top (R9), with propagated clocks, the parasitics of its SPEF
+on the routed top (R12), with propagated clocks, the parasitics of its SPEF
 and the hand-off func SDC, one corner a session
 (``scripts/handoff_clock.tcl``). Each of the 21,383 flops counts midway
 between its early and late arrival, and clock gates and macros are left
 out. The figures count from the input of the tree's first buffer, 2 um
 from the pin, so the BUFx2_ASAP7_75t_L that the SDC puts in front of
 ``clk`` (8.7 ps at FF to 17.5 ps at SS) is not included.
-Sign-off S7 reported 415 ps at SS by its own measure.
+Sign-off C2 reported a mean latency of 447 ps at SS by its own measure, which counts from the port.
 
-.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R9
+.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R12
 
    ======================================  =====  =====  =====
    Figure                                  SS     TT     FF
    ======================================  =====  =====  =====
-   Mean over the registers                 393.5  290.7  232.7
-   Earliest register, early derate         205.3  151.3  120.6
-   Latest register, late derate            472.2  354.7  291.0
-   Slew at ``clk`` from BUFx2_ASAP7_75t_L  42.3   27.9   20.4
+   Mean over the registers                 421.2  315.3  254.5
+   Earliest register, early derate         240.3  183.0  149.1
+   Latest register, late derate            476.3  353.9  286.5
+   Slew at ``clk`` from BUFx2_ASAP7_75t_L  53.4   35.2   25.6
    ======================================  =====  =====  =====
 
 The port budgets count from the mean arrival at the registers, so the SoC
@@ -149,23 +150,24 @@ under the hand-off SDC is given in brackets. It is lower on the inputs
 because it also counts the BUFx2 drive and derates the outside launch by
 the block's 5% OCV.
 
-.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R9
+.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R12
 
    =======================================  ===============  ===============  ===============
    Figure                                   SS               TT               FF
    =======================================  ===============  ===============  ===============
-   ``ingest_*`` setup arc, worst            -106.5           -94.1            -83.8
-   ``ingest_*`` hold arc, worst             332.1            238.2            193.9
-   ``result_*`` clock to output, latest     586.1            424.7            333.5
-   ``result_*`` clock to output, earliest   493.3            358.3            281.0
-   Margin on the 305 ps input delay         +66.2 (+21.0)    +156.6 (+124.1)  +204.2 (+177.9)
-   Margin on the 0 ps minimum input delay   +53.4 (+49.8)    +44.5 (+35.6)    +30.8 (+21.6)
-   Margin on the 240 ps output delay        +225.6 (+218.0)  +284.1 (+281.2)  +317.3 (+315.4)
-   Margin on the 0 ps minimum output delay  +91.8 (+95.0)    +59.6 (+61.8)    +40.3 (+42.1)
+   ``ingest_*`` setup arc, worst            -199.2           -162.7           -138.4
+   ``ingest_*`` hold arc, worst             367.1            275.4            225.3
+   ``result_*`` clock to output, latest     686.3            493.5            384.7
+   ``result_*`` clock to output, earliest   521.0            386.5            307.0
+   Margin on the 305 ps input delay         +131.2 (+74.7)   +200.6 (+162.6)  +237.1 (+209.4)
+   Margin on the 0 ps minimum input delay   +46.1 (+42.7)    +31.9 (+26.4)    +21.2 (+16.6)
+   Margin on the 240 ps output delay        +153.1 (+144.3)  +240.0 (+234.6)  +287.9 (+284.0)
+   Margin on the 0 ps minimum output delay  +91.8 (+99.9)    +63.2 (+69.2)    +44.5 (+49.7)
    =======================================  ===============  ===============  ===============
 
-The ingest setup margin is smallest at SS, where the worst input
-(``ingest_tdata[61]``) passes ten buffers that hold repair added for FF.
+The smallest margin is hold on the ingest inputs at FF, +16.6 ps flat
+against the 0 ps minimum input delay, and the smallest setup margin is on
+the ingest inputs at SS (+74.7 ps flat).
 
 Reset
 -----
@@ -189,13 +191,13 @@ Scan
 
 There are 16 chains. Chain 2t+k enters at ``scan_in[2t+k]``, passes
 through top flops and through chain k of tile t, and leaves at
-``scan_out[2t+k]``. Counted in the routed netlists (R9 and R5), every
+``scan_out[2t+k]``. Counted in the routed netlists (R12 and R10), every
 chain holds 2,190 flops, 855 of them in the tile, except chain 7 with
 2,181. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a full
 load takes 2,190 cycles (21.9 us). The flops invert their data along the
-chains. Chains 4 and 6 pass an odd number of inversions, so they return
-the complement of what was shifted in, and the others return it as it
-went in.
+chains. Chains 4, 9, 11 and 14 pass an odd number of inversions, so they
+return the complement of what was shifted in, and the others return it as
+it went in. The layout decides this, so it can change with each layout.
 
 ``scan_en`` must be held low throughout function. Sign-off times function
 with it at a constant 0, and its equivalence checks compare the netlists
@@ -213,12 +215,12 @@ Estimates and partial checks
   through none.
 - The top's power and static drop are estimates, because each SRAM counts
   at 1.2 mW.
-- DRC ran on 287 of the top's 1,431 windows of 10 um (S7) and on 36 of the
-  tile's 40 (S6). The other windows are unchecked.
-- Sign-off's rtl check proves all but 11 of the top's 71,648 compare points
-  (S7). Those 11, in the post-processor's log and scaling stages, rest on
-  20,000 random cycles. The project's own proof of the whole top passes
-  (F3).
+- DRC ran on 287 of the top's 1,431 windows of 10 um and on 36 of the
+  tile's 40 (C2). The other windows are unchecked.
+- Sign-off's rtl check leaves 11 of the top's 71,648 compare points (the
+  post-processor's scaling stage) and 885 of the tile's 5,236 (the power
+  unit's products) to 20,000 random cycles (C2). The project's own proofs
+  of both levels pass in the same run.
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
-  black boxes at their LEF pins (S7).
+  black boxes at their LEF pins (C2).

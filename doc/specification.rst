@@ -632,7 +632,7 @@ of the SoC.
 
 Because the drops of the two levels add, the 3% static limit is split as 0.5%
 in the tile and 2.5% in the top, with 1.2 mW for each SRAM. A tile draws
-16.4 mW at TT at the full issue rate (C1), so the tile array draws about
+16.4 mW at TT at the full issue rate (C2), so the tile array draws about
 4.1 W/mm2 over its outline. The top's grid over the array carries most of the
 drop, which is why it gets the larger share, the 50 um source pitch and wide
 M8 and M9 straps. At the tile's first M5 pitch of 5.4 um the tile alone
@@ -682,9 +682,9 @@ file.
 Sizes and margins
 -----------------
 
-The figures here are measured on the clean-build layouts of commit CLEAN_COMMIT
-(tile layout R10, top layout R12, sign-off run C1 in the run records) unless a
-row names another run. Paths and power that involve the SRAMs rest on the
+The figures here are measured on the layouts that a clean build of commit
+67cadb8 made (tile layout R10, top layout R12, sign-off run C2 in the run
+records) unless a row names another run. Paths and power that involve the SRAMs rest on the
 kit's typical-only views, so those figures are estimates.
 
 .. list-table:: Cells
@@ -705,8 +705,8 @@ kit's typical-only views, so those figures are estimates.
      - 8 x 16,181 + 61,854 = 191,302 cells without fill and taps.
    * - Power at TT
      - A tile draws 16.4 mW at the full issue rate (tile ``test=workload``,
-       C1). The top draws TOP_MW mW on the throughput workload with the eight
-       tiles counted at that figure and 1.2 mW for each SRAM (C1).
+       C2). The top draws 305.2 mW on the throughput workload with the eight
+       tiles counted at that figure and 1.2 mW for each SRAM (C2).
 
 The plan's estimate of 37,000 cells a tile did not hold. Synthesis maps the
 lane products and sums onto 2,274 full adders and many compound AO and OA

@@ -196,3 +196,9 @@ this table explain the runs that changed the design or the flow.
    * - L1
      - ``make loop-report`` on R5 and R9 (``accumulator_loops.txt``)
      - PASS: 20 worst loop paths per instance, +71.9 to +78.3 ps, depth 14 to 15; the bad case (period cut to 578.168 ps) fails as it must
+   * - C1
+     - ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from a fresh clone of 82c117d, empty build folder
+     - stopped: the tile failed the rebuilt check alone (its views were never built), 26 checks passed (``clean_build.rst``)
+   * - C2
+     - the same on 67cadb8, 55 min 51 s
+     - SIGNOFF PASS at both levels, own scripts pass, R10 and R12 rebuilt byte for byte; setup tile +27.9, top +24.7, hold +8.1 and +8.1 (FF), 16.43 and 305.2 mW, IR tile 0.30%, top 2.24% (``clean_build.rst``)

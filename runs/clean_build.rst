@@ -1,0 +1,158 @@
+Clean-build sign-off
+====================
+
+We ran ``make signoff THREADS=12`` in a fresh clone with an empty build
+folder, so that every level was synthesized, laid out, signed off and
+checked from the checkout alone. Each run used its own clone under the
+scratch disk.
+
+C1: views missing
+-----------------
+
+The first run (commit 82c117d, ``SIGNOFF_ARGS=--record``) built both levels
+to GDS and then failed the tile's whole sign-off on one check alone::
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.built: there is no file build/sinr_tile/views/sinr_tile.lef
+   SIGNOFF FAIL sinr_tile (not signed off): 26 passed; failed: rebuilt; ...
+
+Sign-off holds the committed tile views to views built afresh, and
+``make signoff`` never built them. It now depends on
+``build/sinr_tile/views/done``. The run was stopped during the top's
+sign-off.
+
+C2: both levels signed off
+--------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on commit 67cadb8, from a
+fresh clone with an empty build folder.
+
+======================  ====================================================
+Item                    Result
+======================  ====================================================
+Wall time               55 min 51 s, layout of both levels about 13 min
+Peak memory             14.5 GB in one process (the top's sign-off); the
+                        machine's used memory peaked at 28.7 GB with other
+                        work beside it
+Layouts                 tile R10 and top R12 again, byte for byte (DEF and
+                        GDS compared with the working build)
+Tile                    ``SIGNOFF PASS sinr_tile: 27 passed; not applicable:
+                        lock, frozen, macros, antenna, levels, faults,
+                        record``
+Top                     ``SIGNOFF PASS sinr_top: 29 passed; not applicable:
+                        lock, frozen, antenna, faults, record``
+Own scripts             all passed, each failing case failed as it must
+======================  ====================================================
+
+The lock check had nothing to compare in the clone, whose folder has no
+locked limits beside it. In the working checkout it passed (S8). The
+record check wrote the figures into ``runs/signoff.csv`` instead of
+comparing them, which ``--record`` asks for.
+
+.. list-table:: Figures of C2
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Setup at SS (ps)
+     - +27.9
+     - +24.7
+   * - Hold at SS / FF (ps)
+     - +21.4 / +8.1
+     - +25.5 / +8.1
+   * - Scan shift setup at SS (ns)
+     - +8.88
+     - +8.67
+   * - Clock latency at SS, skew, port skew (ps)
+     - 184, 6.2, 2.5
+     - 447, 48.6, 21.1
+   * - Power at TT (mW)
+     - 16.43 (tile workload)
+     - 305.2 (top workload), an estimate since each SRAM counts 1.2 mW
+   * - Static drop VDD / VSS (% of 0.7 V)
+     - 0.23 / 0.30 (share 0.5)
+     - 2.01 / 2.24 (share 2.5)
+   * - Cells from synthesis
+     - 15,119
+     - 44,274 (sign-off's count, buffers and ties aside)
+   * - Die area (um2)
+     - 3,415.3 (goal 3,416)
+     - 136,675 (goal 136,675)
+   * - Throughput
+     -
+     - 1,152 cycles for 8 chunks, 144 a chunk (goal 144)
+
+The worst drop of either rail is 0.30% in the tile and 2.24% in the top,
+2.54% together against the 3% that the two levels share.
+
+The own scripts in the same run: stage slack (tile WNS +22.1 ps, top
++6.2 ps at the flow's final stage), scan shift through all 2 and 16 chains,
+reset to known outputs, SLVT 27.0% tile, 3.1% top, 19.3% design, flat
+timing of the loops and tile pins at SS and FF, port slack, port
+registers, clock gating, clock report, floorplan, and equivalence of both
+final netlists with the RTL (top in 74 s).
+
+Paths
+~~~~~
+
+The three worst paths of each level at its limiting corner, from C2's
+timing reports (``make path-excerpts``, ``scripts/path_excerpt.py``). Depth
+counts the cells between the two flops. The worst hold paths are scan
+hops, which repair leaves at the 8 ps uncertainty plus a little.
+
+.. table:: sinr_tile, setup at SS, mode func (run C2)
+
+   ==========  =================================  ============================================  ============  =============  =====
+   Slack (ps)  Startpoint                         Endpoint                                      Arrival (ps)  Required (ps)  Depth
+   ==========  =================================  ============================================  ============  =============  =====
+   +27.9       ``u_operands.in_w[24]$_DFF_P_``    ``u_product.product_iq_high[0][21]$_DFF_P_``  793.5         821.4          16
+   +27.9       ``u_power.rounded_im[3]$_DFF_P_``  ``u_power.power[29]$_DFF_P_``                 793.6         821.4          16
+   +28.5       ``u_power.rounded_im[5]$_DFF_P_``  ``u_power.power[28]$_DFF_P_``                 787.2         815.7          17
+   ==========  =================================  ============================================  ============  =============  =====
+
+.. table:: sinr_tile, hold at FF, mode func (run C2)
+
+   ==========  ===============================  ===============================  ============  =============  =====
+   Slack (ps)  Startpoint                       Endpoint                         Arrival (ps)  Required (ps)  Depth
+   ==========  ===============================  ===============================  ============  =============  =====
+   +8.1        ``u_operands.in_w[91]$_DFF_P_``  ``u_operands.in_w[94]$_DFF_P_``  120.6         112.6          0
+   +8.6        ``u_operands.in_w[59]$_DFF_P_``  ``u_operands.in_w[61]$_DFF_P_``  122.1         113.5          0
+   +8.9        ``u_operands.in_w[42]$_DFF_P_``  ``u_operands.in_w[46]$_DFF_P_``  122.9         114.0          0
+   ==========  ===============================  ===============================  ============  =============  =====
+
+.. table:: sinr_top, setup at SS, mode func (run C2)
+
+   ==========  ===============================================  ===========================================  ============  =============  =====
+   Slack (ps)  Startpoint                                       Endpoint                                     Arrival (ps)  Required (ps)  Depth
+   ==========  ===============================================  ===========================================  ============  =============  =====
+   +24.7       ``u_read_sequencer.last_layer[1]$_SDFFE_PP0P_``  ``u_read_sequencer.users[19]$_SDFFE_PP0P_``  1047.6        1072.2         16
+   +25.7       ``u_feeder2.next_pc_slice[0]$_SDFF_PP0_``        ``u_feeder2.op_w[56]$_DFF_P_``               1056.0        1081.7         9
+   +26.7       ``u_read_sequencer.last_layer[1]$_SDFFE_PP0P_``  ``u_read_sequencer.users[17]$_SDFFE_PP0P_``  1045.4        1072.1         16
+   ==========  ===============================================  ===========================================  ============  =============  =====
+
+.. table:: sinr_top, hold at FF, mode func (run C2)
+
+   ==========  =========================================================  ==========================================================  ============  =============  =====
+   Slack (ps)  Startpoint                                                 Endpoint                                                    Arrival (ps)  Required (ps)  Depth
+   ==========  =========================================================  ==========================================================  ============  =============  =====
+   +8.1        ``u_post_processor.u_leakage_delay.stages[3][5]$_DFF_P_``  ``u_post_processor.u_leakage_delay.stages[4][15]$_DFF_P_``  269.1         261.0          0
+   +8.1        ``u_result_port.g_entry[6].stored[9]$_DFF_P_``             ``u_result_port.g_entry[6].stored[11]$_DFF_P_``             277.6         269.5          0
+   +9.0        ``u_feeder0.precoder_b_word[14]$_DFF_P_``                  ``u_feeder0.precoder_b_word[151]$_DFF_P_``                  278.5         269.5          0
+   ==========  =========================================================  ==========================================================  ============  =============  =====
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- DRC drew 287 of the top's 1,431 windows and 36 of the tile's 40.
+- The rtl check left 11 of the top's 71,648 compare points (the
+  post-processor's ``scaled_s21``) and 885 of the tile's 5,236 (the power
+  unit's products) to 20,000 random cycles. The project's own equivalence
+  proofs of both levels passed in the same run.
+- LVS traced the GDS's metal and vias to the cells' pins, since the kit has
+  no LVS deck, and took the SRAMs as black boxes at their LEF pins.
+- SRAM timing and power come from the kit's typical-only views.
+
+signoff/pending holds no row: nothing failed.
+
+RELEASE
