@@ -21,8 +21,8 @@
     "data": ["tests/cases"],
     "plusargs": ["+test=saturation", "+test=random", "+test=reset", "+test=workload"]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/specification.rst",
+  "model": "model/sinr_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {"config": "flow/sinr_tile/config.mk", "sdc": ["constraints/sinr_tile.flow.sdc"]},

@@ -51,8 +51,8 @@
       "+test=framing"
     ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/specification.rst",
+  "model": "model/sinr_model.py",
   "macros": ["fakeram_256x128", "fakeram7_64x256", "sinr_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/sinr_top/config.mk", "sdc": ["constraints/sinr_top.flow.sdc"]},
