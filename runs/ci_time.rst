@@ -28,3 +28,8 @@ After the re-stitched top and the moved SRAM branches (run R9), the same
 ``bash .ci/run`` on a fresh clone of the commit that was signed off
 (S6, S7), with an empty HOME and no other whole run beside it, passed in
 25 min 31 s, and its top DEF was byte-identical to R9's.
+
+For release 1.0 the same ``bash .ci/run`` on a fresh clone of commit
+8e7cf0e, with an empty HOME, passed in 33 min 8 s. It ran at a lower
+priority beside the release run C3, and it now also runs the port,
+clock-gating and loop-report checks with their failing cases.
