@@ -155,4 +155,56 @@ What was not checked
 
 signoff/pending holds no row: nothing failed.
 
-RELEASE
+C3: release 1.0
+---------------
+
+``make signoff THREADS=12`` on commit 8e7cf0e, from a fresh clone with an
+empty build folder, then ``make handoff``, ``make loop-report`` and
+``make path-excerpts`` in the same clone. This time the record check
+compared the figures with C2's in ``runs/signoff.csv`` and passed.
+
+======================  ====================================================
+Item                    Result
+======================  ====================================================
+Wall time               ``make signoff`` 60 min 14 s, ``make handoff``
+                        14 min 26 s; CI ran beside the sign-off at a lower
+                        priority
+Peak memory             14.5 GB in one process; 28.6 GB used on the machine
+Layouts                 R10 and R12 again, DEF and GDS equal to C2's
+Tile                    ``SIGNOFF PASS sinr_tile: 28 passed; not applicable:
+                        lock, frozen, macros, antenna, levels, faults``
+Top                     ``SIGNOFF PASS sinr_top: 30 passed; not applicable:
+                        lock, frozen, antenna, faults``
+Own scripts             all passed, each failing case failed as it must
+Figures                 those of C2, to the digit
+Loop report             20 paths per instance, +71.5 to +78.0 ps, depth 14
+                        to 15, 7 SLVT and 38 LVT cells over the 20 paths
+                        (``accumulator_loops.txt``)
+======================  ====================================================
+
+The manifest that ``make handoff`` wrote (sizes in bytes, checksums cut
+short here; every file was made at commit 8e7cf0e, tree clean):
+
+=========================  =========  ========  =================================
+File                       Bytes      sha256    Made by
+=========================  =========  ========  =================================
+sinr_top.gds               142449064  43ccd9b8  build/sinr_top/final.gds, R12
+sinr_top.v                 16868183   a4868610  build/sinr_top/final.v, R12
+sinr_top.spef              68885330   6cc7150b  build/sinr_top/final.spef, R12
+sinr_top.lef               63621      d6fdda10  build/sinr_top/views/done, R12
+sinr_top_SS.lib            1011457    753151b0  build/sinr_top/views/done, R12
+sinr_top_TT.lib            1020858    ea8da677  build/sinr_top/views/done, R12
+sinr_top_FF.lib            1018475    bd182c4a  build/sinr_top/views/done, R12
+sinr_top.func.sdc          188313     40dfc5be  the func SDC resolved on R12
+sinr_top.scan_shift.sdc    178994     15241600  the scan_shift SDC resolved on R12
+sinr_tile.gds              20276096   beb15793  build/sinr_tile/final.gds, R10
+sinr_tile.v                2483346    f61d98c8  build/sinr_tile/final.v, R10
+sinr_tile.spef             10657198   f54e66ee  build/sinr_tile/final.spef, R10
+sinr_tile.lef              56240      b4a8bc7c  build/sinr_tile/views/done, R10
+sinr_tile_SS.lib           1070033    2105c116  build/sinr_tile/views/done, R10
+sinr_tile_TT.lib           1039827    a3fbd366  build/sinr_tile/views/done, R10
+sinr_tile_FF.lib           1009972    491c000c  build/sinr_tile/views/done, R10
+=========================  =========  ========  =================================
+
+The hand-off's clock and port tables, which the integration notes carry,
+came out equal to those of the working build of the same layouts.

@@ -202,3 +202,6 @@ this table explain the runs that changed the design or the flow.
    * - C2
      - the same on 67cadb8, 55 min 51 s
      - SIGNOFF PASS at both levels, own scripts pass, R10 and R12 rebuilt byte for byte; setup tile +27.9, top +24.7, hold +8.1 and +8.1 (FF), 16.43 and 305.2 mW, IR tile 0.30%, top 2.24% (``clean_build.rst``)
+   * - C3
+     - release 1.0: ``make signoff THREADS=12`` from a fresh clone of 8e7cf0e, then ``make handoff``, ``make loop-report``, ``make path-excerpts``; 60 min 14 s and 14 min 26 s
+     - SIGNOFF PASS at both levels with the record check comparing against C2, figures equal to C2's, own scripts pass, hand-off of 16 files with its manifest, loop report +71.5 to +78.0 ps (``clean_build.rst``)
