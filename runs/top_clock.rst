@@ -105,3 +105,10 @@ tile as a Liberty block, on the same endpoints, at FF: hold on ``op_*`` is
 +16.1 ps at worst flat (u_tile7) against +15.7 ps through the views, and
 within 0.5 ps on every instance. The views were written without a driving
 cell on ``clk``, one corner a session.
+
+Routed repair behind ``ROUTED_REPAIR_TCL``: the top's routing hook called
+the router's own repair command from ``flow/``. That call moved into
+``tools/`` unchanged, and the top was routed again from R9's clock-tree
+database with it. The routed DEF came out byte-identical to R9's, so setup
+and hold at SS and FF are those of R9 to the digit (global route +12.60 ps
+setup and +9.10 ps hold, the same log lines before and after).
