@@ -33,3 +33,5 @@ For release 1.0 the same ``bash .ci/run`` on a fresh clone of commit
 8e7cf0e, with an empty HOME, passed in 33 min 8 s. It ran at a lower
 priority beside the release run C3, and it now also runs the port,
 clock-gating and loop-report checks with their failing cases.
+On the last commit of that landing (41583ea), alone on the machine, it
+passed in 24 min 1 s.
