@@ -31,11 +31,13 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # DFFHQx4 has no scan twin, and the scan flops go in only after the floorplan.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7* DFFLQ*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
 
-# Repair on routed wires, which a level's routing hook may call
+# Repair on routed wires, which a level's routing hook may call, and the
+# hold repair of the clock-tree and routing stages
 ROUTED_REPAIR_TCL := tools/routed_repair.tcl
+HOLD_REPAIR_TCL := tools/hold_repair.tcl
 
 # Read by every layout stage
-export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF ROUTED_REPAIR_TCL
+export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF ROUTED_REPAIR_TCL HOLD_REPAIR_TCL
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
