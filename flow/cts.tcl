@@ -12,6 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
 source $::env(BACKEND_TCL)
+source $::env(HOLD_REPAIR_TCL)
 
 # Cells that drive nothing
 # The scan stitch takes scan_out off the buffers that tied it low in the RTL,
@@ -57,10 +58,13 @@ if {[llength [info procs before_hold_repair]]} {
 if {![info exists hold_repair_options]} {
     set hold_repair_options {}
 }
+# Tree database before hold repair, for the hold tables
+write_db [file rootname $::env(STAGE_OUT)].tree.odb
+
 if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
 }
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $setup_margin $hold_margin $hold_repair_options
 if {[info exists hold_cells]} {
     set_dont_use $hold_cells
 }

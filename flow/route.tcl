@@ -12,6 +12,7 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 source $::env(BACKEND_TCL)
+source $::env(HOLD_REPAIR_TCL)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $clock_layers
 set stage [file rootname $::env(STAGE_OUT)]
 
@@ -35,7 +36,7 @@ if {![info exists hold_repair_options]} {
 if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
 }
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $setup_margin $hold_margin $hold_repair_options
 if {[info exists hold_cells]} {
     set_dont_use $hold_cells
 }
@@ -43,6 +44,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement
+write_db $stage.global.odb
 
 # Timing at global route
 estimate_parasitics -global_routing
@@ -60,7 +62,6 @@ puts "global route: setup [format %.2f $setup_slack] ps, hold [format %.2f $hold
 # Detailed routing is not started on a placement that misses timing by more
 # than the router will give back.
 if {$setup_slack < $route_least_setup || $hold_slack < $route_least_hold} {
-    write_db $stage.global.odb
     error "timing at global route misses the start limits ($route_least_setup ps setup, $route_least_hold ps hold)"
 }
 

@@ -11,8 +11,12 @@ set cts_cluster_size 24
 set cts_cluster_diameter 30
 
 # Repair after the tree, at SS for setup and FF for hold
+# The hold margin covers the largest drop in hold slack at FF, from the
+# global-route estimate to extracted sign-off, seen on the endpoints within
+# 16 ps of failing (2.8 ps, see Sizes and margins). The repair pads no
+# endpoint that meets it.
 set setup_margin 10
-set hold_margin 8
+set hold_margin 2.8
 
 # Routing
 set clock_layers M4-M6

@@ -13,8 +13,13 @@ source flow/sinr_top/clock_plan.tcl
 source flow/scan_restitch.tcl
 
 # Repair after the tree, at SS for setup and at SS and FF for hold
+# The hold margin covers the largest drop in hold slack at FF, from the
+# global-route estimate to extracted sign-off, seen on the endpoints within
+# 16 ps of failing (3.1 ps, see Sizes and margins). The repair pads no
+# endpoint that meets it. In R12 it padded those too, and most hold cells
+# ended on paths with 40 ps or more of hold slack at sign-off.
 set setup_margin 10
-set hold_margin 8
+set hold_margin 3.1
 
 # Scan shift paths between neighbours on different gated branches miss hold
 # by up to 45 ps before repair, and there are about 3,500 of them at FF. The
