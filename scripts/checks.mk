@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: hold-tables hold-cells hold-cells-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR := build/checks
 # Layout stage that the checks read, the last one built
@@ -240,3 +240,43 @@ check-port-slack-bad: scripts/port_slack.tcl
 	  echo "port slack passed op_* at a 700 ps input delay"; exit 1; \
 	fi
 	grep "^FAIL sinr_tile op_\*: setup slack -" $(PORT_SLACK_BAD_DIR)/op_budget_700.log
+
+# Hold tables of a level: paths at FF after the tree and before hold repair,
+# after each stage's repair, and on sign-off's extracted parasitics
+HOLD_LEVEL ?= sinr_top
+HOLD_SPEF ?= $(SIGNOFF_OUT)/$(HOLD_LEVEL)/parasitics/FF.spef
+HOLD_RUN ?= this build
+HOLD_DIR = $(CHECKS_DIR)/hold/$(HOLD_LEVEL)
+hold_paths = $(call level_env,$(HOLD_LEVEL)) $(call backend_env,$(HOLD_LEVEL)) HOLD_CORNER=FF \
+	HOLD_DB=build/$(HOLD_LEVEL)/$(1) HOLD_PARASITICS=$(2) HOLD_SLACK_LIMIT=$(3) HOLD_OUT=$(HOLD_DIR)/$(4).csv \
+	$(CHECK_STA) -log $(HOLD_DIR)/$(4).log scripts/hold_paths.tcl > /dev/null 2>&1 \
+	|| { tail -5 $(HOLD_DIR)/$(4).log; exit 1; }
+
+hold-tables: scripts/hold_paths.tcl scripts/hold_tables.py
+	mkdir -p $(HOLD_DIR)
+	$(call hold_paths,7_cts.tree.odb,placement,16,tree)
+	$(call hold_paths,7_cts.odb,placement,2000,cts)
+	$(call hold_paths,8_route.global.odb,global_routing,2000,global)
+	$(call hold_paths,final.odb,$(HOLD_SPEF),2000,signoff)
+	python3 scripts/hold_tables.py --run "$(HOLD_RUN)" \
+	  --margin $$(sed -n 's/^set hold_margin //p' $(BACKEND_TCL_$(HOLD_LEVEL))) \
+	  --tree $(HOLD_DIR)/tree.csv --stage "after the tree=$(HOLD_DIR)/cts.csv" \
+	  --stage "global route=$(HOLD_DIR)/global.csv" --signoff $(HOLD_DIR)/signoff.csv > $(HOLD_DIR)/tables.rst
+	cat $(HOLD_DIR)/tables.rst
+
+# Hold cells of each level after the tree, at global route and routed; the
+# routed top must hold at most HOLD_CELLS_TOP
+HOLD_CELLS_TOP ?= 1500
+hold-cells: scripts/hold_cells.py
+	for level in $(LEVELS); do \
+	  for stage in 7_cts 8_route final; do \
+	    python3 scripts/hold_cells.py --def build/$$level/$$stage.def --stage "$$level $$stage" \
+	      $$([ $$level.$$stage = sinr_top.final ] && echo --max $(HOLD_CELLS_TOP)) || exit 1; \
+	  done; \
+	done
+
+# The count must refuse a routed top over its limit
+hold-cells-bad: scripts/hold_cells.py
+	if python3 scripts/hold_cells.py --def build/sinr_top/final.def --stage "sinr_top final" --max 10; then \
+	  echo "hold cell count passed a top over its limit"; exit 1; \
+	fi

@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+"""Hold cells of a layout DEF, by cell type, against an upper limit."""
+
+import argparse
+import collections
+import re
+import sys
+
+
+def components(path):
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"FAIL {path}: no COMPONENTS section")
+    entries = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
+    if len(entries) != int(section.group(1)):
+        sys.exit(f"FAIL {path}: {len(entries)} components read of {section.group(1)}")
+    return entries
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--stage", required=True, help="name of the stage, for the report")
+    parser.add_argument("--max", type=int, help="most hold cells allowed")
+    args = parser.parse_args()
+
+    # Hold repair names its cells hold<N>
+    counts = collections.Counter(master for name, master in components(args.def_path) if re.fullmatch(r"hold\d+", name))
+    total = sum(counts.values())
+    types = ", ".join(f"{master} {count}" for master, count in sorted(counts.items(), key=lambda item: -item[1]))
+    print(f"{args.stage}: {total} hold cells ({types or 'none'})")
+    if args.max is not None and total > args.max:
+        print(f"FAIL {args.stage}: {total} hold cells, more than {args.max}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
