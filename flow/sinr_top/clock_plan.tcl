@@ -1,17 +1,20 @@
 # sinr_top clock structure around the tree builder
 
 set sram_masters {fakeram_256x128 fakeram7_64x256}
-set sram_clock_lead 60
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_neighbour_radius 40
 set sram_branch_reach 100
-set sram_branch_delay 32
-# A branch that comes out more than sram_lead_tolerance short of the lead
-# is moved once, to a tap chosen with its own measured delay, which changes
-# by about sram_branch_delay_per_um for each um of distance to the tap
-# (a fit over the 24 branches of one run).
-set sram_lead_tolerance 20
-set sram_branch_delay_per_um 0.3
+
+# Lead of an SRAM clock over the registers around it (ps). At FF it meets the
+# macro's 50 ps input hold. At SS the read data's hold binds instead: the
+# data come 196 ps after the clock (218 ps derated by 0.9), and in R13 a lead
+# of 146 ps missed hold at SS by 30 ps, so the SS lead is aimed well short of
+# 116 ps.
+set sram_clock_lead {SS 90 FF 60}
+
+# Branch delay assumed for the first choice of tap (ps); the second choice
+# uses each branch's measured delay
+set macro_branch_delay {SS 50 FF 32}
 
 proc sram_instances {} {
     set found {}
@@ -76,7 +79,7 @@ proc neighbour_arrival {x y corner} {
 # The tree builder would put the 24 SRAMs on one macro tree with the tiles,
 # well ahead of the registers around them. We take their clock pins off
 # before the tree and hang each on the register tree afterwards, through a
-# buffer of its own, at the tap whose arrival at FF puts the macro
+# buffer of its own, at the tap whose arrivals at SS and FF put the macro
 # sram_clock_lead ahead of the registers within sram_neighbour_radius. The
 # tiles stay on the tree, which drives their clock pins early by the
 # insertion delay that their views give.
@@ -96,15 +99,10 @@ proc detach_sram_clocks {} {
     }
 }
 
-proc attach_sram_clocks {} {
-    set block [ord::get_db_block]
-    set microns [$block getDbUnitsPerMicron]
-    set clock_net [[$block findBTerm clk] getNet]
-    estimate_parasitics -placement
-
-    # Inputs of the ungated tree's buffers, with their places and arrivals
-    set taps {}
-    set queue [list $clock_net]
+# Inputs of the buffers in the ungated tree, with their places
+proc ungated_tree_inputs {} {
+    set inputs {}
+    set queue [list [[[ord::get_db_block] findBTerm clk] getNet]]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
@@ -113,7 +111,7 @@ proc attach_sram_clocks {} {
             if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
                 continue
             }
-            lappend taps [list $net [$inst getName]/A [clock_arrival [$inst getName]/A FF] {*}[pin_xy $iterm]]
+            lappend inputs [list $net [$inst getName]/A {*}[pin_xy $iterm]]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend queue [$output getNet]
@@ -121,126 +119,134 @@ proc attach_sram_clocks {} {
             }
         }
     }
-    puts "clock plan: [llength $taps] buffer inputs in the ungated tree"
+    return $inputs
+}
 
+# Clock branches of macros: each macro clock pin gets a buffer of its own,
+# fed from the tree buffer whose arrivals at SS and FF, with the branch's
+# delay, come closest to the leads asked of it over the registers within
+# radius. A net feeds at most two branches, so that no upper net gets long
+# stubs. The first choice assumes macro_branch_delay; the second uses each
+# branch's measured delay.
+proc attach_macro_clocks {label macros buffer_master radius reach} {
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set corners {SS FF}
+    set saved $::sram_neighbour_radius
+    set ::sram_neighbour_radius $radius
+    estimate_parasitics -placement
     collect_registers
 
-    # A buffer for each SRAM, fed from the net that gives the lead
-    set buffer_master [[ord::get_db] findMaster $::sram_clock_buffer]
+    set inputs {}
+    foreach entry [ungated_tree_inputs] {
+        lassign $entry net pin x y
+        lappend inputs [list $net $x $y [lmap corner $corners {clock_arrival $pin $corner}]]
+    }
+    puts "clock plan: [llength $inputs] buffer inputs in the ungated tree"
+
+    # Arrivals each macro clock pin should have
+    set targets {}
+    foreach entry $macros {
+        lassign $entry inst pin leads
+        lassign [pin_xy [$inst findITerm $pin]] x y
+        set goal {}
+        set neighbours {}
+        foreach corner $corners {
+            set arrival [lindex [neighbour_arrival $x $y $corner] 0]
+            lappend neighbours $arrival
+            lappend goal [expr {$arrival - [dict get $leads $corner]}]
+        }
+        lappend targets [list $inst $pin $x $y $goal $neighbours $leads]
+    }
+
+    set delays [dict create]
+    foreach entry $targets {
+        dict set delays [[lindex $entry 0] getName] [lmap corner $corners {dict get $::macro_branch_delay $corner}]
+    }
     set index 0
-    set plan {}
-    set branches [dict create]
-    foreach inst [sram_instances] {
-        set sram_pin [$inst findITerm clk]
-        lassign [pin_xy $sram_pin] x y
-
-        lassign [neighbour_arrival $x $y FF] neighbours count
-        set target [expr {$neighbours - $::sram_clock_lead}]
-
-        # The branch buffer with its wire takes about sram_branch_delay at FF
-        # (36 to 44 ps with BUFx4 in the first trial). A net
-        # takes at most two branches, so that no upper net gets long stubs.
-        set best ""
-        set best_cost 1e9
-        foreach entry $taps {
-            lassign $entry net pin arrival px py
-            set reach [expr {(abs($px - $x) + abs($py - $y)) / double($microns)}]
-            if {$reach > $::sram_branch_reach || [dict exists $branches $net] && [dict get $branches $net] >= 2} {
-                continue
+    set buffers [dict create]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set branches [dict create]
+        foreach entry $targets {
+            lassign $entry inst pin x y goal
+            set name [$inst getName]
+            set best ""
+            set best_cost 1e9
+            foreach input $inputs {
+                lassign $input net px py arrivals
+                set distance [expr {(abs($px - $x) + abs($py - $y)) / double($microns)}]
+                if {$distance > $reach || [dict exists $branches $net] && [dict get $branches $net] >= 2} {
+                    continue
+                }
+                set cost [expr {0.2 * $distance}]
+                foreach arrival $arrivals delay [dict get $delays $name] wanted $goal {
+                    set cost [expr {$cost + abs($arrival + $delay - $wanted)}]
+                }
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $net
+                }
             }
-            set cost [expr {abs($arrival + $::sram_branch_delay - $target) + 0.2 * $reach}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $net $arrival $reach]
+            if {$best eq ""} {
+                error "no tree buffer within $reach um of $name"
             }
+            dict incr branches $best
+            if {![dict exists $buffers $name]} {
+                set buffer [odb::dbInst_create $block $master ${label}_clock_buffer_$index]
+                set branch [odb::dbNet_create $block ${label}_clock_$index]
+                $branch setSigType CLOCK
+                [$buffer findITerm Y] connect $branch
+                [$inst findITerm $pin] connect $branch
+                $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+                $buffer setPlacementStatus PLACED
+                dict set buffers $name [$buffer getName]
+                incr index
+            } else {
+                set buffer [$block findInst [dict get $buffers $name]]
+                unset_dont_touch [get_cells [$buffer getName]]
+                [$buffer findITerm A] disconnect
+            }
+            [$buffer findITerm A] connect $best
+            set_dont_touch [get_cells [$buffer getName]]
         }
-        if {$best eq ""} {
-            error "no tree buffer within $::sram_branch_reach um of [$inst getName]"
+        detailed_placement
+        estimate_parasitics -placement
+        foreach entry $targets {
+            lassign $entry inst pin
+            set name [$inst getName]
+            set buffer [dict get $buffers $name]
+            dict set delays $name [lmap corner $corners {expr {[clock_arrival $name/$pin $corner] - [clock_arrival $buffer/A $corner]}}]
         }
-        dict incr branches [lindex $best 0]
-        lassign $best net arrival reach
-
-        set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-        set branch [odb::dbNet_create $block sram_clock_$index]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $branch
-        $sram_pin connect $branch
-        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
-        $buffer setPlacementStatus PLACED
-        lappend plan [list [$inst getName] $index $neighbours $count [$net getName] $arrival $reach]
-        incr index
     }
-    set_dont_touch [get_cells sram_clock_buffer_*]
-    detailed_placement
-
-    # Late branches, measured and moved once
-    estimate_parasitics -placement
-    set moved {}
-    set corrected {}
-    foreach entry $plan {
-        lassign $entry name index neighbours count net_name arrival reach
-        set sram_ff [clock_arrival $name/clk FF]
-        if {$neighbours - $sram_ff >= $::sram_clock_lead - $::sram_lead_tolerance} {
-            lappend corrected $entry
-            continue
-        }
-        set measured [expr {$sram_ff - $arrival}]
-        set target [expr {$neighbours - $::sram_clock_lead}]
-        lassign [pin_xy [[$block findInst $name] findITerm clk]] x y
-        set best ""
-        set best_cost 1e9
-        foreach tap $taps {
-            lassign $tap net tap_pin tap_arrival px py
-            set tap_reach [expr {(abs($px - $x) + abs($py - $y)) / double($microns)}]
-            if {$tap_reach > $::sram_branch_reach || [$net getName] ne $net_name && [dict exists $branches $net] && [dict get $branches $net] >= 2} {
-                continue
-            }
-            set estimate [expr {$measured + $::sram_branch_delay_per_um * ($tap_reach - $reach)}]
-            set cost [expr {abs($tap_arrival + $estimate - $target) + 0.2 * $tap_reach}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $net $tap_arrival $tap_reach]
-            }
-        }
-        lassign $best net tap_arrival tap_reach
-        if {$best eq "" || [$net getName] eq $net_name} {
-            lappend corrected $entry
-            continue
-        }
-        set old_net [$block findNet $net_name]
-        dict incr branches $old_net -1
-        dict incr branches $net
-        set input [[$block findInst sram_clock_buffer_$index] findITerm A]
-        unset_dont_touch [get_cells sram_clock_buffer_$index]
-        $input disconnect
-        $input connect $net
-        set_dont_touch [get_cells sram_clock_buffer_$index]
-        lappend moved [format "%s %.1f ps late, %s to %s" $name [expr {$::sram_clock_lead - $neighbours + $sram_ff}] $net_name [$net getName]]
-        lappend corrected [list $name $index $neighbours $count [$net getName] $tap_arrival $tap_reach]
-    }
-    set plan $corrected
-    puts "clock plan: [llength $moved] late SRAM branches moved: [join $moved {; }]"
 
     # Arrivals as built
-    estimate_parasitics -placement
-    puts "clock plan: SRAM clock arrivals (ps)"
-    puts [format "%-30s %-22s %8s %8s %8s %8s %8s %8s %6s" SRAM "fed from" "tap FF" "reach" "buf in" "regs FF" "sram FF" "lead FF" "lead SS"]
-    set least_lead_ss 1e9
-    set least_lead_ff 1e9
-    foreach entry $plan {
-        lassign $entry name index neighbours count net arrival reach
-        set sram_ff [clock_arrival $name/clk FF]
-        set sram_ss [clock_arrival $name/clk SS]
-        lassign [pin_xy [[$block findInst $name] findITerm clk]] x y
-        set lead_ff [expr {$neighbours - $sram_ff}]
-        set lead_ss [expr {[lindex [neighbour_arrival $x $y SS] 0] - $sram_ss}]
-        set least_lead_ff [expr {min($least_lead_ff, $lead_ff)}]
-        set least_lead_ss [expr {min($least_lead_ss, $lead_ss)}]
-        set buffer_in [clock_arrival sram_clock_buffer_$index/A FF]
-        puts [format "%-30s %-22s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6.1f" $name $net $arrival $reach $buffer_in $neighbours $sram_ff $lead_ff $lead_ss]
+    puts "clock plan: $label clock arrivals (ps)"
+    puts [format "%-30s %-26s %8s %8s %8s %8s %8s %8s" $label "fed from" "regs SS" "pin SS" "lead SS" "regs FF" "pin FF" "lead FF"]
+    set least [dict create SS 1e9 FF 1e9]
+    set most [dict create SS -1e9 FF -1e9]
+    foreach entry $targets {
+        lassign $entry inst pin x y goal neighbours
+        set name [$inst getName]
+        set buffer [$block findInst [dict get $buffers $name]]
+        set line [format "%-30s %-26s" $name [[[$buffer findITerm A] getNet] getName]]
+        foreach corner $corners arrival $neighbours {
+            set at [clock_arrival $name/$pin $corner]
+            set lead [expr {$arrival - $at}]
+            dict set least $corner [expr {min([dict get $least $corner], $lead)}]
+            dict set most $corner [expr {max([dict get $most $corner], $lead)}]
+            append line [format " %8.1f %8.1f %8.1f" $arrival $at $lead]
+        }
+        puts $line
     }
-    puts [format "clock plan: least SRAM lead %.1f ps at FF, %.1f ps at SS" $least_lead_ff $least_lead_ss]
+    puts [format "clock plan: %s leads %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $label \
+        [dict get $least SS] [dict get $most SS] [dict get $least FF] [dict get $most FF]]
+    set ::sram_neighbour_radius $saved
+}
+
+proc attach_sram_clocks {} {
+    set macros [lmap inst [sram_instances] {list $inst clk $::sram_clock_lead}]
+    attach_macro_clocks sram $macros $::sram_clock_buffer $::sram_neighbour_radius $::sram_branch_reach
 }
 
 # Tiles: how far each clock pin leads the registers in front of it
