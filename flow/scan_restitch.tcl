@@ -297,7 +297,10 @@ proc restitch_scan_chains {chain_count} {
                 }
                 lappend points $tail_xy
                 set least ""
-                for {set index 0} {$index <= [llength $order]} {incr index} {
+                # The block never ends a chain. Its scan output comes late in
+                # the cycle, and the path from it to the port is timed in the
+                # functional mode too.
+                for {set index 0} {$index < [llength $order]} {incr index} {
                     set a [lindex $points $index]
                     set b [lindex $points [expr {$index + 1}]]
                     set cost [expr {[restitch_distance $a $in_xy] + [restitch_distance $out_xy $b] - [restitch_distance $a $b]}]
