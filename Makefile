@@ -197,7 +197,7 @@ ci:
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report clock-report-bad loop-report-bad equiv equiv-bad \
-	  check-port-registers-bad check-clock-gating-bad check-port-slack-bad
+	  check-port-registers-bad check-clock-gating-bad check-port-slack-bad hold-cells hold-cells-bad
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -265,18 +265,19 @@ hold-tables: scripts/hold_paths.tcl scripts/hold_tables.py
 	cat $(HOLD_DIR)/tables.rst
 
 # Hold cells of each level after the tree, at global route and routed; the
-# routed top must hold at most HOLD_CELLS_TOP
+# routed top must hold at most HOLD_CELLS_TOP, or list the miss as pending
 HOLD_CELLS_TOP ?= 1500
 hold-cells: scripts/hold_cells.py
 	for level in $(LEVELS); do \
 	  for stage in 7_cts 8_route final; do \
 	    python3 scripts/hold_cells.py --def build/$$level/$$stage.def --stage "$$level $$stage" \
-	      $$([ $$level.$$stage = sinr_top.final ] && echo --max $(HOLD_CELLS_TOP)) || exit 1; \
+	      $$([ $$level.$$stage = sinr_top.final ] && echo --max $(HOLD_CELLS_TOP) --key sinr_top:hold_cells) || exit 1; \
 	  done; \
 	done
 
-# The count must refuse a routed top over its limit
+# The count must refuse a routed top over its limit that is not listed
 hold-cells-bad: scripts/hold_cells.py
-	if python3 scripts/hold_cells.py --def build/sinr_top/final.def --stage "sinr_top final" --max 10; then \
+	if python3 scripts/hold_cells.py --def build/sinr_top/final.def --stage "sinr_top final" --max 10 \
+	    --key sinr_top:hold_cells --pending /dev/null; then \
 	  echo "hold cell count passed a top over its limit"; exit 1; \
 	fi

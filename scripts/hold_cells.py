@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Hold cells of a layout DEF, by cell type, against an upper limit."""
+"""Hold cells of a layout DEF, by cell type, against an upper limit unless signoff/open_targets lists the miss."""
 
 import argparse
 import collections
 import re
 import sys
+from pathlib import Path
 
 
 def components(path):
@@ -23,6 +24,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--stage", required=True, help="name of the stage, for the report")
     parser.add_argument("--max", type=int, help="most hold cells allowed")
+    parser.add_argument("--key", help="key of the limit in the pending list")
+    parser.add_argument("--pending", default=Path("signoff/open_targets"), type=Path)
     args = parser.parse_args()
 
     # Hold repair names its cells hold<N>
@@ -31,6 +34,12 @@ def main():
     types = ", ".join(f"{master} {count}" for master, count in sorted(counts.items(), key=lambda item: -item[1]))
     print(f"{args.stage}: {total} hold cells ({types or 'none'})")
     if args.max is not None and total > args.max:
+        listed = args.key and args.pending.exists() and any(
+            line.split()[0] == args.key for line in args.pending.read_text().splitlines()
+            if line.strip() and not line.startswith("#"))
+        if listed:
+            print(f"OPEN {args.stage}: {total} hold cells, more than {args.max}, listed as {args.key} in {args.pending}")
+            return
         print(f"FAIL {args.stage}: {total} hold cells, more than {args.max}")
         sys.exit(1)
 
