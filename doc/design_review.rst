@@ -9,6 +9,14 @@ changed the plan, and the specification describes the design after these
 fixes. Later changes to the architecture get the same review, and their cases
 are added at the end of the table.
 
+Findings 16 to 23 come from a review of the changed clock and hold plan of
+release 1.1 (hold margins from measured drift, no padding of endpoints that
+meet the margin, SRAM leads at both corners). The reviewer had the
+requirements, the specification's clocking and sizes sections and the new
+plan with its measurements, and worked a register pair across two clock
+gates, an SRAM input and its read path, a tile input and output, a scan hop
+in shift mode, and the margins on a new placement, at FF and SS, by hand.
+
 The last column names the testbench run (``test=NAME``) or the record in
 ``runs/`` that covers the finding. Whether that run passes is recorded in the
 run records and the sign-off report, not here.
@@ -187,6 +195,72 @@ run records and the sign-off report, not here.
        level.
      - Specification, section "Sizes and margins". The record "Clean-build
        sign-off" in ``runs/``.
+   * - 16
+     - Clock plan of release 1.1. The tile's hold margin (2.8 ps) is its
+       least observed drift, and the tile has no repair on routed wires, so
+       an endpoint left at the margin by a new placement reaches sign-off
+       short, and a miss means new tile views for all eight instances.
+     - High
+     - Not changed in release 1.1. The tile's sign-off hold at FF is checked
+       in every clean build, and the drift table of the tile is renewed
+       with each layout (R16 read a least drift of 3.3 ps at global route).
+     - Run R16 and the release 1.1 sign-off of the tile (hold +2.4 ps at FF).
+   * - 17
+     - The top's 3.1 ps margin leaves its last cover to the routed repair,
+       whose 2 ps margin rests on the router's extraction. The gap between
+       that extraction and sign-off's was never measured, so a hop at the
+       margin can end 0.6 ps short.
+     - Medium
+     - The routed repair stays the last step. The release sign-off reads
+       the top's hold at FF directly.
+     - Run R15 (sign-off hold +0.26 ps at FF) and the release 1.1 sign-off.
+   * - 18
+     - SRAM tap choice weighs the SS and FF lead errors alike and ignores
+       the shared clock path. A tap with 90 ps at SS and 49 ps at FF beats
+       one with 110 and 60, and with a launching register 20 ps early the
+       SRAM inputs miss hold by up to 22 ps at FF.
+     - Medium
+     - Not changed. The leads as built are printed by the clock plan (R15:
+       24 to 112 ps at SS, 10 to 68 ps at FF), and hold repair mends the
+       inputs that miss.
+     - Clock-tree log of R15, and the SRAM input hold line before repair.
+   * - 19
+     - The SRAM branch delay is measured from the branch buffer's input, so
+       the stub from the tap to the buffer (up to 100 um, about 18 ps) does
+       not enter the choice.
+     - Medium
+     - Not changed. The built leads are reported, as for finding 18.
+     - Clock-tree log of R15.
+   * - 20
+     - Tiles are balanced by the builder at SS only. At FF the tile leads
+       its feeders by 158 r - 96 ps (r the FF to SS delay ratio of the top
+       tree), so tile outputs miss hold at FF before repair and take hold
+       cells.
+     - Low
+     - Measured: 217 endpoints from macros below the margin after the tree
+       in R15, 590 hold cells on such paths at sign-off. Branches that meet
+       the tile's insertion at both corners were built in trial C2 (leads of
+       69 to 105 ps at FF), which was not kept.
+     - Hold tables of R15 in ``runs/``.
+   * - 21
+     - The SRAM derate is on cell delay only, so the macros' 50 ps setup
+       and hold checks are timed underated.
+     - Low
+     - Not changed in release 1.1. Listed as a weakness.
+     - A min-delay report to one SRAM input at FF.
+   * - 22
+     - The specification's SRAM write budget uses the FF lead, while setup
+       is checked at SS, where the lead is aimed at 90 ps.
+     - Low
+     - The clocking section gives both leads.
+     - Specification, section "Clock tree".
+   * - 23
+     - The hold drift was measured at FF only, while hold is also signed
+       off at SS with the same margin.
+     - Low
+     - Not measured in release 1.1. Hold at SS is read by sign-off in every
+       clean build.
+     - Release 1.1 sign-off (hold +14.5 ps at SS in R15).
 
 The review also raised smaller points that the plan left to the designers.
 Each is settled in the specification: saturation of a rounded value of

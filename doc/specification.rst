@@ -549,9 +549,12 @@ builder, around two groups of sinks whose delays differ from an ordinary
 flop's.
 
 The SRAM clock pins hang on their own branch, about 60 ps ahead of the
-registers around them at FF, where hold is checked. The macros' 50 ps input
-hold is then met without delay cells, and the read path gains the same 60 ps
-(see Sizes and margins). The write path loses it and has room to spare.
+registers around them at FF and 90 ps at SS. The macros' 50 ps input hold is
+then met without delay cells at FF, the read data still meet hold at SS, and
+the read path gains the lead (see Sizes and margins). The write path loses
+it and has room to spare. Each branch is a BUFx8 fed from the tree buffer
+whose arrivals at both corners, with the branch's measured delay, come
+closest to the two leads. A tree net feeds at most two branches.
 
 Each tile's clock pin is driven early by the tile's insertion delay at
 each corner, so the tile's registers and the feeder registers in front of
@@ -559,6 +562,10 @@ them see the same mean clock arrival. The tile keeps 5 ps of hold margin on
 its ``op_`` inputs. Its timing views are written one corner at a time, from
 constraints without a driving cell on ``clk``, because a driving cell there
 would add its delay to each arc and make hold about 23 ps optimistic.
+
+The scan chains are stitched again along the built tree, and no chain ends
+on a tile's scan output, whose path to a south-edge port would then be timed
+in the functional mode from 326 ps after the tile's clock at SS.
 
 Flat timing of the top, with each tile instance's parasitics, checks
 setup at SS and hold at SS and FF on every path across a tile's pins. It also
@@ -792,19 +799,26 @@ SRAM read
 Read data comes 218 ps after the SRAM clock, 240 ps with the 10% derate. With
 20 ps of uncertainty and about 40 ps of setup and OCV at the first register,
 678 - 240 - 20 - 40 leaves about 380 ps for the wire from the macro to that
-register. The early SRAM clock branch adds another 60 ps. The write side pays
-for it. Its inputs need 55 ps of setup (derated), and 678 - 60 - 20 - 55 =
-543 ps remain for the write-bus register and its wire.
+register. The early SRAM clock branch adds its lead, about 90 ps at SS,
+where setup is checked. The write side pays for it. Its inputs need 50 ps of
+setup (the derate acts on the macro's delays, not on its checks), and
+678 - 90 - 20 - 50 = 518 ps remain for the write-bus register and its wire.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
-Each macro input needs 50 ps of hold, 55 ps derated, plus 8 ps of
-uncertainty. A write-bus register at FF gives about 33 ps, so with a balanced
+Each macro input needs 50 ps of hold (timed without the derate, which acts
+on the macro's delays alone) plus 8 ps of uncertainty. A write-bus register at FF gives about 33 ps, so with a balanced
 clock each of the 5,328 inputs (16 x 264 + 8 x 138) would be about 30 ps
 short and need three to five delay cells in the narrow strips at the pin
 edges. With the SRAM clock 60 ps early at FF, the requirement moves to about
 3 ps and the same path has about 30 ps of margin.
+
+At SS the read side binds instead. The read data come 196 ps after the SRAM
+clock (218 ps derated by 0.9), and the capturing register's clock, later by
+the lead, loses a further 5% of its unshared clock path. A lead of 146 ps at
+SS missed this hold by 30 ps (R13), so the branches aim at 90 ps at SS, well
+short of the 116 ps at which it would just meet, and at 60 ps at FF.
 
 Tile inputs
 ~~~~~~~~~~~
@@ -814,6 +828,25 @@ tree the tile's registers would be clocked about 85 ps after the top's, so
 these 8 x 270 paths would fail hold at FF by about 60 ps. Driving each tile's
 clock pin early by its insertion delay removes that difference, and the tile
 keeps 5 ps of hold margin at its inputs.
+
+Hold repair margins
+~~~~~~~~~~~~~~~~~~~
+
+Hold repair after the tree and at global route works on estimated wires, and
+what it leaves at its margin must still meet hold on sign-off's extracted
+wires. The margin is therefore the largest drop in hold slack at FF, from the
+global-route estimate to extracted sign-off, over the endpoints within 16 ps
+of failing whose hold cells did not change after that stage. On release
+1.0's layouts that drop was 3.1 ps at the top (R12, with 2.9 ps read by
+``make hold-tables``, which loads both corners) and 2.8 ps in the tile
+(R10). These are the margins of the top and the tile, in place of the 8 ps
+that release 1.0 added on top of the 8 ps hold uncertainty. Endpoints that
+meet the margin get no padding. On the top the repair on routed, extracted
+wires (2 ps margin, for the difference between the router's extraction and
+sign-off's) then mends whatever a new placement leaves short. The tile has no
+such repair, and its sign-off hold is read in every clean build. On R16 the
+tile's largest drop was 3.3 ps, just over its margin, and its sign-off hold
+at FF was +2.4 ps.
 
 RTL freeze
 ----------

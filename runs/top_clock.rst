@@ -112,3 +112,194 @@ the router's own repair command from ``flow/``. That call moved into
 database with it. The routed DEF came out byte-identical to R9's, so setup
 and hold at SS and FF are those of R9 to the digit (global route +12.60 ps
 setup and +9.10 ps hold, the same log lines before and after).
+
+
+Release 1.1: hold cells and the top clock
+-----------------------------------------
+
+Release 1.0's top (R12) held 10,054 hold cells. We measured where they came
+from before changing anything. ``make hold-tables`` times one database at FF
+with both corners loaded, as the layout stages do: the tree before hold
+repair (``7_cts.tree.odb``), the tree after repair, the global route after
+repair (``8_route.global.odb``, routed globally again) and the routed top on
+sign-off's extracted parasitics. Each endpoint's worst hold path gives its
+launch and capture clock gates, the deepest clock pin that both clock paths
+pass, the clock path below it on each side, and the 5% OCV that the two
+unshared parts cost. The full output of R12, R15 and the tile's R16 is in
+``hold_tables_r12.txt``, ``hold_tables_r15.txt`` and
+``hold_tables_tile_r16.txt``.
+
+Endpoints below release 1.0's 8 ps margin at FF after the tree of R12,
+before hold repair: 1,705, of which 899 below zero.
+
+=============================  ============  =======  ==========  ===================  =============
+Path                           Below margin  Below 0  Worst (ps)  Unshared clock (ps)  OCV cost (ps)
+=============================  ============  =======  ==========  ===================  =============
+functional, different gates    1068          478      -21.4       431                  21.5
+functional, from a port        241           231      -37.0       0                    0.0
+functional, gated and ungated  220           133      -19.9       519                  25.9
+functional, both ungated       73            35       -10.1       376                  18.8
+scan, different gates          61            13       -19.1       131                  6.5
+functional, from a macro       15            0        6.4         219                  10.7
+scan, gated and ungated        13            4        -19.4       236                  11.8
+scan, same gate                7             1        -13.3       119                  6.0
+scan, from a port              5             4        -28.0       0                    0.0
+scan, both ungated             1             0        5.7         52                   2.6
+scan, from a macro             1             0        7.4         356                  17.6
+=============================  ============  =======  ==========  ===================  =============
+
+By clock-gate pair, the ten largest groups of 112:
+
+=================================================  =================================================  =========  ===================  =============
+Launch gate                                        Capture gate                                       Endpoints  Unshared clock (ps)  OCV cost (ps)
+=================================================  =================================================  =========  ===================  =============
+port                                               u_ingest_port.u_pin_gate                           236        0                    0.0
+u_ingest_router.g_region[0].u_region_gate          u_feeder1.u_write_pc_gate                          179        427                  21.3
+u_packet_decoder.u_write_gate                      u_ingest_router.g_side[1].u_side_gate              177        438                  21.8
+u_feeder4.u_channel_word_gate                      u_feeder4.u_channel_band_gate                      117        308                  15.4
+u_packet_decoder.u_write_gate                      u_ingest_router.g_side[0].u_side_gate              86         504                  25.2
+u_result_return.g_tile[5].g_stage[1].u_stage_gate  ungated                                            83         523                  26.1
+u_result_return.g_tile[2].g_stage[0].u_stage_gate  u_result_return.g_tile[2].g_stage[1].u_stage_gate  76         503                  25.1
+u_result_return.g_tile[3].g_stage[0].u_stage_gate  u_result_return.g_tile[3].g_stage[1].u_stage_gate  74         350                  17.5
+ungated                                            ungated                                            74         376                  18.8
+u_ingest_router.g_region[0].u_region_gate          u_feeder0.u_write_pc_gate                          58         419                  20.9
+=================================================  =================================================  =========  ===================  =============
+
+By launching and capturing unit, the twelve largest groups of 51:
+
+================  ================  =========  ==========
+Launch            Capture           Endpoints  Worst (ps)
+================  ================  =========  ==========
+u_packet_decoder  u_ingest_router   265        -18.5
+port              u_ingest_port     242        -37.0
+u_ingest_router   u_feeder1         180        -21.4
+u_result_return   u_result_return   164        -13.5
+u_result_return   u_post_processor  163        -13.2
+u_feeder4         u_feeder4         161        -2.1
+u_post_processor  u_post_processor  71         -10.1
+u_ingest_router   u_feeder0         59         -13.9
+u_ingest_port     u_ingest_port     53         -14.7
+u_ingest_router   u_feeder6         50         -15.8
+u_ingest_router   u_ingest_router   45         -13.3
+u_ingest_router   u_feeder4         44         -8.1
+================  ================  =========  ==========
+
+Most misses are functional paths between registers under different clock
+gates, or between a gated and an ungated register, and their clock paths part
+near the root: 430 to 520 ps of unshared clock, 21 to 26 ps of OCV. The
+inputs of the ingest port registers miss by up to 37 ps because the port's
+minimum input delay is zero from the mean arrival.
+
+Where the hold cells sat in the routed R12, on each endpoint's worst path at
+FF (a cell shared by several endpoints counts for each):
+
+=============================  =========  ==========  =================  ================
+Path                           Endpoints  Hold cells  Median slack (ps)  Least slack (ps)
+=============================  =========  ==========  =================  ================
+functional, different gates    3228       6586        44.1               16.1
+functional, from a macro       759        2228        48.4               20.5
+functional, gated and ungated  717        1279        39.0               17.4
+functional, from a port        261        460         25.7               13.8
+functional, both ungated       193        368         33.1               17.1
+scan, different gates          129        156         23.1               16.4
+scan, gated and ungated        35         42          26.4               14.5
+scan, same gate                18         18          21.8               17.6
+scan, from a port              6          13          41.2               27.8
+scan, from a macro             2          7           53.2               38.2
+scan, both ungated             3          3           23.9               18.1
+=============================  =========  ==========  =================  ================
+
+The endpoints that carry hold cells mostly end with 40 ps or more of hold
+slack. The repair pads endpoints that already meet its margin: at global
+route, 1,595 of the 2,493 endpoints whose slack it raised by more than 5 ps
+had met the 8 ps margin before (a repair of R12's tree database in a
+separate session, FF and SS loaded). With only the missed endpoints repaired
+that stage added 1,090 cells instead of 6,705 at the same margin, and 629 at
+a margin of 2 ps.
+
+How far the estimate of each stage moves to sign-off, on endpoints whose hold
+cells did not change after the stage:
+
+==============  ======================  =====  =====  =====  ====  ======  ====
+Stage           Endpoints               Count  Least  0.1 %  1 %   Median  Most
+==============  ======================  =====  =====  =====  ====  ======  ====
+after the tree  repaired, within 16 ps  64     0.2    0.2    0.2   7.6     13.1
+after the tree  all within 16 ps        3572   -6.2   -4.8   -1.9  -0.2    13.3
+global route    repaired, within 16 ps  22     -0.1   -0.1   -0.1  18.6    30.0
+global route    all within 16 ps        3561   -2.9   -2.4   -2.0  -0.1    35.3
+==============  ======================  =====  =====  =====  ====  ======  ====
+
+Margins
+~~~~~~~
+
+The repair after the tree and at global route now aims at the least drift
+seen at global route on the endpoints within 16 ps of failing, and the
+routed repair on extracted wires stays the last step. The first measurement
+of R12 re-routed globally with FF alone loaded and read 3.1 ps, so the top's
+margin is 3.1 ps; ``make hold-tables``, which loads both corners as the
+stages do, reads 2.9 ps on the same layout, and the larger figure is kept.
+The tile read 2.8 ps on R10, so its margin is 2.8 ps. Endpoints that meet the
+margin get no padding, in all three repairs (``tools/hold_repair.tcl``,
+``tools/routed_repair.tcl``). The derivation is in the specification, section
+"Sizes and margins".
+
+Runs
+~~~~
+
+The trials B, C2 and D are kept as a patch, ``trials/clock_regions.patch``;
+R14 ran an earlier state of that code, with one builder call for each net.
+Hold cells are counted by ``make hold-cells`` (``scripts/hold_cells.py``,
+instances named ``hold*``) after the tree, at global route and routed.
+Insertion is the mean register clock arrival at SS, by ``make clock-report``
+on the clock-tree database (placement estimate) and by sign-off on the routed
+top (s/o). R14's count is the cells that its hold repair added.
+
+=====  ===================================================  ======  ======  ======  =========  ===========
+Run    Change                                               Tree    Global  Routed  Insertion  Kept
+=====  ===================================================  ======  ======  ======  =========  ===========
+R12    release 1.0                                          2,805   n/a     10,054  447 (s/o)  release 1.0
+R13    margins 3.1 / 2.8 ps, no padding after the tree      1,374   n/a     n/a     n/a        stopped
+       and at global route; tile laid out again
+R13c   R13, the routed repair without padding too, and      1,373   n/a     2,413   n/a        yes
+       no chain ending on a tile's scan output
+R14    ten region taps, each gated net and tap net built    6,601   n/a     n/a     about 600  no
+       on its own, the root by the builder
+R15    R13c, SRAM branches chosen for both corners          1,504   2,208   2,281   474 /      release 1.1
+                                                                                    432.7 s/o
+B      R15's tree from the builder, on clock gates copied   1,611   n/a     n/a     481        no
+       into regions and swapped to ICGx4
+C2     region taps built bottom up, a hand-built trunk      1,628   n/a     2,125   490        no
+       with pad buffers, tile branches at both corners
+D      C2 with the trunk left to the builder                1,623   n/a     n/a     461        no
+=====  ===================================================  ======  ======  ======  =========  ===========
+
+R13 stopped at global route: chain 9 ended on tile 4's scan output, and the
+path from the north tile row to the south-edge port missed setup by 74.9 ps.
+The restitch no longer ends a chain on a block. In R13b the routed repair
+added 3,675 cells to mend 94 endpoints, by the same padding, until it was
+given the same option (R13c).
+
+In R15 the SRAM branches are chosen for their leads at SS and at FF. At SS
+the read data's hold binds: R13's branch of ``u_feeder7.u_precoder_b`` led
+its registers by 146 ps at SS and 75 ps at FF, and 256 read bits missed hold
+at SS by up to 30 ps before repair. The routed count fell from 2,413 to
+2,281, and sign-off of R15's timing (``--only slack,electrical,clocks``)
+passed with setup +48.5 ps at SS, hold +14.5 ps at SS and +0.26 ps at FF,
+and a mean insertion of 432.7 ps at SS.
+
+The region attempts cut the die into ten regions along the data flow (the
+band in front of each tile, and the two channel SRAM ends), copied every
+clock gate into each region holding at least 16 of its registers, and gave
+each region a tap. The builder balances only what it builds in one call. In
+R14 every net was built alone, and registers came out up to 920 ps late against
+312 ps at the tile pins.
+Built from the registers up (gated nets, then tap nets), the regions were
+balanced within 10 to 30 ps, but 160 to 320 ps deep, and the hand-built trunk
+of BUFx24 and BUFx16f every 80 um took 200 to 320 ps more at SS with its pad
+buffers. At SS each stage of the tree costs about 30 ps, so the trunk, the
+region tree, the gate and the gated tree (13 stages in C2) end later than the
+builder's own tree of 10 to 13 stages. C2 routed with 156 fewer hold cells
+than R15 but 16 ps more insertion and 487 more clock buffers, so it was not
+kept. A trunk left to the builder (D) rebuilt the whole tree through the
+taps. Neither target of the job is met: they stand in ``signoff/open_targets``
+with these figures.
