@@ -139,6 +139,66 @@ this table explain the runs that changed the design or the flow.
      - 0
      - 75,033 [1]_
      - R11's placement, delay cells freed for hold repair, 10,054 hold cells (``top_clock.rst``)
+   * - R13
+     - both
+     - global route (top)
+     - -74.9
+     - n/a
+     - +3.3
+     - 0
+     - n/a
+     - n/a
+     - hold margins 2.8 (tile) and 3.1 ps (top) without padding, tile laid out again (38 hold cells), new top synthesis; stopped on a chain ending at a tile's scan output (``top_clock.rst``)
+   * - R13c
+     - top
+     - routed
+     - +11.4 (global route)
+     - 0
+     - +3.4 (global route)
+     - 0
+     - 0
+     - n/a
+     - R13 with the restitch rule and the routed repair without padding, 2,413 hold cells
+   * - R14
+     - top
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - region taps, each net built alone, registers up to 920 ps late, not kept
+   * - R15
+     - top
+     - routed
+     - +23.8 (global route)
+     - 0
+     - +3.5 (global route)
+     - 0
+     - 0
+     - 74,575 [1]_
+     - SRAM branches for both corners, 2,281 hold cells, release 1.1's top
+   * - R16
+     - tile
+     - routed
+     - +17.0 (global route)
+     - 0
+     - +3.0 (global route)
+     - 0
+     - 0
+     - 2,320 [1]_
+     - R13's tile, release 1.1's tile
+   * - B, C2, D
+     - top
+     - clock tree (C2 routed)
+     - C2 +20.1 (global route)
+     - n/a
+     - C2 +3.3 (global route)
+     - 0
+     - 0
+     - C2 74,779 [1]_
+     - region and trunk trials, not kept (``top_clock.rst``)
 
 .. [1] design area including the SRAM and tile macros
 
@@ -205,3 +265,6 @@ this table explain the runs that changed the design or the flow.
    * - C3
      - release 1.0: ``make signoff THREADS=12`` from a fresh clone of 8e7cf0e, then ``make handoff``, ``make loop-report``, ``make path-excerpts``; 60 min 14 s and 14 min 26 s
      - SIGNOFF PASS at both levels with the record check comparing against C2, figures equal to C2's, own scripts pass, hand-off of 16 files with its manifest, loop report +71.5 to +78.0 ps (``clean_build.rst``)
+   * - S12
+     - ``signoff run --only slack,electrical,clocks`` on R16 and on R15
+     - PASS: tile setup +27.2, hold +2.4 (FF); top setup +48.5, hold +0.26 (FF) and +14.5 (SS), latency 432.7 ps, skew 65.2 ps, port skew 33.7 ps
