@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: hold-tables hold-cells hold-cells-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: power-groups hold-tables hold-cells hold-cells-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR := build/checks
 # Layout stage that the checks read, the last one built
@@ -281,3 +281,11 @@ hold-cells-bad: scripts/hold_cells.py
 	    --key sinr_top:hold_cells --pending /dev/null; then \
 	  echo "hold cell count passed a top over its limit"; exit 1; \
 	fi
+
+# Power of the top by group (clock network, registers, combinational, hold
+# cells, tiles, SRAMs) from the last whole sign-off run
+POWER_RUN ?= this build
+power-groups: scripts/power_groups.py
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/sinr_top/power/instances.tsv \
+	  --report $(SIGNOFF_OUT)/sinr_top/report.json --tile-report $(SIGNOFF_OUT)/sinr_tile/report.json \
+	  --run "$(POWER_RUN)"
