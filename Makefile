@@ -85,8 +85,8 @@ vectors:
 HANDOFF := build/handoff
 HANDOFF_WORK := build/sinr_top/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_RUN_sinr_top ?= R12
-HANDOFF_RUN_sinr_tile ?= R10
+HANDOFF_RUN_sinr_top ?= R15
+HANDOFF_RUN_sinr_tile ?= R16
 CORNERS := SS TT FF
 
 # Hand-off name, source, make target and run of each file

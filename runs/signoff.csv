@@ -1,29 +1,29 @@
 name,figure,value
-sinr_tile,cell_area_um2,2321.84
+sinr_tile,cell_area_um2,2304.72
 sinr_tile,core_area_um2,3162.69
 sinr_tile,die_area_um2,3415.34
 sinr_tile,excepted_endpoints,0
 sinr_tile,exceptions,2
-sinr_tile,hold_slack_ns,0.008051
+sinr_tile,hold_slack_ns,0.002411
 sinr_tile,period_ns,0.678168
-sinr_tile,power_mw,16.4293
-sinr_tile,setup_slack_ns,0.027872
+sinr_tile,power_mw,16.3353
+sinr_tile,setup_slack_ns,0.027191
 sinr_tile,synth_cells,15119
 sinr_tile,timed_endpoints,7076
-sinr_tile,wire_length_um,66297.1
+sinr_tile,wire_length_um,66222.2
 sinr_top,bench_channel_update_cycles,2580
 sinr_top,bench_group_chunks,8
 sinr_top,bench_group_cycles,1152
-sinr_top,cell_area_um2,11226.2
+sinr_top,cell_area_um2,10773.5
 sinr_top,core_area_um2,133305
 sinr_top,die_area_um2,136675
 sinr_top,excepted_endpoints,0
 sinr_top,exceptions,2
 sinr_top,group_cycles_per_chunk,144
-sinr_top,hold_slack_ns,0.008103
+sinr_top,hold_slack_ns,0.000255
 sinr_top,period_ns,0.678168
-sinr_top,power_mw,305.229
-sinr_top,setup_slack_ns,0.024688
-sinr_top,synth_cells,44274
+sinr_top,power_mw,303.895
+sinr_top,setup_slack_ns,0.048507
+sinr_top,synth_cells,44285
 sinr_top,timed_endpoints,100784
-sinr_top,wire_length_um,1.23761e+06
+sinr_top,wire_length_um,1.22895e+06

@@ -107,7 +107,7 @@ flat-timing: $(TILE_NETLIST) $(TOP_NETLIST) scripts/flat_timing.tcl
 	exit $$status
 
 # The accumulator-loop report of the routed levels, kept in runs/ under the name of its run
-LOOP_RUN ?= layout R9, tile R5
+LOOP_RUN ?= top layout $(HANDOFF_RUN_sinr_top), tile layout $(HANDOFF_RUN_sinr_tile)
 loop-report:
 	rm -f $(CHECKS_DIR)/flat_timing/accumulator_loops_SS.txt
 	$(MAKE) $(FINAL_CHECKS) flat-timing
