@@ -11,9 +11,10 @@ are added at the end of the table.
 
 Findings 16 to 23 come from a review of the changed clock and hold plan of
 release 1.1 (hold margins from measured drift, no padding of endpoints that
-meet the margin, SRAM leads at both corners). The reviewer had the
-requirements, the specification's clocking and sizes sections and the new
-plan with its measurements, and worked a register pair across two clock
+meet the margin, SRAM leads at both corners). That review ran as a helper
+session of the design project that had taken no part in the plan. It was
+given the requirements, the specification's clocking and sizes sections and
+the new plan with its measurements, and worked a register pair across two clock
 gates, an SRAM input and its read path, a tile input and output, a scan hop
 in shift mode, and the margins on a new placement, at FF and SS, by hand.
 
@@ -204,7 +205,8 @@ run records and the sign-off report, not here.
      - Not changed in release 1.1. The tile's sign-off hold at FF is checked
        in every clean build, and the drift table of the tile is renewed
        with each layout (R16 read a least drift of 3.3 ps at global route).
-     - Run R16 and the release 1.1 sign-off of the tile (hold +2.4 ps at FF).
+     - Run R16 and the release 1.1 sign-off C4 of the tile (hold +2.4 ps at
+       FF).
    * - 17
      - The top's 3.1 ps margin leaves its last cover to the routed repair,
        whose 2 ps margin rests on the router's extraction. The gap between
@@ -213,7 +215,8 @@ run records and the sign-off report, not here.
      - Medium
      - The routed repair stays the last step. The release sign-off reads
        the top's hold at FF directly.
-     - Run R15 (sign-off hold +0.26 ps at FF) and the release 1.1 sign-off.
+     - Run R15 (sign-off hold +0.26 ps at FF) and the release 1.1 sign-off
+       C4.
    * - 18
      - SRAM tap choice weighs the SS and FF lead errors alike and ignores
        the shared clock path. A tap with 90 ps at SS and 49 ps at FF beats
@@ -260,7 +263,7 @@ run records and the sign-off report, not here.
      - Low
      - Not measured in release 1.1. Hold at SS is read by sign-off in every
        clean build.
-     - Release 1.1 sign-off (hold +14.5 ps at SS in R15).
+     - Release 1.1 sign-off C4 (hold +14.5 ps at SS in R15).
 
 The review also raised smaller points that the plan left to the designers.
 Each is settled in the specification: saturation of a rounded value of

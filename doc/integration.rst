@@ -16,7 +16,7 @@ file in ``MANIFEST`` with its size, checksum, make target, run and commit.
 ============================================  ==========================================
 File                                          Contents
 ============================================  ==========================================
-``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R12) and the tile (R10)
+``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R15) and the tile (R16)
 ``sinr_top.lef``, ``sinr_tile.lef``           Abstracts
 ``sinr_top.v``, ``sinr_tile.v``               Routed netlists
 ``sinr_top.spef``, ``sinr_tile.spef``         Extracted parasitics
@@ -84,14 +84,14 @@ power and drop figures are kept in this one table.
 ===================================  =========================  =====
 Figure                               Value                      Run
 ===================================  =========================  =====
-Tile power at TT, full issue rate    16.43 mW                   C2
-Tile static drop, 0.5% share         0.23% VDD, 0.30% VSS       C2
-Top power at TT, macros included     305.2 mW, estimate         C2
-Top static drop, 2.5% share          2.01% VDD, 2.24% VSS,      C2
+Tile power at TT, full issue rate    16.34 mW                   C4
+Tile static drop, 0.5% share         0.23% VDD, 0.29% VSS       C4
+Top power at TT, macros included     303.9 mW, estimate         C4
+Top static drop, 2.5% share          2.00% VDD, 2.23% VSS,      C4
                                      estimate
 ===================================  =========================  =====
 
-The worst rails of the two levels drop 2.54% together, within the 3%.
+The worst rails of the two levels drop 2.52% together, within the 3%.
 The top's figures count each tile at the power of its own run and each
 SRAM at 1.2 mW, the specification's figure, because the kit's SRAM views
 hold no power.
@@ -100,25 +100,27 @@ Clock
 -----
 
 ``clk`` is the only clock, at 1474.56 MHz (678.168 ps) in function and
-100 MHz (10 ns) in scan shift. We measured its insertion delay with OpenSTA
-on the routed top (R12), with propagated clocks, the parasitics of its SPEF
-and the hand-off func SDC, one corner a session
-(``scripts/handoff_clock.tcl``). Each of the 21,383 flops counts midway
+100 MHz (10 ns) in scan shift. Its insertion delay below was measured
+with OpenSTA on the routed top of release 1.1 (R15), with propagated
+clocks, the parasitics of its SPEF and the hand-off func SDC, one corner a
+session (``scripts/handoff_clock.tcl``). Each of the 21,383 flops counts midway
 between its early and late arrival, and clock gates and macros are left
 out. The figures count from the input of the tree's first buffer, 2 um
 from the pin, so the BUFx2_ASAP7_75t_L that the SDC puts in front of
 ``clk`` (8.7 ps at FF to 17.5 ps at SS) is not included.
-Sign-off C2 reported a mean latency of 447 ps at SS by its own measure, which counts from the port.
+Sign-off C4 reported a mean latency of 432.7 ps at SS, 318.8 ps at TT and
+254.1 ps at FF by its own measure, which counts from the port (release 1.0:
+447 ps at SS).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R12
+.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R15
 
    ======================================  =====  =====  =====
    Figure                                  SS     TT     FF
    ======================================  =====  =====  =====
-   Mean over the registers                 421.2  315.3  254.5
-   Earliest register, early derate         240.3  183.0  149.1
-   Latest register, late derate            476.3  353.9  286.5
-   Slew at ``clk`` from BUFx2_ASAP7_75t_L  53.4   35.2   25.6
+   Mean over the registers                 410.3  302.0  240.8
+   Earliest register, early derate         229.2  164.8  128.7
+   Latest register, late derate            467.7  348.2  281.6
+   Slew at ``clk`` from BUFx2_ASAP7_75t_L  43.0   28.4   20.7
    ======================================  =====  =====  =====
 
 The port budgets count from the mean arrival at the registers, so the SoC
@@ -150,24 +152,24 @@ under the hand-off SDC is given in brackets. It is lower on the inputs
 because it also counts the BUFx2 drive and derates the outside launch by
 the block's 5% OCV.
 
-.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R12
+.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R15
 
    =======================================  ===============  ===============  ===============
    Figure                                   SS               TT               FF
    =======================================  ===============  ===============  ===============
-   ``ingest_*`` setup arc, worst            -199.2           -162.7           -138.4
-   ``ingest_*`` hold arc, worst             367.1            275.4            225.3
-   ``result_*`` clock to output, latest     686.3            493.5            384.7
-   ``result_*`` clock to output, earliest   521.0            386.5            307.0
-   Margin on the 305 ps input delay         +131.2 (+74.7)   +200.6 (+162.6)  +237.1 (+209.4)
-   Margin on the 0 ps minimum input delay   +46.1 (+42.7)    +31.9 (+26.4)    +21.2 (+16.6)
-   Margin on the 240 ps output delay        +153.1 (+144.3)  +240.0 (+234.6)  +287.9 (+284.0)
-   Margin on the 0 ps minimum output delay  +91.8 (+99.9)    +63.2 (+69.2)    +44.5 (+49.7)
+   ``ingest_*`` setup arc, worst            -190.5           -151.3           -126.3
+   ``ingest_*`` hold arc, worst             360.8            262.3            209.9
+   ``result_*`` clock to output, latest     616.3            452.1            357.9
+   ``result_*`` clock to output, earliest   483.5            355.6            276.7
+   Margin on the 305 ps input delay         +133.3 (+79.8)   +202.5 (+162.4)  +238.7 (+209.2)
+   Margin on the 0 ps minimum input delay   +41.5 (+32.8)    +31.7 (+26.5)    +22.9 (+15.8)
+   Margin on the 240 ps output delay        +212.2 (+204.1)  +268.1 (+262.2)  +301.0 (+296.2)
+   Margin on the 0 ps minimum output delay  +65.2 (+70.4)    +45.6 (+48.5)    +27.9 (+29.9)
    =======================================  ===============  ===============  ===============
 
-The smallest margin is hold on the ingest inputs at FF, +16.6 ps flat
+The smallest margin is hold on the ingest inputs at FF, +15.8 ps flat
 against the 0 ps minimum input delay, and the smallest setup margin is on
-the ingest inputs at SS (+74.7 ps flat).
+the ingest inputs at SS (+79.8 ps flat).
 
 Reset
 -----
@@ -216,11 +218,11 @@ Estimates and partial checks
 - The top's power and static drop are estimates, because each SRAM counts
   at 1.2 mW.
 - DRC ran on 287 of the top's 1,431 windows of 10 um and on 36 of the
-  tile's 40 (C2). The other windows are unchecked.
+  tile's 40 (C4). The other windows are unchecked.
 - Sign-off's rtl check leaves 11 of the top's 71,648 compare points (the
   post-processor's scaling stage) and 885 of the tile's 5,236 (the power
-  unit's products) to 20,000 random cycles (C2). The project's own proofs
+  unit's products) to 20,000 random cycles (C4). The project's own proofs
   of both levels pass in the same run.
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
-  black boxes at their LEF pins (C2).
+  black boxes at their LEF pins (C4).

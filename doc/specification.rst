@@ -174,7 +174,7 @@ above. In the +8.0 example each chunk adds +8.0, the accumulator stays at
 2^27 - 1, and R = 32767.
 
 The power of a product is P = R_re^2 + R_im^2, unsigned 32 bits, at most 2^31.
-P is ``|x|^2 x 2^24`` for an inner product x, and we call this scale P units.
+P is ``|x|^2 x 2^24`` for an inner product x, and this scale is called P units.
 
 Per-layer sums
 ~~~~~~~~~~~~~~
@@ -567,6 +567,49 @@ The scan chains are stitched again along the built tree, and no chain ends
 on a tile's scan output, whose path to a south-edge port would then be timed
 in the functional mode from 326 ps after the tile's clock at SS.
 
+The register tree is the layout tool's tree builder's, rooted at ``clk``
+at the centre of the south edge (x = 261.468 um). It uses LVT BUFx4, BUFx8
+and BUFx12 with a BUFx12 root, clusters of at most 32 sinks within 60 um, a
+buffer at least every 150 um and a skew target of 40 ps, with clock wires
+estimated at M5's resistance and routed on M4 to M7, so that they cross the
+tiles on M7. The 24 SRAM branches above and the eight tile clock pins are
+the only sinks it treats apart: a tile pin counts with the tile's own
+insertion from its view (184 ps at SS), so the builder drives it that much
+earlier than the feeder registers in front of it.
+
+.. list-table:: Expected clock insertion of the top, mean over the registers (ps), layout R15 of release 1.1
+   :header-rows: 1
+
+   * - Measure
+     - SS
+     - TT
+     - FF
+   * - Sign-off's, from the ``clk`` pin (release run C4)
+     - 432.7
+     - 318.8
+     - 254.1
+   * - The hand-off views', from the tree's first buffer
+     - 410.3
+     - 302.0
+     - 240.8
+
+The target of release 1.1 is a mean of at most 350 ps at SS. A tile
+register sits 184 ps below its tile's pin, so the top's tree may take at
+most 166 ps to a tile pin and 350 ps to its own registers. At about 30 ps a
+stage at SS, that is five or six stages to a tile pin, against the
+builder's 10 to 13 stages. A region plan was
+tried in three forms, each written as scripts that find the clock gates,
+registers and tile pins by query: ten region taps along the data flow (the
+band in front of each tile and the two ends with the channel SRAMs), clock
+gates cloned into each region that holds at least 16 of their registers,
+and a trunk from ``clk`` to the taps, either built by hand from BUFx24 and
+BUFx16f every 80 um or left to the builder. Each came out later than the
+builder's own tree (461 to 490 ps at SS by placement estimate, against 474
+for R15), because the trunk, the region tree, the gate and the gated tree
+added stages rather than removing them. The builder's tree is therefore
+kept, and the target stands open with R15's 432.7 ps; the records of the
+top's clock tree give each attempt.
+
 Flat timing of the top, with each tile instance's parasitics, checks
 setup at SS and hold at SS and FF on every path across a tile's pins. It also
 reports the 20 worst accumulator-loop paths of each tile instance with
@@ -639,7 +682,7 @@ of the SoC.
 
 Because the drops of the two levels add, the 3% static limit is split as 0.5%
 in the tile and 2.5% in the top, with 1.2 mW for each SRAM. A tile draws
-16.4 mW at TT at the full issue rate (C2), so the tile array draws about
+16.3 mW at TT at the full issue rate (C4), so the tile array draws about
 4.1 W/mm2 over its outline. The top's grid over the array carries most of the
 drop, which is why it gets the larger share, the 50 um source pitch and wide
 M8 and M9 straps. At the tile's first M5 pitch of 5.4 um the tile alone
@@ -689,9 +732,10 @@ file.
 Sizes and margins
 -----------------
 
-The figures here are measured on the layouts that a clean build of commit
-67cadb8 made (tile layout R10, top layout R12, sign-off run C2 in the run
-records) unless a row names another run. Paths and power that involve the SRAMs rest on the
+The figures here are measured on the layouts of release 1.1, which a clean
+build of commit 7975155 made (tile layout R16, top layout R15, sign-off run
+C4 in the run records), unless a row names another run. Release 1.0's
+figures (tile R10, top R12, run C2) stand in the run records. Paths and power that involve the SRAMs rest on the
 kit's typical-only views, so those figures are estimates.
 
 .. list-table:: Cells
@@ -703,17 +747,20 @@ kit's typical-only views, so those figures are estimates.
    * - Tile
      - 15,119 cells from synthesis at K = 4 (2,089 um2), 1,710 of them
        registers. After scan, the clock tree and repair the routed tile has
-       16,181 cells and 2,322 um2 without fill (R10).
+       15,957 cells and 2,305 um2 without fill and taps (R16), of which 38
+       are hold cells and 113 clock buffers.
    * - Top logic
-     - 44,306 cells from synthesis. The routed top has 61,854 cells without
-       fill and taps (R12), of which 10,054 are hold cells and 1,433 clock
-       buffers.
+     - 44,317 cells from synthesis, the eight tiles and 24 SRAMs among them.
+       The routed top has 54,351 cells without fill and taps (R15), 54,319
+       of them standard cells, of which 2,281 are hold cells and 1,397 clock
+       buffers, the 24 SRAM branch buffers among them.
    * - Whole design
-     - 8 x 16,181 + 61,854 = 191,302 cells without fill and taps.
+     - 8 x 15,957 + 54,319 = 181,975 standard cells without fill and taps.
    * - Power at TT
-     - A tile draws 16.4 mW at the full issue rate (tile ``test=workload``,
-       C2). The top draws 305.2 mW on the throughput workload with the eight
-       tiles counted at that figure and 1.2 mW for each SRAM (C2).
+     - A tile draws 16.34 mW at the full issue rate (tile ``test=workload``,
+       C4). The top draws 303.9 mW on the throughput workload with the eight
+       tiles counted at that figure and 1.2 mW for each SRAM (C4); release
+       1.0 drew 16.43 and 305.2 mW (C2).
 
 The plan's estimate of 37,000 cells a tile did not hold. Synthesis maps the
 lane products and sums onto 2,274 full adders and many compound AO and OA
@@ -723,11 +770,17 @@ estimate's. The top's own logic is larger than its 32,000-cell estimate
 because it holds 21,351 registers against the 13,000 estimated. The eight
 feeders take 11,768 of them and the post-processor 2,501.
 
-The plan expected a few hundred hold cells. The routed top has 10,054,
-which stands as a weakness. Most paths that need them run between registers
-under different clock gates, whose clock paths part near the root of a tree
-270 to 370 ps deep at FF, so the 5% OCV on the unshared path costs 20 to
-30 ps. The records of the top's clock tree give the attempts so far.
+The plan expected a few hundred hold cells, and release 1.1 set a limit of
+1,500 on the routed top. Release 1.0's top (R12) had 10,054, most of them
+padding paths that already met hold by the 8 ps of repair margin on top of
+the 8 ps uncertainty. With the margins of "Hold repair margins" below, the
+routed top of release 1.1 has 2,281 (R15; 1,504 after the tree and 2,208 at
+global route), which misses the limit and stands as an open target. Most
+paths that still need them run between registers under different clock
+gates, whose clock paths part near the root of a tree 270 to 370 ps deep at
+FF, so the 5% OCV on the unshared path costs 17 to 30 ps. The best attempt,
+2,125 (trial C2), came with a later clock and was not kept; the records of
+the top's clock tree give every attempt.
 
 Die area
 ~~~~~~~~
@@ -754,8 +807,8 @@ That gives 522.936 x 261.360 um.
    * - SRAMs
      - 16 x 1,556 + 8 x 1,404 = 36,100 um2
    * - Top standard cells after repair
-     - about 11,600 um2 (R12), of which about 700 um2 are the 10,054 hold
-       cells
+     - 10,774 um2 (R15), of which 183 um2 are the 2,281 hold cells;
+       release 1.0's top (R12) had 11,226 um2 with 10,054 hold cells
    * - Die
      - 136,700 um2
 

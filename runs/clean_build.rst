@@ -1,7 +1,7 @@
 Clean-build sign-off
 ====================
 
-We ran ``make signoff THREADS=12`` in a fresh clone with an empty build
+Each run below is ``make signoff THREADS=12`` in a fresh clone with an empty build
 folder, so that every level was synthesized, laid out, signed off and
 checked from the checkout alone. Each run used its own clone under the
 scratch disk.
@@ -208,3 +208,130 @@ sinr_tile_FF.lib           1009972    491c000c  build/sinr_tile/views/done, R10
 
 The hand-off's clock and port tables, which the integration notes carry,
 came out equal to those of the working build of the same layouts.
+
+C4: release 1.1
+---------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on commit 7975155, from
+a fresh clone with an empty build folder, placed so that the locked limits
+and testbench stood beside it, then ``make handoff``, ``make loop-report``
+and ``make path-excerpts`` in the same clone. With the lock present, the
+lock check ran at both levels and passed. The record check wrote the new
+figures into ``runs/signoff.csv`` instead of comparing them, which
+``--record`` asks for; the figures that moved from C3 are the cell area,
+hold, power, setup and wire length of both levels and the top's count of
+cells from synthesis.
+
+======================  ====================================================
+Item                    Result
+======================  ====================================================
+Wall time               ``make signoff`` 51 min 20 s, ``make handoff``
+                        14 min 0 s, ``make loop-report`` 29 s; 65 min 50 s
+                        in all
+Peak memory             13.96 GB in one process (the top's sign-off);
+                        ``make handoff`` 1.75 GB
+Layouts                 tile R16 and top R15 again, DEF and GDS equal byte
+                        for byte to the working build's
+Tile                    ``SIGNOFF PASS sinr_tile: 28 passed; not applicable:
+                        frozen, macros, antenna, levels, faults, record``
+Top                     ``SIGNOFF PASS sinr_top: 30 passed; not applicable:
+                        frozen, antenna, faults, record``
+Own scripts             all passed, each failing case failed as it must
+Loop report             20 paths per instance, +72.2 ps worst in all eight
+                        instances (``accumulator_loops.txt``)
+======================  ====================================================
+
+.. list-table:: Figures of C4 beside release 1.0's (C2 and C3)
+   :header-rows: 1
+
+   * - Figure
+     - Tile C4
+     - Tile C2
+     - Top C4
+     - Top C2
+   * - Setup at SS (ps)
+     - +27.2
+     - +27.9
+     - +48.5
+     - +24.7
+   * - Hold at SS / FF (ps)
+     - +10.8 / +2.4
+     - +21.4 / +8.1
+     - +14.5 / +0.26
+     - +25.5 / +8.1
+   * - Scan shift setup at SS (ns)
+     - +8.82
+     - +8.88
+     - +8.71
+     - +8.67
+   * - Clock latency at SS (ps)
+     - 184
+     - 184
+     - 432.7
+     - 447
+   * - Clock skew, port skew (ps)
+     - 6.6, 2.8
+     - 6.2, 2.5
+     - 65.2, 33.7
+     - 48.6, 21.1
+   * - Power at TT (mW)
+     - 16.34
+     - 16.43
+     - 303.9
+     - 305.2
+   * - Static drop VDD / VSS (% of 0.7 V)
+     - 0.23 / 0.29
+     - 0.23 / 0.30
+     - 2.00 / 2.23
+     - 2.01 / 2.24
+   * - Cell area without fill (um2)
+     - 2,304.7
+     - 2,321.8
+     - 10,773.5
+     - 11,226.2
+   * - Hold cells, routed
+     - 38
+     - 262
+     - 2,281
+     - 10,054
+   * - Cells from synthesis (sign-off's count)
+     - 15,119
+     - 15,119
+     - 44,285
+     - 44,274
+   * - Die area (um2)
+     - 3,415.3
+     - 3,415.3
+     - 136,674.6
+     - 136,674.6
+
+The worst rails drop 2.23% in the top and 0.29% in the tile, 2.52%
+together against the 3%. Throughput is 1,152 cycles for 8 chunks, 144 a
+chunk, as before.
+
+The manifest that ``make handoff`` wrote (sizes in bytes, checksums cut
+short here). The files are those of layouts R15 and R16, but the manifest
+labels them R12 and R10, the hand-off's defaults at commit 7975155, which
+were corrected after the run. Its tree was dirty only in
+``runs/signoff.csv``, which the record check had just written.
+
+=========================  =========  ========
+File                       Bytes      sha256
+=========================  =========  ========
+sinr_top.gds               136626444  69eb2909
+sinr_top.v                            1d1731da
+sinr_top.spef                         9bcb32e5
+sinr_top.lef                          d6fdda10
+sinr_top_SS.lib                       67bd2c7c
+sinr_top_TT.lib                       547e401f
+sinr_top_FF.lib                       86f63f39
+sinr_top.func.sdc                     03b667e0
+sinr_top.scan_shift.sdc               d95b5f12
+sinr_tile.gds                         2edcedeb
+sinr_tile.v                           e90b0c92
+sinr_tile.spef                        070cc745
+sinr_tile.lef                         b4a8bc7c
+sinr_tile_SS.lib                      97c80264
+sinr_tile_TT.lib                      bb8a2b85
+sinr_tile_FF.lib                      e5a92f5c
+=========================  =========  ========

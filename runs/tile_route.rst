@@ -24,7 +24,7 @@ want of a row in ``runs/signoff.csv``, which ``--record`` then wrote. The
 second whole run gave SIGNOFF PASS in 21 minutes.
 
 Not checked in full: the DRC deck looks at 36 of the tile's 40 windows per
-run; three draws passed, but we did not confirm that together they cover
-every window. The ``rtl`` check rests on 20,000 random cycles for 885 of
+run; three draws passed, and whether together they cover
+every window was not checked. The ``rtl`` check rests on 20,000 random cycles for 885 of
 5,236 compare points (mostly the power squares). The kit has no antenna
 rules, so ``antenna`` is N/A.

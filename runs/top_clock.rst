@@ -117,8 +117,8 @@ setup and +9.10 ps hold, the same log lines before and after).
 Release 1.1: hold cells and the top clock
 -----------------------------------------
 
-Release 1.0's top (R12) held 10,054 hold cells. We measured where they came
-from before changing anything. ``make hold-tables`` times one database at FF
+Release 1.0's top (R12) held 10,054 hold cells. Where they came from was
+measured before anything was changed. ``make hold-tables`` times one database at FF
 with both corners loaded, as the layout stages do: the tree before hold
 repair (``7_cts.tree.odb``), the tree after repair, the global route after
 repair (``8_route.global.odb``, routed globally again) and the routed top on
