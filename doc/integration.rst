@@ -193,11 +193,11 @@ Scan
 
 There are 16 chains. Chain 2t+k enters at ``scan_in[2t+k]``, passes
 through top flops and through chain k of tile t, and leaves at
-``scan_out[2t+k]``. Counted in the routed netlists (R12 and R10), every
-chain holds 2,190 flops, 855 of them in the tile, except chain 7 with
-2,181. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a full
+``scan_out[2t+k]``. Counted in the routed netlists (R15 and R16, in the
+repeat C5 of the release run), every chain holds 2,190 flops, 855 of them in
+the tile, except chain 6 with 2,181. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a full
 load takes 2,190 cycles (21.9 us). The flops invert their data along the
-chains. Chains 4, 9, 11 and 14 pass an odd number of inversions, so they
+chains. Chains 1, 7 and 8 pass an odd number of inversions, so they
 return the complement of what was shifted in, and the others return it as
 it went in. The layout decides this, so it can change with each layout.
 
@@ -219,7 +219,7 @@ Estimates and partial checks
   at 1.2 mW.
 - DRC ran on 287 of the top's 1,431 windows of 10 um and on 36 of the
   tile's 40 (C4). The other windows are unchecked.
-- Sign-off's rtl check leaves 11 of the top's 71,648 compare points (the
+- Sign-off's rtl check leaves 12 of the top's 71,648 compare points (the
   post-processor's scaling stage) and 885 of the tile's 5,236 (the power
   unit's products) to 20,000 random cycles (C4). The project's own proofs
   of both levels pass in the same run.
