@@ -12,7 +12,7 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 backend_env = BACKEND_TCL=$(BACKEND_TCL_$(1)) \
 	MACRO_LIBS_TT="$(MACRO_LIBS_TT_$(1))" MACRO_LIBS_FF="$(MACRO_LIBS_FF_$(1))"
 
-BACKEND_COMMON := flow/save.tcl constraints/$$*.flow.sdc $$(BACKEND_TCL_$$*)
+BACKEND_COMMON := flow/save.tcl flow/open_corners.tcl constraints/$$*.flow.sdc $$(BACKEND_TCL_$$*)
 
 routed: build/sinr_tile/final.gds build/sinr_tile/final.png
 

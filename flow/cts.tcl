@@ -1,12 +1,6 @@
 # Clock tree, then setup and hold repair with SS and FF loaded
 
-define_corners SS FF
-foreach corner {SS FF} {
-    foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $::env(STAGE_IN)
+source flow/open_corners.tcl
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)

@@ -1,12 +1,6 @@
 # Global route, repair on its parasitics, antennas, fillers, detailed route
 
-define_corners SS FF
-foreach corner {SS FF} {
-    foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $::env(STAGE_IN)
+source flow/open_corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -12,13 +12,8 @@ foreach path [concat $::env(LIBS_SS) $::env(MACRO_LIBS_SS) $::env(LIBS_FF) $::en
         exit 1
     }
 }
-define_corners SS FF
-foreach scene {SS FF} {
-    foreach lib [concat $::env(LIBS_$scene) $::env(MACRO_LIBS_$scene)] {
-        read_liberty -corner $scene $lib
-    }
-}
-read_db $::env(HOLD_DB)
+set ::env(STAGE_IN) $::env(HOLD_DB)
+source flow/open_corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
