@@ -309,29 +309,124 @@ The worst rails drop 2.23% in the top and 0.29% in the tile, 2.52%
 together against the 3%. Throughput is 1,152 cycles for 8 chunks, 144 a
 chunk, as before.
 
-The manifest that ``make handoff`` wrote (sizes in bytes, checksums cut
-short here). The files are those of layouts R15 and R16, but the manifest
+The manifest that ``make handoff`` wrote, with C5's beside it (sizes in
+bytes, checksums cut short here; the sizes are C5's, and equal C4's where
+the checksums agree). The files are those of layouts R15 and R16, but the manifest
 labels them R12 and R10, the hand-off's defaults at commit 7975155, which
 were corrected after the run. Its tree was dirty only in
 ``runs/signoff.csv``, which the record check had just written.
 
-=========================  =========  ========
-File                       Bytes      sha256
-=========================  =========  ========
-sinr_top.gds               136626444  69eb2909
-sinr_top.v                            1d1731da
-sinr_top.spef                         9bcb32e5
-sinr_top.lef                          d6fdda10
-sinr_top_SS.lib                       67bd2c7c
-sinr_top_TT.lib                       547e401f
-sinr_top_FF.lib                       86f63f39
-sinr_top.func.sdc                     03b667e0
-sinr_top.scan_shift.sdc               d95b5f12
-sinr_tile.gds                         2edcedeb
-sinr_tile.v                           e90b0c92
-sinr_tile.spef                        070cc745
-sinr_tile.lef                         b4a8bc7c
-sinr_tile_SS.lib                      97c80264
-sinr_tile_TT.lib                      bb8a2b85
-sinr_tile_FF.lib                      e5a92f5c
-=========================  =========  ========
+=========================  =========  ========  ========
+File                       Bytes      C4        C5
+=========================  =========  ========  ========
+sinr_top.gds               136626444  69eb2909  same
+sinr_top.v                 16212172   1d1731da  same
+sinr_top.spef              65595808   9bcb32e5  same
+sinr_top.lef               63621      d6fdda10  same
+sinr_top_SS.lib            1013005    67bd2c7c  same
+sinr_top_TT.lib            1023240    547e401f  same
+sinr_top_FF.lib            1015215    86f63f39  same
+sinr_top.func.sdc          183273     03b667e0  36c3a972
+sinr_top.scan_shift.sdc    184754     d95b5f12  2d63b3de
+sinr_tile.gds              20236476   2edcedeb  same
+sinr_tile.v                2466538    e90b0c92  same
+sinr_tile.spef             10599798   070cc745  same
+sinr_tile.lef              56240      b4a8bc7c  same
+sinr_tile_SS.lib           1072241    97c80264  same
+sinr_tile_TT.lib           1040593    bb8a2b85  same
+sinr_tile_FF.lib           1009347    e5a92f5c  same
+=========================  =========  ========  ========
+
+C5: release 1.1 again, on a replaced machine
+--------------------------------------------
+
+The machine of C4 was replaced, and its build folders went with it. C5
+repeated the release run on commit 8189ba7, which adds to 7975155 only
+records, the renewed ``runs/signoff.csv`` and the hand-off's and loop
+report's run labels: ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from
+a fresh clone with an empty build folder and the lock beside it, then
+``make handoff``, ``make loop-report``, ``make path-excerpts`` and ``make
+images`` in the same clone.
+
+======================  ====================================================
+Item                    Result
+======================  ====================================================
+Wall time               ``make signoff`` 28 min 49 s (layout of both levels
+                        about 3 min), ``make handoff`` 8 min 32 s,
+                        ``make loop-report`` 12 s
+Peak memory             13.8 GB in one process; ``make handoff`` 1.75 GB
+Layouts                 R16 and R15 again: GDS, netlist, SPEF, LEF and
+                        Liberty equal byte for byte to C4's, by the
+                        manifests' checksums
+Tile                    ``SIGNOFF PASS sinr_tile: 28 passed; not applicable:
+                        frozen, macros, antenna, levels, faults, record``
+Top                     ``SIGNOFF PASS sinr_top: 30 passed; not applicable:
+                        frozen, antenna, faults, record``
+Record                  ``runs/signoff.csv`` written again with the same
+                        values as C4's
+Own scripts             all passed, each failing case failed as it must
+Hand-off                16 files, every checksum equal to C4's but the two
+                        SDCs, whose header names the run (R15 here, R12 in
+                        C4); clock and port tables equal to C4's
+Loop report             equal to C4's but its first line, which names the
+                        layouts
+======================  ====================================================
+
+Sign-off figures of C5 that C4's kept records lack: tile clock latency
+184.0 ps at SS, skew 6.6 ps, port skew 2.8 ps, clock slew 22.7 ps; top
+clock slew 23.6 ps; rtl check leaves 885 of the tile's 5,236 and 12 of the
+top's 71,648 compare points to 20,000 random cycles; DRC drew 36 of the
+tile's 40 windows and 287 of the top's 1,431; mutants tile 100% (control
+90%), top 96.7% (control 100%). The project's port slack check read, on the
+top, setup at SS and hold at FF: ingest inputs +78.8 and +8.2 ps,
+``ingest_tready`` +178.7 and +44.1, result outputs +181.9 and +17.1,
+``result_tready`` +47.8 and +26.3, ``rst_n`` +76.3 and +35.4.
+
+Paths
+~~~~~
+
+The three worst paths of each level at its limiting corner, from C5's
+timing reports (``make path-excerpts``). The top's worst hold paths end at a
+tile's ``op_`` input and in the result return, each within a ps of the
+limit; the repair on routed wires works to 2 ps on the router's extraction.
+
+.. table:: sinr_tile, setup at SS, mode func (run C5)
+
+   ==========  =================================  ============================================  ============  =============  =====
+   Slack (ps)  Startpoint                         Endpoint                                      Arrival (ps)  Required (ps)  Depth
+   ==========  =================================  ============================================  ============  =============  =====
+   +27.2       ``u_operands.in_w[24]$_DFF_P_``    ``u_product.product_iq_high[0][21]$_DFF_P_``  793.9         821.1          16
+   +27.8       ``u_power.rounded_im[3]$_DFF_P_``  ``u_power.power[29]$_DFF_P_``                 793.2         821.0          16
+   +28.5       ``u_power.rounded_im[5]$_DFF_P_``  ``u_power.power[28]$_DFF_P_``                 786.8         815.3          17
+   ==========  =================================  ============================================  ============  =============  =====
+
+.. table:: sinr_tile, hold at FF, mode func (run C5)
+
+   ==========  ===============================  ============================================  ============  =============  =====
+   Slack (ps)  Startpoint                       Endpoint                                      Arrival (ps)  Required (ps)  Depth
+   ==========  ===============================  ============================================  ============  =============  =====
+   +2.4        ``u_operands.in_w[12]$_DFF_P_``  ``u_product.product_qi_high[0][11]$_DFF_P_``  127.8         125.4          0
+   +2.5        ``u_operands.in_w[74]$_DFF_P_``  ``u_product.product_ii_high[2][15]$_DFF_P_``  124.5         122.0          0
+   +2.6        ``u_operands.in_w[73]$_DFF_P_``  ``u_product.product_ii_high[2][16]$_DFF_P_``  125.0         122.4          0
+   ==========  ===============================  ============================================  ============  =============  =====
+
+.. table:: sinr_top, setup at SS, mode func (run C5)
+
+   ==========  =================  ============================================  ============  =============  =====
+   Slack (ps)  Startpoint         Endpoint                                      Arrival (ps)  Required (ps)  Depth
+   ==========  =================  ============================================  ============  =============  =====
+   +48.5       ``result_tready``  ``u_result_port.spare_beat[3]$_DFFE_PP_``     982.6         1031.1         17
+   +48.9       ``result_tready``  ``u_result_port.main_beat[3]$_SDFFE_PP0P_``   982.0         1030.9         17
+   +49.4       ``result_tready``  ``u_result_port.main_beat[12]$_SDFFE_PP0P_``  981.4         1030.8         17
+   ==========  =================  ============================================  ============  =============  =====
+
+.. table:: sinr_top, hold at FF, mode func (run C5)
+
+   ==========  ==========================================  ===========================================================  ============  =============  =====
+   Slack (ps)  Startpoint                                  Endpoint                                                     Arrival (ps)  Required (ps)  Depth
+   ==========  ==========================================  ===========================================================  ============  =============  =====
+   +0.3        ``u_feeder1.op_h[11]$_DFF_P_``              ``u_tile1``                                                  275.5         275.2          1
+   +0.5        ``u_result_port.spare_beat[47]$_DFFE_PP_``  ``u_result_return.g_tile[3].g_stage[1].stored[45]$_DFF_P_``  284.6         284.1          2
+   +0.9        ``u_feeder1.op_h[90]$_DFF_P_``              ``u_tile1``                                                  270.7         269.9          1
+   ==========  ==========================================  ===========================================================  ============  =============  =====
+

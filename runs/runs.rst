@@ -268,3 +268,9 @@ this table explain the runs that changed the design or the flow.
    * - S12
      - ``signoff run --only slack,electrical,clocks`` on R16 and on R15
      - PASS: tile setup +27.2, hold +2.4 (FF); top setup +48.5, hold +0.26 (FF) and +14.5 (SS), latency 432.7 ps, skew 65.2 ps, port skew 33.7 ps
+   * - C4
+     - release 1.1: ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from a fresh clone of 7975155 with the lock beside it, then ``make handoff``, ``make loop-report``, ``make path-excerpts``; 51 min 20 s and 14 min 0 s
+     - SIGNOFF PASS at both levels with the lock check passed, own scripts pass, R16 and R15 rebuilt byte for byte; setup tile +27.2, top +48.5, hold +2.4 and +0.26 (FF), 16.34 and 303.9 mW, IR tile 0.29%, top 2.23%, 2,281 hold cells, latency 432.7 ps (``clean_build.rst``)
+   * - C5
+     - the same on 8189ba7 on a replaced machine, and ``make images``; 28 min 49 s and 8 min 32 s
+     - SIGNOFF PASS at both levels, lock check passed, figures and hand-off checksums equal to C4's but the two hand-off SDCs' run label (``clean_build.rst``)
