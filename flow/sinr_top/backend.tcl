@@ -1,13 +1,18 @@
 # sinr_top settings from the clock tree on, by stage
 
 # Clock tree
-# LVT buffers only, as in the tile. The SRAMs go on their own branch after
-# the tree (clock_plan.tcl), and the tiles are balanced by their views.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
+# SLVT buffers, and clusters of up to 64 registers within 80 um. With LVT
+# buffers and clusters of 32 within 60 um the tree was 10 to 13 stages of
+# about 30 ps at SS, most of them with a fanout of one or two, and the mean
+# insertion 432.7 ps at sign-off (R15). The faster buffers shorten each
+# stage, and the larger clusters take a level out of the tree: 8 to 9 stages
+# and 364 ps (R17). The SRAMs go on their own branch after the tree
+# (clock_plan.tcl), and the tiles are balanced by their views.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_max_skew 40
-set cts_cluster_size 32
-set cts_cluster_diameter 60
+set cts_cluster_size 64
+set cts_cluster_diameter 80
 set cts_options {-distance_between_buffers 150}
 source flow/sinr_top/clock_plan.tcl
 source flow/scan_restitch.tcl
@@ -42,8 +47,12 @@ set route_least_hold 0
 # Hold on extracted wires
 # Global-route estimates left three scan hops 0.6 ps short of hold at FF in
 # sign-off, so the routed top gets one round of hold repair on extracted
-# parasitics, with a small margin for the difference between the extractors.
-set routed_hold_margin 2
+# parasitics. Its margin covers the difference between the router's
+# extraction and sign-off's: on the routed top of the SLVT tree the hold
+# slack of the register endpoints within 6 ps of failing fell by up to 4.3 ps
+# from the one to the other, and with 2 ps two of them missed at sign-off
+# (see Sizes and margins).
+set routed_hold_margin 4.3
 
 # The kit has no antenna rules and no diode cell, so a violation stops the stage.
 set antenna_diode ""
