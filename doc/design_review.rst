@@ -213,10 +213,13 @@ run records and the sign-off report, not here.
        that extraction and sign-off's was never measured, so a hop at the
        margin can end 0.6 ps short.
      - Medium
-     - The routed repair stays the last step. The release sign-off reads
-       the top's hold at FF directly.
-     - Run R15 (sign-off hold +0.26 ps at FF) and the release 1.1 sign-off
-       C4.
+     - The routed repair stays the last step. The gap was measured on R17:
+       up to 4.3 ps on register endpoints within 6 ps of failing, and two
+       endpoints missed by 1.4 ps at sign-off with the 2 ps margin. The
+       routed margin is now 4.3 ps. The release sign-off reads the top's
+       hold at FF directly.
+     - Runs R15 (hold +0.26 ps at FF), R17 and S13 (hold +0.85 ps at FF),
+       and the release 1.1 sign-off C6.
    * - 18
      - SRAM tap choice weighs the SS and FF lead errors alike and ignores
        the shared clock path. A tap with 90 ps at SS and 49 ps at FF beats

@@ -895,11 +895,23 @@ of failing whose hold cells did not change after that stage. On release
 (R10). These are the margins of the top and the tile, in place of the 8 ps
 that release 1.0 added on top of the 8 ps hold uncertainty. Endpoints that
 meet the margin get no padding. On the top the repair on routed, extracted
-wires (2 ps margin, for the difference between the router's extraction and
-sign-off's) then mends whatever a new placement leaves short. The tile has no
-such repair, and its sign-off hold is read in every clean build. On R16 the
-tile's largest drop was 3.3 ps, just over its margin, and its sign-off hold
-at FF was +2.4 ps.
+wires then mends whatever a new placement or tree leaves short. Its margin
+covers the difference between the router's extraction and sign-off's: on
+R17 the hold slack at FF of the register endpoints within 6 ps of failing
+fell by up to 4.3 ps from the one to the other, so the margin is 4.3 ps (it
+was 2 ps, a round figure, until two endpoints missed by 1.4 ps at sign-off).
+The tile has no such repair, and its sign-off hold is read in every clean
+build. On R16 the tile's largest drop was 3.3 ps, just over its margin, and
+its sign-off hold at FF was +2.4 ps.
+
+The margins before routing were derived on release 1.0's layouts and are
+kept for R17, whose tree is faster and shallower. On R17 the largest drop
+from the global-route estimate to sign-off over the register endpoints
+within 16 ps of failing is 12.6 ps, the 0.1% point 10.0 ps and the 1% point
+4.75 ps, the largest of them in one feeder's channel words. Those endpoints
+are left to the routed repair, and a margin of 12.6 ps before routing would
+pad every endpoint between 3.1 and 12.6 ps at global route, while the
+median drift of the endpoints within 16 ps is -0.1 ps.
 
 RTL freeze
 ----------

@@ -199,6 +199,26 @@ this table explain the runs that changed the design or the flow.
      - 0
      - C2 74,779 [1]_
      - region and trunk trials, not kept (``top_clock.rst``)
+   * - R17
+     - top
+     - routed
+     - +46.3 (global route)
+     - 0
+     - +3.3 (global route)
+     - 0
+     - 0
+     - 74,429 [1]_
+     - SLVT clock buffers, clusters of 64 within 80 um, routed hold margin 4.3 ps; 1,958 hold cells, release 1.1's top
+   * - E1, E3 to E8
+     - top
+     - clock tree (E1 routed)
+     - E1 n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - Vt, cluster, buffer, slew and span variants of the tree, not kept (``top_clock.rst``)
 
 .. [1] design area including the SRAM and tile macros
 
@@ -268,6 +288,9 @@ this table explain the runs that changed the design or the flow.
    * - S12
      - ``signoff run --only slack,electrical,clocks`` on R16 and on R15
      - PASS: tile setup +27.2, hold +2.4 (FF); top setup +48.5, hold +0.26 (FF) and +14.5 (SS), latency 432.7 ps, skew 65.2 ps, port skew 33.7 ps
+   * - S13
+     - ``signoff run --only slack,electrical,clocks`` on R17 (and E1, and R17 with a routed hold margin of 2 ps)
+     - PASS on R17: setup +64.8, hold +0.85 (FF) and +18.3 (SS), latency 364.0 ps, skew 41.9 ps, port skew 21.6 ps, clock slew 33.4 ps; FAIL on E1 (hold -7.7 ps at FF on an ingest input, latency 413.7 ps) and on R17 with 2 ps (hold -1.4 ps at FF, two endpoints in ``u_feeder7``)
    * - C4
      - release 1.1: ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from a fresh clone of 7975155 with the lock beside it, then ``make handoff``, ``make loop-report``, ``make path-excerpts``; 51 min 20 s and 14 min 0 s
      - SIGNOFF PASS at both levels with the lock check passed, own scripts pass, R16 and R15 rebuilt byte for byte; setup tile +27.2, top +48.5, hold +2.4 and +0.26 (FF), 16.34 and 303.9 mW, IR tile 0.29%, top 2.23%, 2,281 hold cells, latency 432.7 ps (``clean_build.rst``)

@@ -303,3 +303,69 @@ than R15 but 16 ps more insertion and 487 more clock buffers, so it was not
 kept. A trunk left to the builder (D) rebuilt the whole tree through the
 taps. Neither target of the job is met: they stand in ``signoff/open_targets``
 with these figures.
+
+Faster stages and fewer levels (R17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R15's tree is 10 to 13 stages of about 30 ps at SS. The builder makes one
+level for each halving of the sink clusters, so the depth follows the
+number of clusters (21,351 registers in clusters of at most 32 within
+60 um), and each stage's delay follows the buffers' Vt. Two changes follow
+from that: SLVT buffers for shorter stages, and larger clusters for fewer
+levels. They and their variants were tried on R15's placement (insertion by
+``make clock-report`` on the tree database, placement parasitics, unless
+marked; hold cells by ``make hold-cells``):
+
+=====  ===================================================  ========  ======  =========  ===========
+Run    Change from R15                                      Hold      Routed  Insertion  Kept
+                                                            (tree)            at SS
+=====  ===================================================  ========  ======  =========  ===========
+E1     SLVT buffers (BUFx4, BUFx8, BUFx12)                  1,507     1,913   441 final  no
+                                                                              414 (s/o)
+R17    E1 with clusters of 64 within 80 um                  1,286     1,958   404 tree   release 1.1
+                                                                              364.0 s/o
+E3     R17 with clusters within 120 um                      1,635     n/a     418        no
+E4     E1 with BUFx16f and BUFx24 added, BUFx24 root        1,596     n/a     460        no
+E5     R17 with BUFx16f and BUFx24 added, BUFx24 root       1,673     n/a     417        no
+E6     R17 with at most 30 ps slew at the registers         2,951     n/a     484        no
+E7     E1 with a buffer at least every 100 um               2,802     n/a     495        no
+E8     R17 with a buffer at least every 200 um              1,286     n/a     404        no (same)
+=====  ===================================================  ========  ======  =========  ===========
+
+E1 alone saved 19 ps at sign-off, but ten endpoints missed hold at FF, the
+worst an ingest input by 7.7 ps. In E1 the clock path of a post-processor register
+(``u_leakage_delay.stages[3][15]``) still passed 13 buffers from the root,
+most of them driving one or two others, each 23 to 47 ps at SS, and reached
+it at 429 ps on extracted wires. In R17 the same path passes 8 buffers, each
+41 to 55 ps at SS with the heavier loads, and reaches it at 387 ps. Wider clusters (E3), larger buffers (E4, E5), sharper
+edges (E6) and shorter spans (E7) each came out later, and longer spans (E8)
+changed nothing. The stage before
+global route counts 1,286 hold cells, global route adds 582 (1,868 from its
+log), and the repair on routed wires 90.
+
+With the routed repair's margin of 2 ps, two register endpoints in
+``u_feeder7`` missed hold at FF at sign-off by up to 1.4 ps. On that layout
+the hold slack at FF of the register endpoints within 6 ps of failing fell
+by up to 4.3 ps from the router's extraction to sign-off's (144 endpoints,
+all but one in ``u_feeder7``'s channel words), so the routed repair's margin
+is now 4.3 ps. It added 54 cells, and sign-off of R17's timing (S13, ``--only
+slack,electrical,clocks``) passed with setup +64.8 ps at SS, hold +0.85 ps at
+FF and +18.3 ps at SS, a mean insertion of 364.0 ps at SS, skew 41.9 ps,
+port skew 21.6 ps and clock slew 33.4 ps.
+
+The margins before routing stay those derived on R12. R17's drift from the
+global-route estimate to sign-off is larger (``hold_tables_r17.txt``): over
+the register endpoints within 16 ps of failing whose hold cells did not
+change after global route, the least is -12.6 ps (in ``u_feeder7``'s channel
+words again), the 0.1% point -10.0 ps and the 1% point -4.75 ps. The routed
+repair on extracted wires makes up that difference, as the last step. The
+port endpoints in that table read up to 14.4 ps lower at sign-off, but
+``scripts/hold_paths.tcl`` reads the flow's constraints before the
+parasitics, so their reference clock arrival is not sign-off's, and those
+rows do not measure drift.
+
+Both targets are still missed with R17, by less: 1,958 hold cells against
+1,500 and 364.0 ps against 350. Of the hold cells on endpoints' worst paths
+at sign-off, 825 sit on paths from a tile or an SRAM (design review finding
+20: the tiles are balanced by their views at SS only), 746 between
+registers under different clock gates and 214 on the ingest inputs.
