@@ -85,7 +85,7 @@ vectors:
 HANDOFF := build/handoff
 HANDOFF_WORK := build/sinr_top/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_RUN_sinr_top ?= R15
+HANDOFF_RUN_sinr_top ?= R17
 HANDOFF_RUN_sinr_tile ?= R16
 CORNERS := SS TT FF
 

@@ -209,8 +209,11 @@ sinr_tile_FF.lib           1009972    491c000c  build/sinr_tile/views/done, R10
 The hand-off's clock and port tables, which the integration notes carry,
 came out equal to those of the working build of the same layouts.
 
-C4: release 1.1
----------------
+C4: first build of release 1.1 (R15)
+------------------------------------
+
+C4 and C5 built release 1.1 with top layout R15. They were superseded by
+C6, which built it with the faster tree of R17; their records stay here.
 
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on commit 7975155, from
 a fresh clone with an empty build folder, placed so that the locked limits
@@ -337,8 +340,8 @@ sinr_tile_TT.lib           1040593    bb8a2b85  same
 sinr_tile_FF.lib           1009347    e5a92f5c  same
 =========================  =========  ========  ========
 
-C5: release 1.1 again, on a replaced machine
---------------------------------------------
+C5: C4 again, on a replaced machine
+-----------------------------------
 
 The machine of C4 was replaced, and its build folders went with it. C5
 repeated the release run on commit 8189ba7, which adds to 7975155 only
@@ -429,4 +432,201 @@ limit; the repair on routed wires works to 2 ps on the router's extraction.
    +0.5        ``u_result_port.spare_beat[47]$_DFFE_PP_``  ``u_result_return.g_tile[3].g_stage[1].stored[45]$_DFF_P_``  284.6         284.1          2
    +0.9        ``u_feeder1.op_h[90]$_DFF_P_``              ``u_tile1``                                                  270.7         269.9          1
    ==========  ==========================================  ===========================================================  ============  =============  =====
+
+
+C6: release 1.1
+---------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on commit 33ab14a, which
+builds the top's tree of SLVT buffers over clusters of 64 (layout R17) and
+keeps tile layout R16, from a fresh clone with an empty build folder and the
+locked limits and testbench beside it; then ``make handoff``, ``make
+loop-report``, ``make path-excerpts``, ``make images`` and ``make
+power-groups`` in the same clone. The record check wrote the figures into
+``runs/signoff.csv``; the top's cell area, hold, power, setup and wire
+length moved from C4's, and the tile's figures did not.
+
+======================  ====================================================
+Item                    Result
+======================  ====================================================
+Wall time               ``make signoff`` 28 min 51 s, ``make handoff``
+                        8 min 22 s
+Peak memory             14.7 GB in one process; ``make handoff`` 1.74 GB
+Layouts                 tile R16, byte for byte C4's and C5's; top R17
+Tile                    ``SIGNOFF PASS sinr_tile: 28 passed; not applicable:
+                        frozen, macros, antenna, levels, faults, record``
+Top                     ``SIGNOFF PASS sinr_top: 30 passed; not applicable:
+                        frozen, antenna, faults, record``
+Lock                    passed at both levels
+Own scripts             all passed, each failing case failed as it must
+Loop report             20 paths per instance, +72.2 to +78.3 ps in all
+                        eight instances, depth 14 to 15, 7 SLVT and 38 LVT
+                        cells (``accumulator_loops.txt``)
+======================  ====================================================
+
+The first ``make handoff`` labelled the top's files R15, the default of that
+commit, and left the two hand-off SDCs and the port tables made under that
+label, because the label is no input of those targets. They were removed
+and made again with ``HANDOFF_RUN_sinr_top=R17``; the default is R17 now.
+
+.. list-table:: Figures of C6 (release 1.1) beside C4 and C2 (release 1.0)
+   :header-rows: 1
+
+   * - Figure
+     - Top C6 (R17)
+     - Top C4 (R15)
+     - Top C2 (R12)
+   * - Setup at SS (ps)
+     - +64.8
+     - +48.5
+     - +24.7
+   * - Hold at SS / FF (ps)
+     - +18.3 / +0.85
+     - +14.5 / +0.26
+     - +25.5 / +8.1
+   * - Scan shift setup at SS (ns)
+     - +8.70
+     - +8.71
+     - +8.67
+   * - Clock latency at SS, TT, FF (ps)
+     - 364.0, 277.1, 229.7
+     - 432.7, 318.8, 254.1
+     - 447, n/a, n/a
+   * - Clock skew, port skew, clock slew (ps)
+     - 41.9, 21.6, 33.4
+     - 65.2, 33.7, 23.6
+     - 48.6, 21.1, n/a
+   * - Power at TT (mW)
+     - 302.8
+     - 303.9
+     - 305.2
+   * - Static drop VDD / VSS (% of 0.7 V)
+     - 2.00 / 2.23
+     - 2.00 / 2.23
+     - 2.01 / 2.24
+   * - Cell area without fill (um2)
+     - 10,629.0
+     - 10,773.5
+     - 11,226.2
+   * - Standard cells without fill and taps
+     - 53,878
+     - 54,319
+     - n/a
+   * - Hold cells, routed
+     - 1,958
+     - 2,281
+     - 10,054
+   * - Clock buffers (tree and SRAM branches)
+     - 1,299
+     - 1,397
+     - 1,433
+   * - SLVT share of the top's cells
+     - 4.79%
+     - 2.93%
+     - 3.1%
+
+The tile's figures are those of C4 (R16). The worst rails drop 2.23% in the
+top and 0.29% in the tile, 2.52% together. Throughput stays 144 cycles a
+chunk, and the die 136,674.6 um2.
+
+Power of the top at TT by group (``make power-groups``, sign-off's
+per-instance table, the top workload; the tiles at their own run's
+16.34 mW, the SRAMs at 1.2 mW each):
+
+=====================  ======  ======  ======
+Group (mW)             C6      C4      C3
+=====================  ======  ======  ======
+Clock network          9.51    10.64   10.64
+Registers              22.97   22.93   22.93
+Combinational          10.17   10.20   10.08
+Hold cells (in it)     0.16    0.19    1.06
+Top's own cells        42.81   43.96   44.71
+Tiles                  130.68  130.68  131.43
+SRAMs                  129.28  129.25  129.08
+Total                  302.77  303.89  305.23
+=====================  ======  ======  ======
+
+Sign-off's rtl check left 10 of the top's 71,648 compare points and 885 of
+the tile's 5,236 to 20,000 random cycles; DRC drew 287 of the top's 1,431
+windows and 36 of the tile's 40; mutants top 96.7% (control 100%), tile
+100% (control 90%). The project's port slack check read, on the top, setup
+at SS and hold at FF: ingest inputs +107.9 and +5.2 ps, ``ingest_tready``
++180.9 and +34.7, result outputs +141.4 and +17.8, ``result_tready`` +97.8
+and +6.3, ``rst_n`` +166.6 and +5.2. The 16 chains shift in simulation,
+chain 6 with 2,181 flops and the others with 2,190, and chains 1, 7 and 8
+return the complement of what went in.
+
+The manifest of the second ``make handoff`` (sizes in bytes, checksums cut
+short here; commit 33ab14a, tree dirty only in the three files that the run
+writes: ``runs/signoff.csv``, ``runs/accumulator_loops.txt`` and the top's
+picture):
+
+=========================  =========  ========  =================================
+File                       Bytes      sha256    Made by
+=========================  =========  ========  =================================
+sinr_top.gds               136443922  fe7767ba  build/sinr_top/final.gds, R17
+sinr_top.v                 16249731   46b1dafa  build/sinr_top/final.v, R17
+sinr_top.spef              65401401   602086f0  build/sinr_top/final.spef, R17
+sinr_top.lef               63621      d6fdda10  build/sinr_top/views/done, R17
+sinr_top_SS.lib            1016290    e1142288  build/sinr_top/views/done, R17
+sinr_top_TT.lib            1025058    46a00764  build/sinr_top/views/done, R17
+sinr_top_FF.lib            1019290    381f0e4e  build/sinr_top/views/done, R17
+sinr_top.func.sdc          187593     1273786a  build/sinr_top/handoff/sinr_top.func.sdc, R17
+sinr_top.scan_shift.sdc    185474     55067ce9  build/sinr_top/handoff/sinr_top.scan_shift.sdc, R17
+sinr_tile.gds              20236476   2edcedeb  build/sinr_tile/final.gds, R16
+sinr_tile.v                2466538    e90b0c92  build/sinr_tile/final.v, R16
+sinr_tile.spef             10599798   070cc745  build/sinr_tile/final.spef, R16
+sinr_tile.lef              56240      b4a8bc7c  build/sinr_tile/views/done, R16
+sinr_tile_SS.lib           1072241    97c80264  build/sinr_tile/views/done, R16
+sinr_tile_TT.lib           1040593    bb8a2b85  build/sinr_tile/views/done, R16
+sinr_tile_FF.lib           1009347    e5a92f5c  build/sinr_tile/views/done, R16
+=========================  =========  ========  =================================
+
+Paths
+~~~~~
+
+The three worst paths of each level at its limiting corner, from C6's
+timing reports (``make path-excerpts``). The top's worst hold paths are the
+channel words of ``u_feeder7``, the endpoints that set the routed repair's
+margin (``top_clock.rst``).
+
+.. table:: sinr_tile, setup at SS, mode func (run C6)
+
+   ==========  =================================  ============================================  ============  =============  =====
+   Slack (ps)  Startpoint                         Endpoint                                      Arrival (ps)  Required (ps)  Depth
+   ==========  =================================  ============================================  ============  =============  =====
+   +27.2       ``u_operands.in_w[24]$_DFF_P_``    ``u_product.product_iq_high[0][21]$_DFF_P_``  793.9         821.1          16
+   +27.8       ``u_power.rounded_im[3]$_DFF_P_``  ``u_power.power[29]$_DFF_P_``                 793.2         821.0          16
+   +28.5       ``u_power.rounded_im[5]$_DFF_P_``  ``u_power.power[28]$_DFF_P_``                 786.8         815.3          17
+   ==========  =================================  ============================================  ============  =============  =====
+
+.. table:: sinr_tile, hold at FF, mode func (run C6)
+
+   ==========  ===============================  ============================================  ============  =============  =====
+   Slack (ps)  Startpoint                       Endpoint                                      Arrival (ps)  Required (ps)  Depth
+   ==========  ===============================  ============================================  ============  =============  =====
+   +2.4        ``u_operands.in_w[12]$_DFF_P_``  ``u_product.product_qi_high[0][11]$_DFF_P_``  127.8         125.4          0
+   +2.5        ``u_operands.in_w[74]$_DFF_P_``  ``u_product.product_ii_high[2][15]$_DFF_P_``  124.5         122.0          0
+   +2.6        ``u_operands.in_w[73]$_DFF_P_``  ``u_product.product_ii_high[2][16]$_DFF_P_``  125.0         122.4          0
+   ==========  ===============================  ============================================  ============  =============  =====
+
+.. table:: sinr_top, setup at SS, mode func (run C6)
+
+   ==========  ===================================================  ============================================================  ============  =============  =====
+   Slack (ps)  Startpoint                                           Endpoint                                                      Arrival (ps)  Required (ps)  Depth
+   ==========  ===================================================  ============================================================  ============  =============  =====
+   +64.8       ``u_post_processor.u_norm_log2.step_s4[3]$_DFF_P_``  ``u_post_processor.u_norm_log2.interpolation_s5[4]$_DFF_P_``  946.5         1011.3         15
+   +65.0       ``u_post_processor.snr_db_s2[7]$_DFF_P_``            ``u_post_processor.snr_l2_s3[15]$_DFF_P_``                    954.0         1019.0         17
+   +69.5       ``u_post_processor.snr_db_s2[7]$_DFF_P_``            ``u_post_processor.snr_l2_s3[11]$_DFF_P_``                    947.9         1017.4         15
+   ==========  ===================================================  ============================================================  ============  =============  =====
+
+.. table:: sinr_top, hold at FF, mode func (run C6)
+
+   ==========  ======================================  ===========================================  ============  =============  =====
+   Slack (ps)  Startpoint                              Endpoint                                     Arrival (ps)  Required (ps)  Depth
+   ==========  ======================================  ===========================================  ============  =============  =====
+   +0.9        ``u_feeder7.channel_word[36]$_DFF_P_``  ``u_feeder7.channel_band_word[36]$_DFF_P_``  259.5         258.6          1
+   +1.2        ``u_feeder7.channel_word[17]$_DFF_P_``  ``u_feeder7.channel_band_word[17]$_DFF_P_``  259.1         257.9          1
+   +1.4        ``u_feeder7.channel_word[51]$_DFF_P_``  ``u_feeder7.channel_band_word[51]$_DFF_P_``  259.8         258.4          1
+   ==========  ======================================  ===========================================  ============  =============  =====
 

@@ -297,3 +297,6 @@ this table explain the runs that changed the design or the flow.
    * - C5
      - the same on 8189ba7 on a replaced machine, and ``make images``; 28 min 49 s and 8 min 32 s
      - SIGNOFF PASS at both levels, lock check passed, figures and hand-off checksums equal to C4's but the two hand-off SDCs' run label (``clean_build.rst``)
+   * - C6
+     - release 1.1: ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from a fresh clone of 33ab14a with the lock beside it, then ``make handoff`` (twice, the second with the run label R17), ``make loop-report``, ``make path-excerpts``, ``make images``, ``make power-groups``; 28 min 51 s and 8 min 22 s
+     - SIGNOFF PASS at both levels with the lock check passed, own scripts pass, tile R16 byte for byte; top R17: setup +64.8, hold +0.85 (FF) and +18.3 (SS), latency 364.0 ps, 302.8 mW (top's own cells 42.81), IR 2.23%, 1,958 hold cells (``clean_build.rst``)

@@ -14,16 +14,16 @@ sinr_tile,wire_length_um,66222.2
 sinr_top,bench_channel_update_cycles,2580
 sinr_top,bench_group_chunks,8
 sinr_top,bench_group_cycles,1152
-sinr_top,cell_area_um2,10773.5
+sinr_top,cell_area_um2,10629
 sinr_top,core_area_um2,133305
 sinr_top,die_area_um2,136675
 sinr_top,excepted_endpoints,0
 sinr_top,exceptions,2
 sinr_top,group_cycles_per_chunk,144
-sinr_top,hold_slack_ns,0.000255
+sinr_top,hold_slack_ns,0.000852
 sinr_top,period_ns,0.678168
-sinr_top,power_mw,303.895
-sinr_top,setup_slack_ns,0.048507
+sinr_top,power_mw,302.774
+sinr_top,setup_slack_ns,0.064791
 sinr_top,synth_cells,44285
 sinr_top,timed_endpoints,100784
-sinr_top,wire_length_um,1.22895e+06
+sinr_top,wire_length_um,1.22816e+06
