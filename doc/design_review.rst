@@ -205,8 +205,8 @@ run records and the sign-off report, not here.
      - Not changed in release 1.1. The tile's sign-off hold at FF is checked
        in every clean build, and the drift table of the tile is renewed
        with each layout (R16 read a least drift of 3.3 ps at global route).
-     - Run R16 and the release 1.1 sign-off C4 of the tile (hold +2.4 ps at
-       FF).
+     - Run R16 and the release 1.1 sign-offs C4 and C6 of the tile (hold
+       +2.4 ps at FF).
    * - 17
      - The top's 3.1 ps margin leaves its last cover to the routed repair,
        whose 2 ps margin rests on the router's extraction. The gap between
@@ -227,9 +227,10 @@ run records and the sign-off report, not here.
        SRAM inputs miss hold by up to 22 ps at FF.
      - Medium
      - Not changed. The leads as built are printed by the clock plan (R15:
-       24 to 112 ps at SS, 10 to 68 ps at FF), and hold repair mends the
-       inputs that miss.
-     - Clock-tree log of R15, and the SRAM input hold line before repair.
+       24 to 112 ps at SS, 10 to 68 ps at FF; R17: -6.3 to 121.4 ps at SS,
+       -13.4 to 80.5 ps at FF), and hold repair mends the inputs that miss.
+     - Clock-tree logs of R15 and R17, and the SRAM input hold line before
+       repair.
    * - 19
      - The SRAM branch delay is measured from the branch buffer's input, so
        the stub from the tap to the buffer (up to 100 um, about 18 ps) does
@@ -266,7 +267,8 @@ run records and the sign-off report, not here.
      - Low
      - Not measured in release 1.1. Hold at SS is read by sign-off in every
        clean build.
-     - Release 1.1 sign-off C4 (hold +14.5 ps at SS in R15).
+     - Release 1.1 sign-offs C4 (hold +14.5 ps at SS in R15) and C6
+       (+18.3 ps at SS in R17).
 
 The review also raised smaller points that the plan left to the designers.
 Each is settled in the specification: saturation of a rounded value of

@@ -16,7 +16,7 @@ file in ``MANIFEST`` with its size, checksum, make target, run and commit.
 ============================================  ==========================================
 File                                          Contents
 ============================================  ==========================================
-``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R15) and the tile (R16)
+``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R17) and the tile (R16)
 ``sinr_top.lef``, ``sinr_tile.lef``           Abstracts
 ``sinr_top.v``, ``sinr_tile.v``               Routed netlists
 ``sinr_top.spef``, ``sinr_tile.spef``         Extracted parasitics
@@ -84,10 +84,10 @@ power and drop figures are kept in this one table.
 ===================================  =========================  =====
 Figure                               Value                      Run
 ===================================  =========================  =====
-Tile power at TT, full issue rate    16.34 mW                   C4
-Tile static drop, 0.5% share         0.23% VDD, 0.29% VSS       C4
-Top power at TT, macros included     303.9 mW, estimate         C4
-Top static drop, 2.5% share          2.00% VDD, 2.23% VSS,      C4
+Tile power at TT, full issue rate    16.34 mW                   C6
+Tile static drop, 0.5% share         0.23% VDD, 0.29% VSS       C6
+Top power at TT, macros included     302.8 mW, estimate         C6
+Top static drop, 2.5% share          2.00% VDD, 2.23% VSS,      C6
                                      estimate
 ===================================  =========================  =====
 
@@ -101,26 +101,26 @@ Clock
 
 ``clk`` is the only clock, at 1474.56 MHz (678.168 ps) in function and
 100 MHz (10 ns) in scan shift. Its insertion delay below was measured
-with OpenSTA on the routed top of release 1.1 (R15), with propagated
+with OpenSTA on the routed top of release 1.1 (R17), with propagated
 clocks, the parasitics of its SPEF and the hand-off func SDC, one corner a
-session (``scripts/handoff_clock.tcl``). Each of the 21,383 flops counts midway
-between its early and late arrival, and clock gates and macros are left
-out. The figures count from the input of the tree's first buffer, 2 um
+session (``scripts/handoff_clock.tcl``). Each of the 21,383 register clock
+pins (21,351 flops and the 32 clock pins of the SRAMs and tiles) counts
+midway between its early and late arrival, and clock gates are left out. The figures count from the input of the tree's first buffer, 2 um
 from the pin, so the BUFx2_ASAP7_75t_L that the SDC puts in front of
-``clk`` (8.7 ps at FF to 17.5 ps at SS) is not included.
-Sign-off C4 reported a mean latency of 432.7 ps at SS, 318.8 ps at TT and
-254.1 ps at FF by its own measure, which counts from the port (release 1.0:
-447 ps at SS).
+``clk`` (8.9 ps at FF to 17.9 ps at SS) is not included.
+Sign-off C6 reported a mean latency of 364.0 ps at SS, 277.1 ps at TT and
+229.7 ps at FF by its own measure, which counts from the port (release 1.0:
+447 ps at SS; the first build of release 1.1, R15: 432.7 ps).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R15
+.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R17
 
    ======================================  =====  =====  =====
    Figure                                  SS     TT     FF
    ======================================  =====  =====  =====
-   Mean over the registers                 410.3  302.0  240.8
-   Earliest register, early derate         229.2  164.8  128.7
-   Latest register, late derate            467.7  348.2  281.6
-   Slew at ``clk`` from BUFx2_ASAP7_75t_L  43.0   28.4   20.7
+   Mean over the registers                 341.0  259.8  215.9
+   Earliest register, early derate         166.7  126.3  104.8
+   Latest register, late derate            386.2  297.3  250.2
+   Slew at ``clk`` from BUFx2_ASAP7_75t_L  43.2   28.6   20.8
    ======================================  =====  =====  =====
 
 The port budgets count from the mean arrival at the registers, so the SoC
@@ -152,24 +152,24 @@ under the hand-off SDC is given in brackets. It is lower on the inputs
 because it also counts the BUFx2 drive and derates the outside launch by
 the block's 5% OCV.
 
-.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R15
+.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R17
 
    =======================================  ===============  ===============  ===============
    Figure                                   SS               TT               FF
    =======================================  ===============  ===============  ===============
-   ``ingest_*`` setup arc, worst            -190.5           -151.3           -126.3
-   ``ingest_*`` hold arc, worst             360.8            262.3            209.9
-   ``result_*`` clock to output, latest     616.3            452.1            357.9
-   ``result_*`` clock to output, earliest   483.5            355.6            276.7
-   Margin on the 305 ps input delay         +133.3 (+79.8)   +202.5 (+162.4)  +238.7 (+209.2)
-   Margin on the 0 ps minimum input delay   +41.5 (+32.8)    +31.7 (+26.5)    +22.9 (+15.8)
-   Margin on the 240 ps output delay        +212.2 (+204.1)  +268.1 (+262.2)  +301.0 (+296.2)
-   Margin on the 0 ps minimum output delay  +65.2 (+70.4)    +45.6 (+48.5)    +27.9 (+29.9)
+   ``ingest_*`` setup arc, worst            -150.2           -126.1           -112.6
+   ``ingest_*`` hold arc, worst             298.1            226.6            192.5
+   ``result_*`` clock to output, latest     573.9            427.1            344.3
+   ``result_*`` clock to output, earliest   421.0            316.5            258.2
+   Margin on the 305 ps input delay         +162.4 (+112.1)  +219.4 (+181.5)  +249.8 (+222.2)
+   Margin on the 0 ps minimum input delay   +34.9 (+34.8)    +25.2 (+21.6)    +15.4 (+11.7)
+   Margin on the 240 ps output delay        +185.2 (+175.4)  +250.9 (+243.5)  +289.8 (+283.1)
+   Margin on the 0 ps minimum output delay  +72.0 (+71.9)    +48.7 (+49.2)    +34.3 (+35.5)
    =======================================  ===============  ===============  ===============
 
-The smallest margin is hold on the ingest inputs at FF, +15.8 ps flat
+The smallest margin is hold on the ingest inputs at FF, +11.7 ps flat
 against the 0 ps minimum input delay, and the smallest setup margin is on
-the ingest inputs at SS (+79.8 ps flat).
+the ingest inputs at SS (+112.1 ps flat).
 
 Reset
 -----
@@ -193,8 +193,8 @@ Scan
 
 There are 16 chains. Chain 2t+k enters at ``scan_in[2t+k]``, passes
 through top flops and through chain k of tile t, and leaves at
-``scan_out[2t+k]``. Counted in the routed netlists (R15 and R16, in the
-repeat C5 of the release run), every chain holds 2,190 flops, 855 of them in
+``scan_out[2t+k]``. Counted in the routed netlists (R17 and R16, release
+run C6), every chain holds 2,190 flops, 855 of them in
 the tile, except chain 6 with 2,181. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a full
 load takes 2,190 cycles (21.9 us). The flops invert their data along the
 chains. Chains 1, 7 and 8 pass an odd number of inversions, so they
@@ -218,11 +218,11 @@ Estimates and partial checks
 - The top's power and static drop are estimates, because each SRAM counts
   at 1.2 mW.
 - DRC ran on 287 of the top's 1,431 windows of 10 um and on 36 of the
-  tile's 40 (C4). The other windows are unchecked.
-- Sign-off's rtl check leaves 12 of the top's 71,648 compare points (the
+  tile's 40 (C6). The other windows are unchecked.
+- Sign-off's rtl check leaves 10 of the top's 71,648 compare points (the
   post-processor's scaling stage) and 885 of the tile's 5,236 (the power
-  unit's products) to 20,000 random cycles (C4). The project's own proofs
+  unit's products) to 20,000 random cycles (C6). The project's own proofs
   of both levels pass in the same run.
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
-  black boxes at their LEF pins (C4).
+  black boxes at their LEF pins (C6).

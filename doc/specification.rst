@@ -568,47 +568,58 @@ on a tile's scan output, whose path to a south-edge port would then be timed
 in the functional mode from 326 ps after the tile's clock at SS.
 
 The register tree is the layout tool's tree builder's, rooted at ``clk``
-at the centre of the south edge (x = 261.468 um). It uses LVT BUFx4, BUFx8
-and BUFx12 with a BUFx12 root, clusters of at most 32 sinks within 60 um, a
-buffer at least every 150 um and a skew target of 40 ps, with clock wires
-estimated at M5's resistance and routed on M4 to M7, so that they cross the
-tiles on M7. The 24 SRAM branches above and the eight tile clock pins are
-the only sinks it treats apart: a tile pin counts with the tile's own
-insertion from its view (184 ps at SS), so the builder drives it that much
-earlier than the feeder registers in front of it.
+at the centre of the south edge (x = 261.468 um). It uses SLVT BUFx4,
+BUFx8 and BUFx12 with a BUFx12 root, clusters of at most 64 sinks within
+80 um, a buffer at least every 150 um and a skew target of 40 ps, with
+clock wires estimated at M5's resistance and routed on M4 to M7, so that
+they cross the tiles on M7. The 24 SRAM branches above and the eight tile
+clock pins are the only sinks it treats apart: a tile pin counts with the
+tile's own insertion from its view (184 ps at SS), so the builder drives it
+that much earlier than the feeder registers in front of it.
 
-.. list-table:: Expected clock insertion of the top, mean over the registers (ps), layout R15 of release 1.1
+The derivation: the builder adds one level for each halving of the sink
+clusters, so the depth follows their number, and each stage's delay follows
+the buffers' Vt and load. With LVT buffers and clusters of 32 within 60 um
+(release 1.0 and the first build of release 1.1) the tree was 10 to 13
+stages of about 30 ps at SS, most of them with a fanout of one or two, for
+a mean of 432.7 ps. SLVT buffers shorten each stage, and clusters of 64 take
+a level out: 8 to 9 stages of 40 to 55 ps, and 364.0 ps. The SLVT clock
+buffers raise the top's SLVT share from 2.9% to 4.8% of its cells, and the
+clock network draws 9.5 mW at TT instead of 10.6.
+
+.. list-table:: Expected clock insertion of the top, mean over the registers (ps), layout R17 of release 1.1
    :header-rows: 1
 
    * - Measure
      - SS
      - TT
      - FF
-   * - Sign-off's, from the ``clk`` pin (release run C4)
-     - 432.7
-     - 318.8
-     - 254.1
+   * - Sign-off's, from the ``clk`` pin (release run C6)
+     - 364.0
+     - 277.1
+     - 229.7
    * - The hand-off views', from the tree's first buffer
-     - 410.3
-     - 302.0
-     - 240.8
+     - 341.0
+     - 259.8
+     - 215.9
 
 The target of release 1.1 is a mean of at most 350 ps at SS. A tile
 register sits 184 ps below its tile's pin, so the top's tree may take at
-most 166 ps to a tile pin and 350 ps to its own registers. At about 30 ps a
-stage at SS, that is five or six stages to a tile pin, against the
-builder's 10 to 13 stages. A region plan was
-tried in three forms, each written as scripts that find the clock gates,
-registers and tile pins by query: ten region taps along the data flow (the
-band in front of each tile and the two ends with the channel SRAMs), clock
-gates cloned into each region that holds at least 16 of their registers,
-and a trunk from ``clk`` to the taps, either built by hand from BUFx24 and
-BUFx16f every 80 um or left to the builder. Each came out later than the
-builder's own tree (461 to 490 ps at SS by placement estimate, against 474
-for R15), because the trunk, the region tree, the gate and the gated tree
-added stages rather than removing them. The builder's tree is therefore
-kept, and the target stands open with R15's 432.7 ps; the records of the
-top's clock tree give each attempt.
+most 166 ps to a tile pin and 350 ps to its own registers. At 40 to 55 ps a
+stage at SS, that is three or four stages to a tile pin, while R17's tree
+reaches the tile pins at 218 to 257 ps at SS by placement estimate, four to
+five stages. Wider clusters (120 um), larger buffers (BUFx16f and BUFx24), sharper
+edges (30 ps at the registers) and shorter spans (100 um) each came out
+later, and a region plan was tried in three forms, each written as scripts
+that find the clock gates, registers and tile pins by query: ten region
+taps along the data flow (the band in front of each tile and the two ends
+with the channel SRAMs), clock gates cloned into each region that holds at
+least 16 of their registers, and a trunk from ``clk`` to the taps, either
+built by hand from BUFx24 and BUFx16f every 80 um or left to the builder.
+Each came out later than the builder's own tree, because the trunk, the
+region tree, the gate and the gated tree added stages rather than removing
+them. The target stands open with R17's 364.0 ps; the records of the top's
+clock tree give each attempt.
 
 Flat timing of the top, with each tile instance's parasitics, checks
 setup at SS and hold at SS and FF on every path across a tile's pins. It also
@@ -682,7 +693,7 @@ of the SoC.
 
 Because the drops of the two levels add, the 3% static limit is split as 0.5%
 in the tile and 2.5% in the top, with 1.2 mW for each SRAM. A tile draws
-16.3 mW at TT at the full issue rate (C4), so the tile array draws about
+16.3 mW at TT at the full issue rate (C6), so the tile array draws about
 4.1 W/mm2 over its outline. The top's grid over the array carries most of the
 drop, which is why it gets the larger share, the 50 um source pitch and wide
 M8 and M9 straps. At the tile's first M5 pitch of 5.4 um the tile alone
@@ -733,8 +744,8 @@ Sizes and margins
 -----------------
 
 The figures here are measured on the layouts of release 1.1, which a clean
-build of commit 7975155 made (tile layout R16, top layout R15, sign-off run
-C4 in the run records), unless a row names another run. Release 1.0's
+build of commit 33ab14a made (tile layout R16, top layout R17, sign-off run
+C6 in the run records), unless a row names another run. Release 1.0's
 figures (tile R10, top R12, run C2) stand in the run records. Paths and power that involve the SRAMs rest on the
 kit's typical-only views, so those figures are estimates.
 
@@ -751,16 +762,17 @@ kit's typical-only views, so those figures are estimates.
        are hold cells and 113 clock buffers.
    * - Top logic
      - 44,317 cells from synthesis, the eight tiles and 24 SRAMs among them.
-       The routed top has 54,351 cells without fill and taps (R15), 54,319
-       of them standard cells, of which 2,281 are hold cells and 1,397 clock
+       The routed top has 53,910 cells without fill and taps (R17), 53,878
+       of them standard cells, of which 1,958 are hold cells and 1,299 clock
        buffers, the 24 SRAM branch buffers among them.
    * - Whole design
-     - 8 x 15,957 + 54,319 = 181,975 standard cells without fill and taps.
+     - 8 x 15,957 + 53,878 = 181,534 standard cells without fill and taps.
    * - Power at TT
      - A tile draws 16.34 mW at the full issue rate (tile ``test=workload``,
-       C4). The top draws 303.9 mW on the throughput workload with the eight
-       tiles counted at that figure and 1.2 mW for each SRAM (C4); release
-       1.0 drew 16.43 and 305.2 mW (C2).
+       C6). The top draws 302.8 mW on the throughput workload with the eight
+       tiles counted at that figure and 1.2 mW for each SRAM (C6), 42.8 mW of
+       it in the top's own cells; release 1.0 drew 16.43 and 305.2 mW (C2),
+       44.7 mW in the top's own cells.
 
 The plan's estimate of 37,000 cells a tile did not hold. Synthesis maps the
 lane products and sums onto 2,274 full adders and many compound AO and OA
@@ -773,14 +785,14 @@ feeders take 11,768 of them and the post-processor 2,501.
 The plan expected a few hundred hold cells, and release 1.1 set a limit of
 1,500 on the routed top. Release 1.0's top (R12) had 10,054, most of them
 padding paths that already met hold by the 8 ps of repair margin on top of
-the 8 ps uncertainty. With the margins of "Hold repair margins" below, the
-routed top of release 1.1 has 2,281 (R15; 1,504 after the tree and 2,208 at
-global route), which misses the limit and stands as an open target. Most
-paths that still need them run between registers under different clock
-gates, whose clock paths part near the root of a tree 270 to 370 ps deep at
-FF, so the 5% OCV on the unshared path costs 17 to 30 ps. The best attempt,
-2,125 (trial C2), came with a later clock and was not kept; the records of
-the top's clock tree give every attempt.
+the 8 ps uncertainty. With the margins of "Hold repair margins" below and
+the faster tree, the routed top of release 1.1 has 1,958 (R17; 1,286 after
+the tree and 1,868 at global route), which misses the limit and stands as
+an open target. Of the hold cells on endpoints' worst paths at sign-off,
+825 sit on paths from a tile or an SRAM, whose clock pins are balanced at
+SS only, and 746 on paths between registers under different clock gates,
+whose unshared clock path costs 7 to 17 ps of OCV at FF. The records of the
+top's clock tree give every attempt.
 
 Die area
 ~~~~~~~~
@@ -807,7 +819,7 @@ That gives 522.936 x 261.360 um.
    * - SRAMs
      - 16 x 1,556 + 8 x 1,404 = 36,100 um2
    * - Top standard cells after repair
-     - 10,774 um2 (R15), of which 183 um2 are the 2,281 hold cells;
+     - 10,629 um2 (R17), of which 150 um2 are the 1,958 hold cells;
        release 1.0's top (R12) had 11,226 um2 with 10,054 hold cells
    * - Die
      - 136,700 um2
