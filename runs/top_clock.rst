@@ -264,7 +264,7 @@ R13c   R13, the routed repair without padding too, and      1,373   n/a     2,41
        no chain ending on a tile's scan output
 R14    ten region taps, each gated net and tap net built    6,601   n/a     n/a     about 600  no
        on its own, the root by the builder
-R15    R13c, SRAM branches chosen for both corners          1,504   2,208   2,281   474 /      release 1.1
+R15    R13c, SRAM branches chosen for both corners          1,504   2,208   2,281   474 /      C4, C5
                                                                                     432.7 s/o
 B      R15's tree from the builder, on clock gates copied   1,611   n/a     n/a     481        no
        into regions and swapped to ICGx4
@@ -301,8 +301,8 @@ region tree, the gate and the gated tree (13 stages in C2) end later than the
 builder's own tree of 10 to 13 stages. C2 routed with 156 fewer hold cells
 than R15 but 16 ps more insertion and 487 more clock buffers, so it was not
 kept. A trunk left to the builder (D) rebuilt the whole tree through the
-taps. Neither target of the job is met: they stand in ``signoff/open_targets``
-with these figures.
+taps. Neither target of the job was met by these attempts; R17 below came
+closer to both, and its figures stand in ``signoff/open_targets``.
 
 Faster stages and fewer levels (R17)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,3 +369,9 @@ Both targets are still missed with R17, by less: 1,958 hold cells against
 at sign-off, 825 sit on paths from a tile or an SRAM (design review finding
 20: the tiles are balanced by their views at SS only), 746 between
 registers under different clock gates and 214 on the ingest inputs.
+
+Release 1.1 was built from R17 in the clean build C6: SIGNOFF PASS at both
+levels with 1,958 hold cells, 364.0 ps of mean insertion at SS, and 302.8 mW
+at TT, 42.81 mW of it in the top's own cells (clock network 9.51, registers
+22.97, combinational 10.17 with 0.16 in the hold cells), against R12's
+44.71 and 305.2 mW (``clean_build.rst``).
