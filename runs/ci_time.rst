@@ -35,3 +35,9 @@ priority beside the release run C3, and it now also runs the port,
 clock-gating and loop-report checks with their failing cases.
 On the last commit of that landing (41583ea), alone on the machine, it
 passed in 24 min 1 s.
+
+For release 1.1 the same ``bash .ci/run``, on a fresh clone with an empty
+HOME on the replaced machine, passed in 15 min 20 s on commit 6e9dc56 (top
+R15) and in 15 min 7 s on commit 6a6eb84 (top R17, the flow of the release
+run C6), each at a lower priority beside other runs. The second built a
+top DEF byte-identical to C6's.
