@@ -209,7 +209,7 @@ this table explain the runs that changed the design or the flow.
      - 0
      - 74,429 [1]_
      - SLVT clock buffers, clusters of 64 within 80 um, routed hold margin 4.3 ps; 1,958 hold cells, release 1.1's top
-   * - E1, E3 to E8
+   * - E1, E3 to E8, T1 to T3
      - top
      - clock tree (E1 routed)
      - E1 n/a
@@ -218,7 +218,7 @@ this table explain the runs that changed the design or the flow.
      - 0
      - 0
      - n/a
-     - Vt, cluster, buffer, slew and span variants of the tree, not kept (``top_clock.rst``)
+     - Vt, cluster, buffer, slew, span, root and skew variants of the tree, not kept (``top_clock.rst``)
 
 .. [1] design area including the SRAM and tile macros
 

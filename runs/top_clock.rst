@@ -330,6 +330,8 @@ E5     R17 with BUFx16f and BUFx24 added, BUFx24 root       1,673     n/a     41
 E6     R17 with at most 30 ps slew at the registers         2,951     n/a     484        no
 E7     E1 with a buffer at least every 100 um               2,802     n/a     495        no
 E8     R17 with a buffer at least every 200 um              1,286     n/a     404        no (same)
+T1     R17 with a BUFx24 root                               1,449     n/a     419        no
+T2     R17 with a skew target of 60 ps (T3: 80 ps)          1,286     n/a     404        no (same)
 =====  ===================================================  ========  ======  =========  ===========
 
 E1 alone saved 19 ps at sign-off, but ten endpoints missed hold at FF, the
@@ -339,7 +341,9 @@ most of them driving one or two others, each 23 to 47 ps at SS, and reached
 it at 429 ps on extracted wires. In R17 the same path passes 8 buffers, each
 41 to 55 ps at SS with the heavier loads, and reaches it at 387 ps. Wider clusters (E3), larger buffers (E4, E5), sharper
 edges (E6) and shorter spans (E7) each came out later, and longer spans (E8)
-changed nothing. The stage before
+changed nothing. After the release run, a stronger root (T1) came out later
+too, and looser skew targets (T2, T3) left the tree as it was, since the
+builder already ends above 40 ps; they were tried on R17's placement. The stage before
 global route counts 1,286 hold cells, global route adds 582 (1,868 from its
 log), and the repair on routed wires 90.
 
