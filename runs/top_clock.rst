@@ -342,8 +342,8 @@ it at 429 ps on extracted wires. In R17 the same path passes 8 buffers, each
 41 to 55 ps at SS with the heavier loads, and reaches it at 387 ps. Wider clusters (E3), larger buffers (E4, E5), sharper
 edges (E6) and shorter spans (E7) each came out later, and longer spans (E8)
 changed nothing. After the release run, a stronger root (T1) came out later
-too, and looser skew targets (T2, T3) left the tree as it was, since the
-builder already ends above 40 ps; they were tried on R17's placement. The stage before
+too, and looser skew targets (T2, T3) built the same tree, for a reason
+not found; they were tried on R17's placement. The stage before
 global route counts 1,286 hold cells, global route adds 582 (1,868 from its
 log), and the repair on routed wires 90.
 
