@@ -39,7 +39,7 @@ equiv_run = \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2)/write_netlist.log $(2)/write_netlist.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(2)/write_netlist.log; exit 1; };; \
 	esac; \
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(call equiv_libs,$(1))) \
+	$(GATESYN) ref --top $(call design_top,$(1)) $(addprefix --lib ,$(call equiv_libs,$(1))) \
 	  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) $(addprefix --remove-port ,$(EQUIV_SCAN_OUT)) \
 	  --findings $(2)/in/ref.v.findings -o $(2)/in/ref.v $(call design_files,$(1)) > $(2)/ref.log 2>&1 \
 	  || { tail -20 $(2)/ref.log; exit 1; }; \

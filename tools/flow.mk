@@ -40,12 +40,13 @@ HOLD_REPAIR_TCL := tools/hold_repair.tcl
 export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF ROUTED_REPAIR_TCL HOLD_REPAIR_TCL
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_top = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' designs/$(1).json)
 
 # Synthesis
 .SECONDEXPANSION:
 build/%/synth.v: tools/synth.tcl designs/%.json constraints/%.flow.sdc $$(call design_files,$$*) $$(SYNTH_EXTRA_INPUTS_$$*)
 	mkdir -p $(@D)
-	SYNTH_TOP=$* SYNTH_NETLIST=$@.tmp SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_TOP=$(call design_top,$*) SYNTH_NETLIST=$@.tmp SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	SYNTH_LIBS="$(LIBS_SS) $(SYNTH_EXTRA_LIBS_$*)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
 	SYNTH_SDC=constraints/$*.flow.sdc SYNTH_STAGES="$(SYNTH_STAGES)" \
@@ -91,16 +92,20 @@ build/%/6_placed.odb: build/%/5_stitched.odb flow/place.tcl $(STAGE_COMMON)
 # Each session gets the macros' Liberty of every corner and reads only its own.
 # laypnr stamps its name into each file, and the committed views must not
 # name the tool, so that line is dropped.
+# write_views: level, routed database, folder of the views
+write_views = \
+	mkdir -p $(3); \
+	for corner in SS TT FF; do \
+	  $(call level_env,$(1)) MACRO_LIBS_TT="$(MACRO_LIBS_TT_$(1))" MACRO_LIBS_FF="$(MACRO_LIBS_FF_$(1))" \
+	  STAGE_IN=$(2) VIEWS_DIR=$(3) CORNER=$$corner \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(3)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -40 $(3)/views_$$corner.log; exit 1; }; \
+	done; \
+	sed -i '/generated-by: laypnr/d' $(3)/*.lib $(3)/*.lef && \
+	! grep -l laypnr $(3)/*.lib $(3)/*.lef
+
 build/%/views/done: build/%/final.odb flow/views.tcl constraints/$$*.flow.sdc \
     $$(MACRO_LIBS_SS_$$*) $$(MACRO_LIBS_TT_$$*) $$(MACRO_LIBS_FF_$$*)
-	mkdir -p $(@D)
-	for corner in SS TT FF; do \
-	  $(call level_env,$*) MACRO_LIBS_TT="$(MACRO_LIBS_TT_$*)" MACRO_LIBS_FF="$(MACRO_LIBS_FF_$*)" \
-	  STAGE_IN=$< VIEWS_DIR=$(@D) CORNER=$$corner \
-	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	  || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	sed -i '/generated-by: laypnr/d' $(@D)/*.lib $(@D)/*.lef
-	! grep -l laypnr $(@D)/*.lib $(@D)/*.lef
+	$(call write_views,$*,$<,$(@D))
 	touch $@
 
