@@ -18,6 +18,17 @@ the new plan with its measurements, and worked a register pair across two clock
 gates, an SRAM input and its read path, a tile input and output, a scan hop
 in shift mode, and the margins on a new placement, at FF and SS, by hand.
 
+Findings 24 to 31 come from a review of the channel flags of release 1.2
+before their RTL was written. It ran as a separate helper session with the
+requirements, the specification's ordering, reset and post-processor
+sections, the interface and the change request, and no RTL or testbench.
+It worked a GROUP taken in the cycle after a CHANNEL's last beat, a cut
+CHANNEL then a GROUP, a reset inside a CHANNEL, two groups in flight on one
+user, scan shift then reset, a CHANNEL with extra beats, one user on two
+layers and a bank with fewer precoders than the group names. The new cases
+of the ECO bench (``test=NAME`` below) run in the ECO's sign-off as an extra
+bench.
+
 The last column names the testbench run (``test=NAME``) or the record in
 ``runs/`` that covers the finding. Whether that run passes is recorded in the
 run records and the sign-off report, not here.
@@ -269,6 +280,73 @@ run records and the sign-off report, not here.
        clean build.
      - Release 1.1 sign-offs C4 (hold +14.5 ps at SS in R15) and C6
        (+18.3 ps at SS in R17).
+   * - 24
+     - "Accepted" meant both the port's handshake and the decoder taking a
+       packet. Read as the handshake, a GROUP waiting for a free slot would
+       copy a flag that the CHANNEL behind it had already cleared, and a
+       GROUP right behind a complete CHANNEL could copy a flag not yet set.
+     - High
+     - The interface ties every flag event and the copy to the decoder, in
+       stream order, and says that beats waiting in the port have no effect.
+       The RTL clears the flag in CHANNEL_LOW and copies it when the GROUP
+       takes its slot.
+     - ``test=back_to_back`` (both cases) and ``test=same_user_in_flight``.
+   * - 25
+     - The time at which the 64th beat sets the flag was open. Set when the
+       word reaches the SRAM, a GROUP taken one or two cycles later would
+       report -10 dB for a complete vector.
+     - Medium
+     - The flag is set in the cycle the decoder takes the 64th beat, and a
+       GROUP is taken at the earliest in the next cycle.
+     - ``test=back_to_back``.
+   * - 26
+     - A GROUP whose bank holds fewer precoders than it names was called
+       "not changed by the flags", while the flag rule gives -10 dB. Every
+       layer's leakage uses the missing precoders, so all layers are
+       undefined then, not only the extra ones.
+     - High
+     - Both tables say that a layer with a clear flag reports -10 dB in
+       every case, and that the other layers are undefined only when the
+       missing precoder words were never written.
+     - ``test=short_bank``.
+   * - 27
+     - A reset reaching the port after a CHANNEL's last beats were accepted
+       leaves a source that believes its packet complete. A GROUP sent next
+       without a NOP is discarded as the resynchronizing packet. The gap is
+       older than the change.
+     - Medium
+     - The interface's Reset section states the source rule for every
+       reset: a source in the middle of a packet when ``ingest_tready``
+       rises finishes it, every other source sends a NOP first.
+     - ``test=reset_at_channel_end`` and ``test=reset_in_channel``.
+   * - 28
+     - The new flops change the scan chains' lengths and parities that the
+       interface and the integration notes give.
+     - Medium
+     - The documents give the ECO top's chains (R18): chain 13 holds 2,256
+       flops and chain 8 2,191, and chain 8 no longer inverts.
+     - ``make eco1-checks`` (scan shift through every chain of R18).
+   * - 29
+     - The explanation cited only the rule that a CHANNEL waits for every
+       group's last read. The rule that a group starts after all earlier
+       writes are issued is needed too.
+     - Low
+     - Both rules are cited.
+     - ``test=complete_after_cut`` and ``test=back_to_back``.
+   * - 30
+     - The 16-cycle minimum reset did not say that the cycles count with
+       ``scan_en`` low, so a reset held through shift and released just
+       after it could be too short.
+     - Low
+     - The interface and the integration notes say so.
+     - The four-state reset run of the ECO top (``make eco1-checks``).
+   * - 31
+     - Wording: "two register sets" where there are three, no field row for
+       the flag copy, the -10 dB rule stated in four places, a column named
+       "Stream since reset" over rows with a reset.
+     - Low
+     - Fixed. The rule is stated once, in section Channel flags.
+     - None needed.
 
 The review also raised smaller points that the plan left to the designers.
 Each is settled in the specification: saturation of a rounded value of

@@ -175,7 +175,8 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and it acts only while
-``scan_en`` is low. It must be held low for at least 16 cycles. It takes
+``scan_en`` is low. It must be held low for at least 16 cycles with
+``scan_en`` low. It takes
 effect in every unit four cycles after it falls at the pin, and
 ``ingest_tready`` rises five cycles after it rises. A reset drops the
 groups in flight, and a group whose results were being sent ends without
@@ -183,9 +184,9 @@ groups in flight, and a group whose results were being sent ends without
 are written again.
 
 After each reset the block discards ingest beats up to and including the
-first one with ``ingest_tlast``. A source that was cut in the middle of a
-packet therefore finishes that packet, and a source that starts afresh
-sends a NOP first. The block must also be reset after scan shift, before
+first one with ``ingest_tlast``. A source that is still in the middle of a
+packet when ``ingest_tready`` rises therefore finishes that packet, and
+every other source sends a NOP first. The block must also be reset after scan shift, before
 it is used in function.
 
 Scan

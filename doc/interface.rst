@@ -247,10 +247,11 @@ The decoder counts beats from the header and compares the count with
    * - Reserved type (5 to 15)
      - Discarded up to and including the next beat with ``ingest_tlast``.
    * - GROUP whose bank holds fewer layers than the GROUP names
-     - The extra layers use whatever the bank holds at those addresses,
-       which is undefined if they were not written since reset.
-   * - GROUP naming a user not written since reset
-     - That layer's results are undefined. Other layers are not affected.
+     - The missing precoders are whatever the bank holds at those
+       addresses, which is undefined if they were not written since reset.
+       Every layer's leakage uses them, so the results of every layer are
+       then undefined, except that a layer whose channel flag is clear
+       still reports -10.0 dB (see Channel flags).
 
 Result stream
 -------------
@@ -330,7 +331,7 @@ user 7, group 5) with an SINR of 7.89 dB (0x07E4) reads 0x00000007051F07E4.
 Registers
 ---------
 
-The block has two register sets that packets write. Neither can be read back
+The block has three register sets that packets write. None can be read back
 through the ports.
 
 CQI table
@@ -431,6 +432,54 @@ three.
    * - offset, per layer
      - 16 x 8
      - Layer descriptor [23:8].
+   * - channel flags
+     - 16
+     - Copy of the channel flags, taken when the decoder takes the GROUP.
+
+Channel flags
+~~~~~~~~~~~~~
+
+The block keeps one flag for each of the 16 users. A set flag means that the
+user's channel vector was last written by a complete CHANNEL packet since
+reset, so every word of it is defined. The flags change when the decoder
+takes a beat, in stream order, and not when the port accepts it: the two
+beats that can wait in the port (see Ingest stream) have no effect until the
+decoder takes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Flag of user u
+   * - Reset
+     - Cleared, for all users.
+   * - The decoder takes the first payload beat of CHANNEL u
+     - Cleared. It stays clear while the payload is written.
+   * - The decoder takes the 64th payload beat of CHANNEL u
+     - Set in the same cycle, whether or not that beat carries
+       ``ingest_tlast``.
+   * - CHANNEL u cut by ``ingest_tlast`` after 1 to 63 payload beats
+     - Stays clear until the next complete CHANNEL u, because the vector
+       then mixes old and new words.
+   * - CHANNEL u that ends with its header
+     - Unchanged, since no word is written.
+
+When the decoder takes a GROUP packet into a descriptor slot, the slot takes
+a copy of all 16 flags. The decoder takes a header at the earliest in the
+cycle after the beat before it, so a GROUP right behind a complete CHANNEL
+copies the flag that the CHANNEL set. A layer whose user's flag is clear in
+that copy reports -2560 (-10.0 dB) on all 16 subbands, without its offset,
+exactly as a zero channel vector does. Its result beats keep their order and
+their user, layer and group fields. The other layers of the group are
+unchanged, because a layer's signal, leakage and norm use only its own
+channel vector. This is the only place where the rule is stated; the other
+sections refer to it.
+
+Release 1.1 computed such a layer from whatever its channel SRAM held. That
+was undefined for a user never written since reset, but defined for a CHANNEL
+cut after a complete one (the mix of old and new words). The second case is
+the one outcome that the flags change from a defined value.
 
 Ordering
 --------
@@ -490,6 +539,57 @@ issued before a read also lands before it.
 A channel SRAM never sees a read and a write in the same cycle, and a
 precoder bank is never written while a group that uses it has reads left.
 
+Channel flags and ordering
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group sees the channel flags as they stand when the decoder takes its
+GROUP packet. The decoder takes packets in stream order, so that copy
+reflects every CHANNEL packet before the GROUP and none after it. Two rules
+of the table above make the outcome exact. A group starts only after all
+writes accepted before its GROUP have been issued, and the write and read
+paths have the same latency, so the group reads every word of the CHANNELs
+that its copy counts. A CHANNEL waits until every accepted group has issued
+its last read, so no later CHANNEL changes a vector while a group that copied
+its flag still reads it. For layer l of group G, served to user u:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Stream
+     - Layer l of G
+   * - No CHANNEL u before G
+     - -10.0 dB on every subband.
+   * - Complete CHANNEL u before G
+     - Computed from that vector.
+   * - G, then CHANNEL u
+     - The CHANNEL waits for G's last read, and G reports as if the CHANNEL
+       were not there (-10.0 dB if no complete CHANNEL u came before G).
+       Groups accepted after the CHANNEL use the new vector.
+   * - G arrives while CHANNEL u is being written
+     - G's header waits behind the CHANNEL's last beat, so G sees the
+       outcome of the whole CHANNEL.
+   * - CHANNEL u cut by ``ingest_tlast``, then G
+     - -10.0 dB on every subband, also when an earlier complete CHANNEL u
+       had set the flag.
+   * - Cut CHANNEL u, complete CHANNEL u, then G
+     - Computed from the complete vector.
+   * - Complete CHANNEL u, reset, then G
+     - -10.0 dB. Reset clears the flags but not the SRAMs.
+   * - Reset during CHANNEL u, then G
+     - -10.0 dB. The payload beats written before the reset stay in the
+       SRAM and the reset clears the flag. After the reset the rest of the
+       cut CHANNEL, or the source's NOP, is discarded as section Reset
+       describes, and G must follow it.
+   * - Two groups in flight naming u, CHANNEL u between their GROUP packets
+     - Each group keeps its own copy. The CHANNEL waits for the first
+       group's last read, so the first group uses the old vector and flag
+       and the second the new ones.
+   * - G's bank holds fewer layers than G names
+     - -10.0 dB if u's flag is clear. Otherwise as section Framing and
+       malformed packets says: undefined if the missing precoders were not
+       written since reset.
+
 Keeping the tiles busy
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -513,12 +613,16 @@ Reset
 -----
 
 ``rst_n`` is sampled on the rising edge of ``clk`` and acts only while
-``scan_en`` is low. It must stay low for at least 16 cycles. A reset clears
+``scan_en`` is low. It must stay low for at least 16 cycles with ``scan_en``
+low. A reset clears
 all registers of the block: the decoder, the descriptor table (groups in
 flight are dropped with the results they have not yet sent), the CQI table
-(to its reset values), the FIFOs, the operand and tile pipelines and the
-accumulators. SRAM contents are not cleared and count as undefined until they
-are written again.
+(to its reset values), the channel flags, the FIFOs, the operand and tile
+pipelines and the accumulators. SRAM contents are not cleared and count
+as undefined until they are written again. A layer whose channel flag is
+clear reports -10.0 dB, so an unwritten channel vector never reaches a
+result. An unwritten precoder can, as section Framing and malformed packets
+says.
 
 The reset reaches the units through a tree of four register stages (the
 pin register and three tree stages). It takes effect in every unit four
@@ -559,10 +663,13 @@ sink learns of the reset from the system, not from this port.
 
 Because a reset of this block alone can cut the ingest stream in the middle
 of a packet, the decoder discards beats up to and including the first
-beat with ``ingest_tlast`` after each reset. A source that was cut in the
-middle of a packet finishes that packet, which is then discarded. A source
-that starts afresh sends a NOP first, which is discarded in the same way.
-Each test stream therefore begins with a NOP. A beat presented in the first
+beat with ``ingest_tlast`` after each reset. A source that is in the middle
+of a packet by its own handshakes when ``ingest_tready`` rises again
+finishes that packet, which is then discarded. Every other source sends a
+NOP first, which is discarded in the same way. That includes a source whose
+packet ended in the four cycles between ``rst_n`` falling and the reset
+reaching the port: those beats are lost, and a GROUP sent next without a NOP
+would be discarded. Each test stream therefore begins with a NOP. A beat presented in the first
 cycle after reset ends is held by the source until ``ingest_tready`` rises and
 is then handled by the same rule.
 
