@@ -15,6 +15,7 @@ include $(wildcard flow/*/config.mk)
 include scripts/checks.mk
 include flow/backend.mk
 include tools/equiv.mk
+include eco/eco1.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -55,11 +56,10 @@ check-floorplan-bad:
 
 # Setup (and, after the tree, hold) slack of each level at a stage; a miss must stand in signoff/pending
 SLACK_STAGE ?= 6_placed
-check-slack: $(foreach level,$(LEVELS),build/$(level)/$(SLACK_STAGE).odb)
+check-slack: $(foreach level,$(LEVELS),$(call level_build,$(level))/$(SLACK_STAGE).odb)
 	status=0; \
-	for level in $(LEVELS); do \
-	  python3 scripts/check_stage_slack.py --level $$level --log build/$$level/$(SLACK_STAGE).log || status=1; \
-	done; \
+	$(foreach level,$(LEVELS),\
+	  python3 scripts/check_stage_slack.py --level $(level) --log $(call level_build,$(level))/$(SLACK_STAGE).log || status=1; ) \
 	exit $$status
 
 # The slack check must reject an unlisted miss
@@ -80,29 +80,42 @@ images: build/sinr_top/final.png build/sinr_tile/final.png
 vectors:
 	python3 model/gen_cases.py
 
-# Hand-off of the top, with the tile's models behind it. The runs name the
-# layouts that the files come from, for the manifest.
+# Hand-off of the top, with the tile's models behind it. Release 1.2 hands
+# off the ECO top (HANDOFF_TOP=build/sinr_top gives release 1.1's). The runs
+# name the layouts that the files come from, for the manifest.
 HANDOFF := build/handoff
-HANDOFF_WORK := build/sinr_top/handoff
+HANDOFF_TOP ?= $(ECO1_DIR)
+HANDOFF_DIR_sinr_top = $(HANDOFF_TOP)
+HANDOFF_DIR_sinr_tile = build/sinr_tile
+HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_RUN_sinr_top ?= R17
+HANDOFF_RUN_sinr_top ?= R18
 HANDOFF_RUN_sinr_tile ?= R16
 CORNERS := SS TT FF
 
+# The run labels as a file that changes only with them, so that a new label
+# remakes every file that carries it
+HANDOFF_LABEL = $(HANDOFF_WORK)/run.label
+$(HANDOFF_LABEL): FORCE
+	mkdir -p $(@D)
+	echo "sinr_top $(HANDOFF_RUN_sinr_top), sinr_tile $(HANDOFF_RUN_sinr_tile)" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
 # Hand-off name, source, make target and run of each file
-handoff_views = $(1).gds:build/$(1)/final.gds:build/$(1)/final.gds:$(HANDOFF_RUN_$(1)) \
-	$(1).v:build/$(1)/final.v:build/$(1)/final.v:$(HANDOFF_RUN_$(1)) \
-	$(1).spef:build/$(1)/final.spef:build/$(1)/final.spef:$(HANDOFF_RUN_$(1)) \
-	$(1).lef:build/$(1)/views/$(1).lef:build/$(1)/views/done:$(HANDOFF_RUN_$(1)) \
-	$(foreach corner,$(CORNERS),$(1)_$(corner).lib:build/$(1)/views/$(1)_$(corner).lib:build/$(1)/views/done:$(HANDOFF_RUN_$(1)))
+handoff_views = $(1).gds:$(HANDOFF_DIR_$(1))/final.gds:$(HANDOFF_DIR_$(1))/final.gds:$(HANDOFF_RUN_$(1)) \
+	$(1).v:$(HANDOFF_DIR_$(1))/final.v:$(HANDOFF_DIR_$(1))/final.v:$(HANDOFF_RUN_$(1)) \
+	$(1).spef:$(HANDOFF_DIR_$(1))/final.spef:$(HANDOFF_DIR_$(1))/final.spef:$(HANDOFF_RUN_$(1)) \
+	$(1).lef:$(HANDOFF_DIR_$(1))/views/$(1).lef:$(HANDOFF_DIR_$(1))/views/done:$(HANDOFF_RUN_$(1)) \
+	$(foreach corner,$(CORNERS),$(1)_$(corner).lib:$(HANDOFF_DIR_$(1))/views/$(1)_$(corner).lib:$(HANDOFF_DIR_$(1))/views/done:$(HANDOFF_RUN_$(1)))
 handoff_sdc = sinr_top.$(1).sdc:$(HANDOFF_WORK)/sinr_top.$(1).sdc:$(HANDOFF_WORK)/sinr_top.$(1).sdc:$(HANDOFF_RUN_sinr_top)
 HANDOFF_FILES := $(call handoff_views,sinr_top) $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode))) \
 	$(call handoff_views,sinr_tile)
 handoff_field = $(word $(2),$(subst :, ,$(1)))
 
-handoff_env = LEVEL=sinr_top NETLIST=build/sinr_top/final.v SPEF=build/sinr_top/final.spef \
+handoff_env = LEVEL=sinr_top NETLIST=$(HANDOFF_TOP)/final.v SPEF=$(HANDOFF_TOP)/final.spef \
 	MACRO_LIBS_SS="$(MACRO_LIBS_SS_sinr_top)" MACRO_LIBS_TT="$(MACRO_LIBS_TT_sinr_top)" MACRO_LIBS_FF="$(MACRO_LIBS_FF_sinr_top)"
-HANDOFF_INPUTS := build/sinr_top/final.v build/sinr_top/final.spef \
+HANDOFF_INPUTS = $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_LABEL) \
 	$(sort $(MACRO_LIBS_SS_sinr_top) $(MACRO_LIBS_TT_sinr_top) $(MACRO_LIBS_FF_sinr_top))
 
 # Each mode's SDC with its port budgets resolved, then read back without the
@@ -125,10 +138,10 @@ $(HANDOFF_WORK)/clock_%.txt: $(HANDOFF_WORK)/sinr_top.func.sdc scripts/handoff_c
 	mv $@.tmp $@
 
 # The top's Liberty arcs on the stream ports beside the func budgets
-$(HANDOFF_WORK)/port_budgets.rst: build/sinr_top/views/done $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/clock_$(corner).txt) \
-    constraints/sinr_top.func.sdc scripts/port_budgets.py
+$(HANDOFF_WORK)/port_budgets.rst: $(HANDOFF_TOP)/views/done $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/clock_$(corner).txt) \
+    constraints/sinr_top.func.sdc scripts/port_budgets.py $(HANDOFF_LABEL)
 	python3 scripts/port_budgets.py $(foreach corner,$(CORNERS),\
-	  --lib $(corner)=build/sinr_top/views/sinr_top_$(corner).lib --clock $(corner)=$(HANDOFF_WORK)/clock_$(corner).txt) \
+	  --lib $(corner)=$(HANDOFF_TOP)/views/sinr_top_$(corner).lib --clock $(corner)=$(HANDOFF_WORK)/clock_$(corner).txt) \
 	  --sdc constraints/sinr_top.func.sdc --run "the hand-off views of layout $(HANDOFF_RUN_sinr_top)" --out $@
 
 # The tile's views must be those the top was built and timed with
@@ -147,7 +160,7 @@ HANDOFF_BAD := build/handoff_bad
 handoff-bad: $(HANDOFF_WORK)/sinr_top.func.sdc scripts/handoff_manifest.py
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/views
-	cp build/sinr_top/views/sinr_top_SS.lib $(HANDOFF_BAD)/views/
+	cp $(HANDOFF_TOP)/views/sinr_top_SS.lib $(HANDOFF_BAD)/views/
 	touch $(HANDOFF_BAD)/views/sinr_top_FF.lib
 	if python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/views --level sinr_top \
 	    --file sinr_top_SS.lib:views:R9 --file sinr_top_FF.lib:views:R9 > $(HANDOFF_BAD)/manifest.txt; then \
@@ -164,22 +177,29 @@ handoff-bad: $(HANDOFF_WORK)/sinr_top.func.sdc scripts/handoff_manifest.py
 
 # Every level from the checkout to GDS, then sign-off and the project's own checks.
 # Sign-off compares the tile's committed views with views built afresh.
-FINAL_CHECKS := CHECK_STAGE=final SLACK_STAGE=final CLOCK_TREE=1 \
-	FLAT_TOP_SPEF=build/sinr_top/final.spef FLAT_TILE_SPEF=build/sinr_tile/final.spef
+FINAL_CHECKS = CHECK_STAGE=final SLACK_STAGE=final CLOCK_TREE=1 \
+	FLAT_TOP_SPEF=$(call level_build,sinr_top)/final.spef FLAT_TILE_SPEF=build/sinr_tile/final.spef
 # SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv instead of comparing with it
 SIGNOFF_ARGS ?=
-signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/final.gds
+# ECO 1 follows on release 1.1's routed top, with its own sign-off and checks,
+# and its bench checks are measured once more without the run that it fails.
+SIGNOFF_CONFIGS := $(LEVELS) sinr_top_eco1
+signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/final.gds \
+    $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v $(ECO1_SRC)/done build/eco1/sinr_top_eco1_without_framing.json
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
+	signoff run signoff/sinr_top_eco1_without_framing.toml --only bench,coverage,mutants,gatesim -j $(THREADS) \
+	  || status=1; \
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report check-floorplan equiv || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
-# The three worst setup paths at SS and hold paths at FF of each level's whole sign-off run
+# The three worst setup paths at SS and hold paths at FF of each configuration's whole sign-off run
 path-excerpts: scripts/path_excerpt.py
 	mkdir -p $(CHECKS_DIR)
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	  python3 scripts/path_excerpt.py --report $(SIGNOFF_OUT)/$$level/timing/func/SS/setup.rpt \
 	    --title "$$level, setup at SS, mode func" && echo && \
 	  python3 scripts/path_excerpt.py --report $(SIGNOFF_OUT)/$$level/timing/func/FF/hold.rpt \
@@ -193,11 +213,15 @@ ci:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
+	$(MAKE) $(ECO1_SRC)/done
+	python3 -m pytest -q $(ECO1_SRC)/tests/test_model.py
+	signoff run signoff/sinr_top_eco1.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/sinr_top_eco1.bench
 	$(MAKE) tile top
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report clock-report-bad loop-report-bad equiv equiv-bad \
 	  check-port-registers-bad check-clock-gating-bad check-port-slack-bad hold-cells hold-cells-bad
+	$(MAKE) $(ECO1_DIR)/final.def eco1-hold-cells equiv-sinr_top_eco1
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -257,6 +257,16 @@ log2 away from zero and do not add the offset. A zero channel gives signal 0
 and norm 0, and so -10 dB. A layer with no leakage whose noise term rounds to
 0 gives +40 dB.
 
+A layer whose user's channel flag was clear when the decoder took its GROUP
+packet takes the first case as well, sinr = -2560, whatever the tiles
+computed from the words in its channel SRAM. The flags are described in the
+interface document, section Channel flags. Each descriptor slot holds its
+group's copy of the flags until the slot is freed, after the group's last
+value. Each entry of the event store therefore looks up the flag of its own
+slot and user in every cycle (``event_written``), stage 21 selects the entry
+of the value (``written_s22``), and the output stage applies it beside the
+zero-signal case.
+
 Example
 ~~~~~~~
 
@@ -299,10 +309,12 @@ Units and pipelines
        output, the port counts two beats in flight and holds two spare
        entries.
    * - ``packet_decoder``
-     - Parses packets, applies the ordering rules and holds the CQI table.
+     - Parses packets, applies the ordering rules and holds the CQI table
+       and the channel flags.
    * - ``descriptor_table``
-     - The three slots of group descriptors, handed to the sequencer in the
-       order their GROUP packets were accepted.
+     - The three slots of group descriptors, each with a copy of the channel
+       flags taken when its GROUP packet was accepted, handed to the
+       sequencer in the order the GROUP packets were accepted.
    * - ``ingest_router``
      - Pipelined write bus to the 24 SRAM write ports, with equal latency to
        each.
@@ -475,6 +487,10 @@ between a queued group's reads.
   group would give different tiles different users' data.
 - CONFIG waits until no slot is occupied. Only the CQI table needs this
   rule, because everything else a group needs travels in its GROUP packet.
+- A GROUP copies the 16 channel flags into its slot when it is accepted.
+  Stream order gives that copy every CHANNEL before the GROUP, and the
+  CHANNEL rule above keeps each vector that the copy describes unchanged
+  until the group has issued its last read.
 - A group starts computing once all writes accepted before it have been
   issued and the previous group has issued its last read.
 
@@ -493,7 +509,7 @@ enter and leave reset in the same cycle. The tiles and feeders take their
 reset from leaves at the same depth as the other units.
 
 Every register that holds control state or a valid bit has a synchronous
-reset. Wide data pipelines that always travel beside such a valid bit (the
+reset, the 16 channel flags among them. Wide data pipelines that always travel beside such a valid bit (the
 delay lines of the post-processor, for example) have none, since their
 contents are never used without it. The clock gates are enabled while their
 registers are in reset, to clear the registers behind them as well. SRAM
@@ -514,8 +530,8 @@ only when the whole block is out of reset. A reset of this block alone drops
 all groups in flight and whatever the ports hold, and it can cut the ingest
 stream in the middle of a packet. To resynchronize, the decoder discards beats
 up to and including the first one with ``ingest_tlast`` after each reset. A
-source that was cut finishes its packet, and a source that starts afresh sends
-a NOP first. The port-by-port behaviour is given in the interface document,
+source still in the middle of a packet finishes it, and every other source
+sends a NOP first. The port-by-port behaviour is given in the interface document,
 section Reset.
 
 A change from scan shift to functional mode must be followed by a reset,
@@ -945,3 +961,64 @@ Changes after the freeze:
   that the collector relies on). Assertions add no logic. The top testbench
   passes all its runs with it, and it fired on two altered copies of the
   top, one with tile 0's valid held low and one with tile 3's tag inverted.
+- Channel flags, release 1.2 (reason: a change request from integration,
+  which asked for defined results for users with no channel vector; see the
+  interface document, section Channel flags). This change is made as an
+  engineering change on release 1.1's routed top, described in the next
+  section. The RTL change is a patch (``eco/rtl.patch``) that the Makefile
+  applies to a copy under ``build/``, so ``rtl/`` still builds release 1.1
+  byte for byte.
+
+Engineering change 1
+--------------------
+
+Release 1.2 is release 1.1's routed top with the channel flags added by a
+script (``flow/sinr_top/eco1.tcl``), which adds cells and rewires pins but
+moves, sizes or removes no released cell. The tile and its views are
+unchanged. The logic follows the patched RTL register for register, so
+each new flop carries the name that synthesis gives the patched RTL, and
+the ECO netlist is proved equal to that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Registers
+     - Flops
+     - Logic and clock
+   * - ``channel_written`` (packet decoder)
+     - 16
+     - Cleared in CHANNEL_LOW and set in CHANNEL_HIGH on beat 63 for the
+       user in the decoder's ``user`` register, cleared by the decoder's
+       reset. On the ungated clock, beside the decoder.
+   * - ``slot_written`` (each descriptor slot)
+     - 48
+     - Copy of the 16 flags, on the slot's gated clock, whose gate opens
+       when the decoder takes a GROUP into that slot.
+   * - ``event_written`` (each event store entry)
+     - 2
+     - The flag of the entry's user in its slot's copy, every cycle.
+   * - ``written_s22`` (post-processor)
+     - 1
+     - The entry at ``pointer_s21``. Its inverse joins the zero-signal case
+       at the output stage.
+
+Each entry's flag is registered because the lookup, a three-way slot
+select and a sixteen-way user select, did not fit beside the clamp in the
+output stage. In the first trial it was read there and missed setup by
+213 ps (runs/eco1.rst). The slot's copy does not change while the group is
+in flight, and an event store entry is written at least 21 cycles before its
+value reaches stage 21, so the registered flag is always the one that the
+output stage needs.
+
+The script finds every released object by name or by its connections: the
+decoder's ``state``, ``user`` and ``beat_count`` registers, the decoder's
+reset leaf, the slots' registers and their clock gates, the event store and
+the zero-signal register at stage 22. New gates start at the mean place of
+the cells they join and go into free sites there, taking the place of
+fillers. Each new flop takes the clock leaf and the scan enable of the
+nearest released scan flop on the right clock (the ungated clock, or the
+slot's gate) and follows that flop in its scan chain. The router then routes
+the nets that changed, and the routed repair runs last, with the released
+top's hold margin (4.3 ps). Its setup margin is 45 ps, so that the new paths
+do not become the top's worst, since the script may not size released cells.

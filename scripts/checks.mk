@@ -2,9 +2,11 @@
 
 include tools/checks.mk
 
-.PHONY: power-groups hold-tables hold-cells hold-cells-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: power-groups hold-tables hold-cells hold-cells-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
+# Build folder of each level's layout; BUILD_DIR_sinr_top points the checks at an ECO's top
+level_build = $(or $(BUILD_DIR_$(1)),build/$(1))
 # Layout stage that the checks read, the last one built
 CHECK_STAGE ?= 6_placed
 CHECK_LEVEL_DIRS := $(foreach level,$(LEVELS),build/$(level))
@@ -18,9 +20,9 @@ check-always:
 
 # Netlists of each level's layout
 $(CHECKS_DIR)/%/$(CHECK_STAGE).v: scripts/write_netlist.tcl check-always
-	@test -f build/$*/$(CHECK_STAGE).odb || { echo "FAIL missing build/$*/$(CHECK_STAGE).odb"; exit 1; }
+	@test -f $(call level_build,$*)/$(CHECK_STAGE).odb || { echo "FAIL missing $(call level_build,$*)/$(CHECK_STAGE).odb"; exit 1; }
 	mkdir -p $(@D)
-	NETLIST_DB=build/$*/$(CHECK_STAGE).odb NETLIST_OUT=$@ $(CHECK_NETLIST_WRITER) scripts/write_netlist.tcl > $@.log 2>&1 \
+	NETLIST_DB=$(call level_build,$*)/$(CHECK_STAGE).odb NETLIST_OUT=$@ $(CHECK_NETLIST_WRITER) scripts/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
 TILE_NETLIST := $(CHECKS_DIR)/sinr_tile/$(CHECK_STAGE).v
@@ -48,7 +50,7 @@ check-scan-bad: $(TILE_NETLIST) scripts/scan_shift.py scripts/netlist.py
 
 # SLVT share per level and for the whole design
 check-vt: scripts/vt_share.py
-	python3 scripts/vt_share.py $(foreach level,$(LEVELS),--def $(level)=build/$(level)/$(CHECK_STAGE).def)
+	python3 scripts/vt_share.py $(foreach level,$(LEVELS),--def $(level)=$(call level_build,$(level))/$(CHECK_STAGE).def)
 
 # Exactly 35% passes and 36% fails, with taps, fill and decaps left out of the count
 check-vt-bad: scripts/vt_share.py
@@ -63,9 +65,8 @@ check-vt-bad: scripts/vt_share.py
 # Control outputs known after reset in a four-state run of the RTL
 check-reset-x: scripts/reset_four_state.py
 	status=0; \
-	for level in $(LEVELS); do \
-	  python3 scripts/reset_four_state.py --level $$level --out $(CHECKS_DIR)/reset_x/$$level || status=1; \
-	done; \
+	$(foreach level,$(LEVELS),python3 scripts/reset_four_state.py --level $(level) \
+	  --design $(or $(DESIGN_$(level)),$(level)) --out $(CHECKS_DIR)/reset_x/$(level) || status=1; ) \
 	exit $$status
 
 # A unit whose reset is taken out must leave its control outputs unknown
@@ -81,6 +82,23 @@ check-reset-x-bad: scripts/reset_four_state.py
 	  echo "reset check passed a top without its ingest port reset"; exit 1; \
 	fi
 	grep "^FAIL ingest_tready not low in reset" $(CHECKS_DIR)/reset_x/ingest_port_no_reset.txt
+
+# The same run on the top's netlist, through the tile's own netlist
+RESET_NETLIST_SOURCES = scripts/reset_four_state.py scripts/scan_shift.py scripts/netlist.py
+check-reset-x-netlist: $(TILE_NETLIST) $(TOP_NETLIST) $(RESET_NETLIST_SOURCES)
+	python3 scripts/reset_four_state.py --level sinr_top --design $(or $(DESIGN_sinr_top),sinr_top) \
+	  --netlist $(TOP_NETLIST) --block $(TILE_NETLIST) --out $(CHECKS_DIR)/reset_x/sinr_top_netlist
+
+# A top copy whose reset pin register takes a constant 1 never resets a unit
+check-reset-x-netlist-bad: $(TILE_NETLIST) $(TOP_NETLIST) $(RESET_NETLIST_SOURCES)
+	mkdir -p $(CHECKS_DIR)/reset_x
+	if python3 scripts/reset_four_state.py --level sinr_top --design $(or $(DESIGN_sinr_top),sinr_top) \
+	    --netlist $(TOP_NETLIST) --block $(TILE_NETLIST) --tie-pin-register 1 \
+	    --out $(CHECKS_DIR)/reset_x/tied_pin_register > $(CHECKS_DIR)/reset_x/tied_pin_register.txt; then \
+	  echo "reset check passed a top whose reset pin register ignores rst_n"; exit 1; \
+	fi
+	grep "^D of the reset pin register u_reset_pipeline.pin_rst_n" $(CHECKS_DIR)/reset_x/tied_pin_register.txt
+	grep "^FAIL ingest_tready not low in reset" $(CHECKS_DIR)/reset_x/tied_pin_register.txt
 
 # Flat timing of the top through the tiles' netlists, and the top with the
 # tile as a Liberty block on the same pins. Routed levels add their SPEF.
@@ -108,11 +126,14 @@ flat-timing: $(TILE_NETLIST) $(TOP_NETLIST) scripts/flat_timing.tcl
 
 # The accumulator-loop report of the routed levels, kept in runs/ under the name of its run
 LOOP_RUN ?= top layout $(HANDOFF_RUN_sinr_top), tile layout $(HANDOFF_RUN_sinr_tile)
+# It times the handed-off top, the ECO's since release 1.2, in a folder beside it.
+LOOP_CHECKS_DIR = $(HANDOFF_TOP)/checks
 loop-report:
-	rm -f $(CHECKS_DIR)/flat_timing/accumulator_loops_SS.txt
-	$(MAKE) $(FINAL_CHECKS) flat-timing
+	rm -f $(LOOP_CHECKS_DIR)/flat_timing/accumulator_loops_SS.txt
+	$(MAKE) BUILD_DIR_sinr_top=$(HANDOFF_TOP) CHECKS_DIR=$(LOOP_CHECKS_DIR) $(FINAL_CHECKS) \
+	  FLAT_TOP_SPEF=$(HANDOFF_TOP)/final.spef flat-timing
 	{ echo "make loop-report, flat timing of $(LOOP_RUN) (scripts/flat_timing.tcl)"; \
-	  cat $(CHECKS_DIR)/flat_timing/accumulator_loops_SS.txt; } > runs/accumulator_loops.txt
+	  cat $(LOOP_CHECKS_DIR)/flat_timing/accumulator_loops_SS.txt; } > runs/accumulator_loops.txt
 
 # The same session must fail with the period cut 100 ps, past the loops' worst
 # slack, and with the SDC's derates taken out.
@@ -141,7 +162,7 @@ clock-report: scripts/clock_report.tcl
 	mkdir -p $(CHECKS_DIR)/clock_report
 	status=0; \
 	$(foreach level,$(LEVELS),\
-	LEVEL=$(level) CORNER=SS CLOCK_DB=build/$(level)/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/$(level).func.sdc \
+	LEVEL=$(level) CORNER=SS CLOCK_DB=$(call level_build,$(level))/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/$(level).func.sdc \
 	MACRO_LIBS="$(MACRO_LIBS_SS_$(level))" \
 	  $(CHECK_STA) -log $(CHECKS_DIR)/clock_report/$(level).log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
 	grep -E "^($(level)|registers|SRAM|block|FAIL|PASS)" $(CHECKS_DIR)/clock_report/$(level).log \
@@ -209,22 +230,21 @@ check-clock-gating-bad: $(TILE_NETLIST) scripts/clock_gating.py scripts/netlist.
 # SPEF. The top sees the tile through its Liberty view of the corner.
 PORT_SLACK_DIR := $(CHECKS_DIR)/port_slack
 SRAM_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-port_slack_env = LEVEL=$(1) CORNER=$(2) PORT_DB=build/$(1)/$(CHECK_STAGE).odb PORT_SPEF=build/$(1)/$(CHECK_STAGE).spef
+port_slack_env = LEVEL=$(1) CORNER=$(2) PORT_DB=$(call level_build,$(1))/$(CHECK_STAGE).odb \
+	PORT_SPEF=$(call level_build,$(1))/$(CHECK_STAGE).spef
 
 check-port-slack: scripts/port_slack.tcl
 	mkdir -p $(PORT_SLACK_DIR)
 	rm -f $(PORT_SLACK_DIR)/*.txt
 	status=0; \
-	for level in $(LEVELS); do \
-	  for corner in SS FF; do \
-	    macro_libs=; [ $$level = sinr_top ] && macro_libs="views/sinr_tile_$$corner.lib $(SRAM_LIB_FILES)"; \
-	    $(call port_slack_env,$$level,$$corner) PORT_SDC=constraints/$$level.func.sdc MACRO_LIBS="$$macro_libs" \
-	    REPORT_DIR=$(PORT_SLACK_DIR) $(CHECK_STA) -log $(PORT_SLACK_DIR)/$${level}_$$corner.log scripts/port_slack.tcl \
+	$(foreach level,$(LEVELS),for corner in SS FF; do \
+	    macro_libs=; [ $(level) = sinr_top ] && macro_libs="views/sinr_tile_$$corner.lib $(SRAM_LIB_FILES)"; \
+	    $(call port_slack_env,$(level),$$corner) PORT_SDC=constraints/$(level).func.sdc MACRO_LIBS="$$macro_libs" \
+	    REPORT_DIR=$(PORT_SLACK_DIR) $(CHECK_STA) -log $(PORT_SLACK_DIR)/$(level)_$$corner.log scripts/port_slack.tcl \
 	      > /dev/null 2>&1 || status=1; \
-	    grep -E "^(sinr_|level|FAIL|PASS)" $(PORT_SLACK_DIR)/$${level}_$$corner.log \
-	      || { echo "FAIL no report in $(PORT_SLACK_DIR)/$${level}_$$corner.log"; status=1; }; \
-	  done; \
-	done; \
+	    grep -E "^(sinr_|level|FAIL|PASS)" $(PORT_SLACK_DIR)/$(level)_$$corner.log \
+	      || { echo "FAIL no report in $(PORT_SLACK_DIR)/$(level)_$$corner.log"; status=1; }; \
+	  done; ) \
 	exit $$status
 
 # The tile with its op_ input delay raised from 110 to 700 ps must miss setup
@@ -248,7 +268,7 @@ HOLD_SPEF ?= $(SIGNOFF_OUT)/$(HOLD_LEVEL)/parasitics/FF.spef
 HOLD_RUN ?= this build
 HOLD_DIR = $(CHECKS_DIR)/hold/$(HOLD_LEVEL)
 hold_paths = $(call level_env,$(HOLD_LEVEL)) $(call backend_env,$(HOLD_LEVEL)) HOLD_CORNER=FF \
-	HOLD_DB=build/$(HOLD_LEVEL)/$(1) HOLD_PARASITICS=$(2) HOLD_SLACK_LIMIT=$(3) HOLD_OUT=$(HOLD_DIR)/$(4).csv \
+	HOLD_DB=$(call level_build,$(HOLD_LEVEL))/$(1) HOLD_PARASITICS=$(2) HOLD_SLACK_LIMIT=$(3) HOLD_OUT=$(HOLD_DIR)/$(4).csv \
 	$(CHECK_STA) -log $(HOLD_DIR)/$(4).log scripts/hold_paths.tcl > /dev/null 2>&1 \
 	|| { tail -5 $(HOLD_DIR)/$(4).log; exit 1; }
 
@@ -268,12 +288,10 @@ hold-tables: scripts/hold_paths.tcl scripts/hold_tables.py
 # routed top must hold at most HOLD_CELLS_TOP, or list the miss as pending
 HOLD_CELLS_TOP ?= 1500
 hold-cells: scripts/hold_cells.py
-	for level in $(LEVELS); do \
-	  for stage in 7_cts 8_route final; do \
-	    python3 scripts/hold_cells.py --def build/$$level/$$stage.def --stage "$$level $$stage" \
-	      $$([ $$level.$$stage = sinr_top.final ] && echo --max $(HOLD_CELLS_TOP) --key sinr_top:hold_cells) || exit 1; \
-	  done; \
-	done
+	$(foreach level,$(LEVELS),for stage in 7_cts 8_route final; do \
+	    python3 scripts/hold_cells.py --def build/$(level)/$$stage.def --stage "$(level) $$stage" \
+	      $$([ $(level).$$stage = sinr_top.final ] && echo --max $(HOLD_CELLS_TOP) --key sinr_top:hold_cells) || exit 1; \
+	  done; )
 
 # The count must refuse a routed top over its limit that is not listed
 hold-cells-bad: scripts/hold_cells.py

@@ -26,13 +26,24 @@ def main():
     parser.add_argument("--max", type=int, help="most hold cells allowed")
     parser.add_argument("--key", help="key of the limit in the pending list")
     parser.add_argument("--pending", default=Path("signoff/open_targets"), type=Path)
+    parser.add_argument("--start", help="DEF of the layout that an ECO started from; its hold cells are counted apart")
     args = parser.parse_args()
 
     # Hold repair names its cells hold<N>
-    counts = collections.Counter(master for name, master in components(args.def_path) if re.fullmatch(r"hold\d+", name))
+    cells = [(name, master) for name, master in components(args.def_path) if re.fullmatch(r"hold\d+", name)]
+    counts = collections.Counter(master for name, master in cells)
     total = sum(counts.values())
     types = ", ".join(f"{master} {count}" for master, count in sorted(counts.items(), key=lambda item: -item[1]))
     print(f"{args.stage}: {total} hold cells ({types or 'none'})")
+    if args.start:
+        started = {name for name, master in components(args.start) if re.fullmatch(r"hold\d+", name)}
+        kept = sum(1 for name, master in cells if name in started)
+        print(f"{args.stage}: {kept} of the start's {len(started)} hold cells kept, {total - kept} added")
+        if kept != len(started):
+            print(f"FAIL {args.stage}: {len(started) - kept} of the start's hold cells are gone")
+            sys.exit(1)
+        # The limit holds for the start's cells; the ECO's own are counted apart
+        total = kept
     if args.max is not None and total > args.max:
         listed = args.key and args.pending.exists() and any(
             line.split()[0] == args.key for line in args.pending.read_text().splitlines()

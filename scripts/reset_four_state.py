@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset run of a level's RTL: control outputs known after reset, handshakes low during it."""
+"""Four-state reset run of a level's RTL or netlist: control outputs known after reset, handshakes low during it."""
 
 import argparse
 import json
@@ -8,7 +8,12 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+from scan_shift import break_netlist, is_output, kit_models  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 MODELS = [ROOT / "tests/models/ICGx1_ASAP7_75t_L.v",
@@ -18,6 +23,7 @@ MODELS = [ROOT / "tests/models/ICGx1_ASAP7_75t_L.v",
 # The specification's minimum reset length, in clock cycles
 RESET_CYCLES = 16
 IDLE_CYCLES = 400
+VT_SUFFIXES = ["L", "SL"]
 
 LEVELS = {
     "sinr_top": {
@@ -62,6 +68,78 @@ def reset_stages(path):
     if len(stages) != 1:
         raise ValueError(f"{path}: outputs at unequal depths {sorted(stages)}")
     return stages.pop()
+
+
+def pin_registers(module):
+    """Flops whose D input the rst_n port reaches through buffers alone."""
+    find = netlist.net_finder(module)
+    loads = {}
+    for instance in module.instances:
+        cell, _, pins, _ = instance
+        for pin, bits in pins.items():
+            if not is_output(cell, pin):
+                for bit in bits:
+                    loads.setdefault(find(bit), []).append((instance, pin))
+    flops = []
+    frontier = [find("rst_n")]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in loads.get(net, []):
+            cell, _, pins, _ = instance
+            if re.match(r"(BUF|HB)", cell) and pin == "A":
+                frontier.append(find(pins["Y"][0]))
+            elif re.match(r"(SDFH|DFFH)", cell) and pin == "D":
+                flops.append(instance)
+    return flops
+
+
+def rtl_sources(args, files, out_dir):
+    """The design's RTL and our models, and the top module's ports."""
+    if args.remove_reset:
+        target = (ROOT / args.remove_reset).resolve()
+        if target not in files:
+            raise ValueError(f"{args.remove_reset} is not in the {args.design} file list")
+        copy = out_dir / target.name
+        text, count = re.subn(r"[!~]\s*rst_n\b", "1'b0", target.read_text())
+        copy.write_text(text)
+        files[files.index(target)] = copy
+        print(f"{count} reset terms of {target.name} replaced by 1'b0 in {copy}")
+
+    pattern = re.compile(rf"^\s*module\s+{args.level}\b", flags=re.M)
+    tops = [path for path in files if pattern.search(path.read_text())]
+    if len(tops) != 1:
+        raise ValueError(f"{len(tops)} files of the {args.design} file list hold module {args.level}")
+    top_text = tops[0].read_text()
+    start = pattern.search(top_text).start()
+    header = top_text[start:top_text.index(");", start)]
+    ports = re.findall(r"(?:input|output)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", header)
+    return [*files, *MODELS], ports
+
+
+def netlist_sources(args, out_dir):
+    """The level's netlist with its blocks, the kit's cells and our models, and the level's ports."""
+    modules = netlist.parse(args.netlist)
+    if args.level not in modules:
+        raise ValueError(f"no module {args.level} in {args.netlist}")
+    module = modules[args.level]
+    level_netlist = args.netlist
+
+    if args.tie_pin_register is not None:
+        flops = pin_registers(module)
+        if len(flops) != 1:
+            names = ", ".join(name for _, name, _, _ in flops) or "none"
+            raise ValueError(f"rst_n reaches {len(flops)} flops through buffers ({names}), not one pin register")
+        _, name, _, raw_name = flops[0]
+        level_netlist = out_dir / f"{args.level}_tied_pin_register.v"
+        break_netlist(args.netlist, level_netlist, raw_name, "D", f"1'b{args.tie_pin_register}")
+        print(f"D of the reset pin register {name} tied to 1'b{args.tie_pin_register} in {level_netlist}")
+
+    cells = kit_models(out_dir, VT_SUFFIXES)
+    return [level_netlist, *args.block, cells, *MODELS], module.port_order
 
 
 def testbench(out_dir, level, ports):
@@ -121,56 +199,75 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--design", help="description in designs/ that lists the RTL, by default the level's")
     parser.add_argument("--remove-reset", type=Path, metavar="RTL",
                         help="run on a copy of the RTL in which that file's unit ignores rst_n")
+    parser.add_argument("--netlist", type=Path, help="simulate this netlist of the level's layout instead of the RTL")
+    parser.add_argument("--block", action="append", default=[], type=Path,
+                        help="netlist of a hardened block inside the level")
+    parser.add_argument("--tie-pin-register", choices=["0", "1"],
+                        help="tie D of the reset pin register to this value in a copy of the netlist")
     args = parser.parse_args()
+    if args.netlist and args.remove_reset:
+        parser.error("--remove-reset works on the RTL, not with --netlist")
+    if not args.netlist and (args.block or args.tie_pin_register):
+        parser.error("--block and --tie-pin-register need --netlist")
+    args.design = args.design or args.level
     out_dir = args.out.resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
-    simulate = os.environ.get("CHECK_SIM_RTL")
+    command_variable = "CHECK_SIM_NETLIST" if args.netlist else "CHECK_SIM_RTL"
+    simulate = os.environ.get(command_variable)
     if not simulate:
-        print("FAIL CHECK_SIM_RTL (the simulator's command line) is not set")
+        print(f"FAIL {command_variable} (the simulator's command line) is not set")
         return 1
 
-    design = json.loads((ROOT / f"designs/{args.level}.json").read_text())
+    design_path = ROOT / f"designs/{args.design}.json"
+    if not design_path.is_file():
+        print(f"FAIL missing: {design_path}")
+        return 1
+    design = json.loads(design_path.read_text())
     files = [ROOT / name for name in design["files"]]
-    missing = [str(path) for path in files + MODELS if not path.is_file()]
+    if args.netlist:
+        args.netlist = args.netlist.resolve()
+        args.block = [path.resolve() for path in args.block]
+    netlists = [args.netlist, *args.block] if args.netlist else []
+    missing = [str(path) for path in files + MODELS + netlists if not path.is_file()]
     if missing:
         print(f"FAIL missing: {', '.join(missing)}")
         return 1
+
+    # A netlist is held to the depth of its design's RTL tree, since layout adds no register stage
     tree = [path for path in files if path.name == "reset_pipeline.sv"]
     try:
         latency = reset_stages(tree[0]) if tree else 0
     except ValueError as error:
         print(f"FAIL {error}")
         return 1
-    print(f"{args.level}: reset tree of {latency} register stages, "
+    source = f"netlist {args.netlist}" if args.netlist else f"RTL of {args.design}"
+    print(f"{args.level}: {source}, reset tree of {latency} register stages, "
           f"rst_n low for {RESET_CYCLES} cycles, then {IDLE_CYCLES} idle cycles")
 
-    if args.remove_reset:
-        target = (ROOT / args.remove_reset).resolve()
-        if target not in files:
-            print(f"FAIL {args.remove_reset} is not in the {args.level} file list")
-            return 1
-        copy = out_dir / target.name
-        text, count = re.subn(r"[!~]\s*rst_n\b", "1'b0", target.read_text())
-        copy.write_text(text)
-        files[files.index(target)] = copy
-        print(f"{count} reset terms of {target.name} replaced by 1'b0 in {copy}")
-
-    top_text = (ROOT / f"rtl/{args.level}.sv").read_text()
-    header = top_text[top_text.index(f"module {args.level}"):top_text.index(");")]
-    ports = re.findall(r"(?:input|output)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", header)
+    try:
+        if args.netlist:
+            sources, ports = netlist_sources(args, out_dir)
+        else:
+            sources, ports = rtl_sources(args, files, out_dir)
+    except ValueError as error:
+        print(f"FAIL {error}")
+        return 1
     bench = testbench(out_dir, args.level, ports)
     file_list = out_dir / "files.f"
-    file_list.write_text("".join(f"{path}\n" for path in [*files, *MODELS, bench]))
+    file_list.write_text("".join(f"{path}\n" for path in [*sources, bench]))
     command = simulate.format(filelist=file_list, top="reset_four_state_tb")
     print(f"simulating: {command}")
     log_path = out_dir / "simulation.log"
+    start = time.monotonic()
     with open(log_path, "w") as log:
         result = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT, cwd=out_dir)
     if result.returncode != 0:
         print(f"FAIL the simulator exited with {result.returncode}, see {log_path}")
         return 1
+    print(f"simulated in {time.monotonic() - start:.0f} s")
 
     watched = LEVELS[args.level]["control"]
     low_in_reset = LEVELS[args.level]["low_in_reset"]

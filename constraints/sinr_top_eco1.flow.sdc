@@ -1,0 +1,1 @@
+sinr_top.flow.sdc

@@ -1,0 +1,111 @@
+# ECO 1 (release 1.2): the channel flags, on release 1.1's routed top.
+# The frozen RTL, model and testbench are copied under build/ and patched
+# there, so that the rest of the Makefile still rebuilds release 1.1.
+
+ECO1_SRC := build/eco1/src
+ECO1_CASES := build/eco1/cases
+
+# Patched RTL
+$(ECO1_SRC)/rtl.done: eco/rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(ECO1_SRC)/rtl
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < eco/rtl.patch
+	touch $@
+
+$(ECO1_SRC)/rtl/%.sv: $(ECO1_SRC)/rtl.done ;
+
+# Patched model and testbench, and the vectors of the new cases
+$(ECO1_SRC)/done: $(ECO1_SRC)/rtl.done eco/model.patch eco/tb.patch $(wildcard model/*.py tests/*.py) tb/sinr_top_tb.sv
+	rm -rf $(ECO1_SRC)/model $(ECO1_SRC)/tests $(ECO1_SRC)/tb $(ECO1_CASES)
+	mkdir -p $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(ECO1_CASES)
+	cp -r model $(ECO1_SRC)/
+	cp tests/*.py $(ECO1_SRC)/tests/
+	cp tb/sinr_top_tb.sv $(ECO1_SRC)/tb/sinr_top_eco1_tb.sv
+	patch -p1 -s -d $(ECO1_SRC) < eco/model.patch
+	patch -p1 -s -d $(ECO1_SRC) < eco/tb.patch
+	python3 $(ECO1_SRC)/model/gen_cases.py --eco1 --out $(ECO1_CASES)
+	touch $@
+
+$(ECO1_SRC)/tb/sinr_top_eco1_tb.sv $(ECO1_SRC)/model/sinr_model.py: $(ECO1_SRC)/done ;
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/done
+
+# Synthesis of the patched RTL, with the top's settings, for sign-off's
+# equivalence check of the ECO netlist
+SYNTH_BLACKBOXES_sinr_top_eco1 = $(SYNTH_BLACKBOXES_sinr_top)
+SYNTH_EXTRA_LIBS_sinr_top_eco1 = $(SYNTH_EXTRA_LIBS_sinr_top)
+SYNTH_EXTRA_INPUTS_sinr_top_eco1 = $(SYNTH_EXTRA_INPUTS_sinr_top)
+
+# The ECO on release 1.1's routed database, then the final checks and
+# outputs of the routed top
+ECO1_DIR := build/sinr_top_eco1
+
+$(ECO1_DIR)/eco.odb: build/sinr_top/final.odb flow/sinr_top/eco1.tcl flow/open_corners.tcl flow/save.tcl \
+    constraints/sinr_top.flow.sdc $(BACKEND_TCL_sinr_top) $(ROUTED_REPAIR_TCL)
+	mkdir -p $(@D)
+	$(call backend_env,sinr_top) $(call run_stage,sinr_top,sinr_top/eco1,$<,$@)
+
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/eco.odb flow/finish.tcl flow/open.tcl $(BACKEND_TCL_sinr_top)
+	$(call backend_env,sinr_top) $(call run_stage,sinr_top,finish,$<,$@)
+
+$(ECO1_DIR)/final.def $(ECO1_DIR)/final.v $(ECO1_DIR)/final.spef: $(ECO1_DIR)/final.odb ;
+
+$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def build/sinr_tile/final.gds flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(abspath views/sinr_tile.lef) \
+	  --gds $(CELL_GDS) $(abspath build/sinr_tile/final.gds) --out $@.tmp > $(ECO1_DIR)/gds.log 2>&1 \
+	  || { tail -5 $(ECO1_DIR)/gds.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO1_DIR)/final.png: $(ECO1_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(call level_env,sinr_top) \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO1_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/final_picture.log; exit 1; }
+
+.PHONY: eco1 eco1-routed
+eco1-routed: $(ECO1_DIR)/final.def
+eco1: $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.png
+
+# Equivalence of the ECO netlist with the patched RTL
+$(eval $(call equiv_level,sinr_top_eco1))
+
+# The changed region with the new cells marked, for the README
+$(ECO1_DIR)/eco1_region.png: $(ECO1_DIR)/final.def build/sinr_top/final.def flow/sinr_top/eco1_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< START_DEF=build/sinr_top/final.def IMAGE=$@ $(call level_env,sinr_top) \
+	  openroad -no_splash -exit flow/sinr_top/eco1_picture.tcl > $(ECO1_DIR)/eco1_picture.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/eco1_picture.log; exit 1; }
+
+# The project's own checks on the ECO top, beside the tile, in a folder of
+# their own. The reset check simulates the patched RTL and the ECO netlist.
+ECO1_CHECKS_DIR := build/checks_eco1
+ECO1_CHECK_VARS = BUILD_DIR_sinr_top=$(ECO1_DIR) CHECKS_DIR=$(ECO1_CHECKS_DIR)
+
+.PHONY: eco1-checks eco1-hold-cells
+eco1-checks: $(ECO1_DIR)/final.def $(ECO1_SRC)/rtl.done
+	status=0; \
+	$(MAKE) $(ECO1_CHECK_VARS) $(FINAL_CHECKS) FLAT_TOP_SPEF=$(ECO1_DIR)/final.spef DESIGN_sinr_top=sinr_top_eco1 \
+	  check-slack checks check-reset-x-netlist clock-report || status=1; \
+	$(MAKE) eco1-hold-cells || status=1; \
+	$(MAKE) equiv-sinr_top_eco1 || status=1; \
+	exit $$status
+
+# Hold cells of the ECO top: the released ones must all stay, the ECO's own
+# are counted apart
+eco1-hold-cells: $(ECO1_DIR)/final.def build/sinr_top/final.def scripts/hold_cells.py
+	python3 scripts/hold_cells.py --def $(ECO1_DIR)/final.def --start build/sinr_top/final.def \
+	  --stage "sinr_top_eco1 final" --max $(HOLD_CELLS_TOP) --key sinr_top:hold_cells
+
+# Abstract and timing views of the ECO top, named as the top
+$(ECO1_DIR)/views/done: $(ECO1_DIR)/final.odb flow/views.tcl constraints/sinr_top.flow.sdc \
+    $(MACRO_LIBS_SS_sinr_top) $(MACRO_LIBS_TT_sinr_top) $(MACRO_LIBS_FF_sinr_top)
+	$(call write_views,sinr_top,$<,$(@D))
+	touch $@
+
+# Design file of the ECO without the locked run test=framing, for
+# signoff/sinr_top_eco1_without_framing.toml
+build/eco1/sinr_top_eco1_without_framing.json: designs/sinr_top_eco1.json
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["plusargs"].remove("+test=framing"); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
