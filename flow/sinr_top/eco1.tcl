@@ -123,8 +123,14 @@ proc clock_source {net} {
 }
 
 # The nearest released scan flop whose output feeds the next flop's scan
-# input directly, and that runs on the given clock (a clock gate or port).
-# A new flop goes into the chain behind it.
+# input directly, that runs on the given clock (a clock gate or port), and
+# whose clock leaf has taken fewer than leaf_sinks_added new sinks. A new
+# flop goes into the chain behind it. Spreading the new sinks over several
+# leaves keeps each leaf's delay, and the released registers' clock, close to
+# what it was.
+set leaf_sinks_added 4
+set new_sinks [dict create]
+
 proc nearest_scan_flop {x y clock} {
     set best ""
     set best_distance 0
@@ -134,6 +140,10 @@ proc nearest_scan_flop {x y clock} {
             continue
         }
         if {[scan_successor $inst] eq ""} {
+            continue
+        }
+        set leaf [[pin_net $inst CLK] getName]
+        if {[dict exists $::new_sinks $leaf] && [dict get $::new_sinks $leaf] >= $::leaf_sinks_added} {
             continue
         }
         if {$clock ne "" && [clock_source [pin_net $inst CLK]] ne $clock} {
@@ -179,6 +189,7 @@ proc add_flop {name data clock near_x near_y} {
     set successor [scan_successor $neighbour]
     [$flop findITerm SI] connect [pin_net $neighbour QN]
     rewire $successor $output
+    dict incr ::new_sinks [[pin_net $neighbour CLK] getName]
     lappend ::stitched "$name after [$neighbour getName]"
     return $output
 }
@@ -286,10 +297,13 @@ lassign [inst_center [lindex $lookup_near 1]] table_x table_y
 set lookup_x [expr {($event_x + $table_x) / 2}]
 set lookup_y [expr {($event_y + $table_y) / 2}]
 
-# A field bit of an entry in both polarities
+# A field bit of an entry in both polarities. The inverter sits at its
+# register and drives the wire to the lookup, which the register's own
+# output is too weak for.
 proc entry_bit {entry field bit} {
-    set inverted [register_qn "u_post_processor.${field}\[$entry\]\[$bit\]\$_DFFE_PP_"]
-    set true [gate INVx2_ASAP7_75t_L eco1_${field}_${entry}_$bit [list A $inverted] $::lookup_near]
+    set register [existing_inst "u_post_processor.${field}\[$entry\]\[$bit\]\$_DFFE_PP_"]
+    set inverted [pin_net $register QN]
+    set true [gate INVx2_ASAP7_75t_L eco1_${field}_${entry}_$bit [list A $inverted] [list $register]]
     return [list $true $inverted]
 }
 
