@@ -17,6 +17,10 @@ include flow/backend.mk
 include tools/equiv.mk
 include eco/eco1.mk
 
+# The top that is handed off: release 1.2's ECO top (build/sinr_top gives
+# release 1.1's)
+HANDOFF_TOP ?= $(ECO1_DIR)
+
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
 tile: build/sinr_tile/6_placed.odb
@@ -71,25 +75,25 @@ check-slack-bad:
 	  echo "slack check passed an unlisted hold miss"; exit 1; \
 	fi
 
-# The README's pictures, reduced from the routed levels' pictures
-images: build/sinr_top/final.png build/sinr_tile/final.png
-	convert build/sinr_top/final.png -resize 800x -strip -colors 64 doc/images/sinr_top.png
+# The README's pictures, reduced from the routed levels' pictures: the
+# handed-off top, the tile, and the region that ECO 1 changed
+images: $(HANDOFF_TOP)/final.png build/sinr_tile/final.png $(ECO1_DIR)/eco1_region.png
+	convert $(HANDOFF_TOP)/final.png -resize 800x -strip -colors 64 doc/images/sinr_top.png
 	convert build/sinr_tile/final.png -resize 500x -strip -colors 64 doc/images/sinr_tile.png
+	convert $(ECO1_DIR)/eco1_region.png -resize 300x -strip -colors 64 doc/images/eco1_region.png
 
 # Test vectors from the model
 vectors:
 	python3 model/gen_cases.py
 
-# Hand-off of the top, with the tile's models behind it. Release 1.2 hands
-# off the ECO top (HANDOFF_TOP=build/sinr_top gives release 1.1's). The runs
-# name the layouts that the files come from, for the manifest.
+# Hand-off of the top, with the tile's models behind it. The runs name the
+# layouts that the files come from, for the manifest.
 HANDOFF := build/handoff
-HANDOFF_TOP ?= $(ECO1_DIR)
 HANDOFF_DIR_sinr_top = $(HANDOFF_TOP)
 HANDOFF_DIR_sinr_tile = build/sinr_tile
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_RUN_sinr_top ?= R18
+HANDOFF_RUN_sinr_top ?= R18-3
 HANDOFF_RUN_sinr_tile ?= R16
 CORNERS := SS TT FF
 

@@ -16,11 +16,11 @@ $(ECO1_SRC)/rtl.done: eco/rtl.patch $(wildcard rtl/*.sv)
 $(ECO1_SRC)/rtl/%.sv: $(ECO1_SRC)/rtl.done ;
 
 # Patched model and testbench, and the vectors of the new cases
-$(ECO1_SRC)/done: $(ECO1_SRC)/rtl.done eco/model.patch eco/tb.patch $(wildcard model/*.py tests/*.py) tb/sinr_top_tb.sv
+$(ECO1_SRC)/done: $(ECO1_SRC)/rtl.done eco/model.patch eco/tb.patch $(wildcard model/*.py tests/*.py tests/cases/*) tb/sinr_top_tb.sv
 	rm -rf $(ECO1_SRC)/model $(ECO1_SRC)/tests $(ECO1_SRC)/tb $(ECO1_CASES)
 	mkdir -p $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(ECO1_CASES)
 	cp -r model $(ECO1_SRC)/
-	cp tests/*.py $(ECO1_SRC)/tests/
+	cp -r tests/*.py tests/cases $(ECO1_SRC)/tests/
 	cp tb/sinr_top_tb.sv $(ECO1_SRC)/tb/sinr_top_eco1_tb.sv
 	patch -p1 -s -d $(ECO1_SRC) < eco/model.patch
 	patch -p1 -s -d $(ECO1_SRC) < eco/tb.patch

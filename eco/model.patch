@@ -394,7 +394,7 @@
  
  
  # Result stream
-@@ -243,14 +243,249 @@
+@@ -243,6 +243,236 @@
      assert model.run(model.nop_packet() + body + later)[:48] == reference
  
  
@@ -630,11 +630,8 @@
 +
  # Generated vectors
  def test_cases_match_generator():
--    files = gen_cases.build(model.LANES)
-     cases = ROOT / "tests" / "cases"
-+    if not cases.is_dir():
-+        pytest.skip("no tests/cases beside this copy of the model")
-+    files = gen_cases.build(model.LANES)
+     files = gen_cases.build(model.LANES)
+@@ -250,7 +480,10 @@
      # Only the .hex files come from the generator; other checks keep their own fixtures here
      on_disk = {path.name: path.read_text() for path in cases.glob("*.hex")}
      assert sorted(on_disk) == sorted(files)
