@@ -68,7 +68,9 @@ $(ECO1_DIR)/final.png: $(ECO1_DIR)/final.def flow/picture.tcl
 eco1-routed: $(ECO1_DIR)/final.def
 eco1: $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.png
 
-# Equivalence of the ECO netlist with the patched RTL
+# Equivalence of the ECO netlist with the patched RTL. The ECO's synthesized
+# netlist can be newer than its layout, so the proof names the netlist.
+EQUIV_SOURCE_sinr_top_eco1 = $(ECO1_DIR)/final.v
 $(eval $(call equiv_level,sinr_top_eco1))
 
 # The changed region with the new cells marked, for the README
