@@ -323,9 +323,10 @@ run records and the sign-off report, not here.
      - The new flops change the scan chains' lengths and parities that the
        interface and the integration notes give.
      - Medium
-     - The documents give the ECO top's chains (R18): chain 13 holds 2,256
-       flops and chain 8 2,191, and chain 8 no longer inverts.
-     - ``make eco1-checks`` (scan shift through every chain of R18).
+     - The documents give the ECO top's chains (R18-3): chains 8, 11, 12
+       and 13 hold 2,191, 2,192, 2,202 and 2,242 flops, and chain 8 no
+       longer inverts.
+     - ``make eco1-checks`` (scan shift through every chain of R18-3).
    * - 29
      - The explanation cited only the rule that a CHANNEL waits for every
        group's last read. The rule that a group starts after all earlier

@@ -7,6 +7,12 @@ know about the block and provide to it. Port behaviour and packet formats
 are in the interface document, and the runs named here (R for layout, S for
 sign-off, C for a whole sign-off of a clean build) are in ``runs/runs.rst``.
 
+Release 1.2 hands off release 1.1's top with the channel flags of the
+interface document added by an engineering change (layout R18-3). Its
+ports, pins, pin order, outline and abstract are those of release 1.1 (the
+LEF is the same file), and its port arcs moved by at most 0.2 ps. A layer
+whose user has no complete CHANNEL since reset now reports -10.0 dB.
+
 Views
 -----
 
@@ -16,7 +22,7 @@ file in ``MANIFEST`` with its size, checksum, make target, run and commit.
 ============================================  ==========================================
 File                                          Contents
 ============================================  ==========================================
-``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R17) and the tile (R16)
+``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R18-3) and the tile (R16)
 ``sinr_top.lef``, ``sinr_tile.lef``           Abstracts
 ``sinr_top.v``, ``sinr_tile.v``               Routed netlists
 ``sinr_top.spef``, ``sinr_tile.spef``         Extracted parasitics
@@ -84,10 +90,10 @@ power and drop figures are kept in this one table.
 ===================================  =========================  =====
 Figure                               Value                      Run
 ===================================  =========================  =====
-Tile power at TT, full issue rate    16.34 mW                   C6
-Tile static drop, 0.5% share         0.23% VDD, 0.29% VSS       C6
-Top power at TT, macros included     302.8 mW, estimate         C6
-Top static drop, 2.5% share          2.00% VDD, 2.23% VSS,      C6
+Tile power at TT, full issue rate    16.34 mW                   C7
+Tile static drop, 0.5% share         0.23% VDD, 0.29% VSS       C7
+Top power at TT, macros included     302.8 mW, estimate         C7
+Top static drop, 2.5% share          2.00% VDD, 2.23% VSS,      C7
                                      estimate
 ===================================  =========================  =====
 
@@ -101,25 +107,25 @@ Clock
 
 ``clk`` is the only clock, at 1474.56 MHz (678.168 ps) in function and
 100 MHz (10 ns) in scan shift. Its insertion delay below was measured
-with OpenSTA on the routed top of release 1.1 (R17), with propagated
+with OpenSTA on the handed-off top of release 1.2 (R18-3), with propagated
 clocks, the parasitics of its SPEF and the hand-off func SDC, one corner a
-session (``scripts/handoff_clock.tcl``). Each of the 21,383 register clock
-pins (21,351 flops and the 32 clock pins of the SRAMs and tiles) counts
+session (``scripts/handoff_clock.tcl``). Each of the 21,450 register clock
+pins (21,418 flops and the 32 clock pins of the SRAMs and tiles) counts
 midway between its early and late arrival, and clock gates are left out. The figures count from the input of the tree's first buffer, 2 um
 from the pin, so the BUFx2_ASAP7_75t_L that the SDC puts in front of
 ``clk`` (8.9 ps at FF to 17.9 ps at SS) is not included.
-Sign-off C6 reported a mean latency of 364.0 ps at SS, 277.1 ps at TT and
-229.7 ps at FF by its own measure, which counts from the port (release 1.0:
-447 ps at SS; the first build of release 1.1, R15: 432.7 ps).
+Sign-off C7 reported a mean latency of 364.2 ps at SS, 277.2 ps at TT and
+229.7 ps at FF by its own measure, which counts from the port (release 1.1,
+R17: 364.0 ps at SS; release 1.0: 447 ps).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R17
+.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R18-3
 
    ======================================  =====  =====  =====
    Figure                                  SS     TT     FF
    ======================================  =====  =====  =====
-   Mean over the registers                 341.0  259.8  215.9
-   Earliest register, early derate         166.7  126.3  104.8
-   Latest register, late derate            386.2  297.3  250.2
+   Mean over the registers                 341.2  259.9  216.0
+   Earliest register, early derate         166.7  126.4  104.9
+   Latest register, late derate            386.3  297.4  250.3
    Slew at ``clk`` from BUFx2_ASAP7_75t_L  43.2   28.6   20.8
    ======================================  =====  =====  =====
 
@@ -152,19 +158,19 @@ under the hand-off SDC is given in brackets. It is lower on the inputs
 because it also counts the BUFx2 drive and derates the outside launch by
 the block's 5% OCV.
 
-.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R17
+.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R18-3
 
    =======================================  ===============  ===============  ===============
    Figure                                   SS               TT               FF
    =======================================  ===============  ===============  ===============
-   ``ingest_*`` setup arc, worst            -150.2           -126.1           -112.6
-   ``ingest_*`` hold arc, worst             298.1            226.6            192.5
-   ``result_*`` clock to output, latest     573.9            427.1            344.3
-   ``result_*`` clock to output, earliest   421.0            316.5            258.2
-   Margin on the 305 ps input delay         +162.4 (+112.1)  +219.4 (+181.5)  +249.8 (+222.2)
-   Margin on the 0 ps minimum input delay   +34.9 (+34.8)    +25.2 (+21.6)    +15.4 (+11.7)
-   Margin on the 240 ps output delay        +185.2 (+175.4)  +250.9 (+243.5)  +289.8 (+283.1)
-   Margin on the 0 ps minimum output delay  +72.0 (+71.9)    +48.7 (+49.2)    +34.3 (+35.5)
+   ``ingest_*`` setup arc, worst            -150.3           -126.1           -112.6
+   ``ingest_*`` hold arc, worst             298.1            226.7            192.5
+   ``result_*`` clock to output, latest     574.0            427.1            344.3
+   ``result_*`` clock to output, earliest   421.0            316.6            258.2
+   Margin on the 305 ps input delay         +162.2 (+112.1)  +219.4 (+181.5)  +249.8 (+222.2)
+   Margin on the 0 ps minimum input delay   +35.1 (+34.8)    +25.2 (+21.6)    +15.5 (+11.7)
+   Margin on the 240 ps output delay        +185.4 (+175.3)  +251.0 (+243.5)  +289.8 (+283.1)
+   Margin on the 0 ps minimum output delay  +71.8 (+71.9)    +48.7 (+49.2)    +34.2 (+35.5)
    =======================================  ===============  ===============  ===============
 
 The smallest margin is hold on the ingest inputs at FF, +11.7 ps flat
@@ -194,13 +200,16 @@ Scan
 
 There are 16 chains. Chain 2t+k enters at ``scan_in[2t+k]``, passes
 through top flops and through chain k of tile t, and leaves at
-``scan_out[2t+k]``. Counted in the routed netlists (R17 and R16, release
-run C6), every chain holds 2,190 flops, 855 of them in
-the tile, except chain 6 with 2,181. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a full
-load takes 2,190 cycles (21.9 us). The flops invert their data along the
-chains. Chains 1, 7 and 8 pass an odd number of inversions, so they
-return the complement of what was shifted in, and the others return it as
-it went in. The layout decides this, so it can change with each layout.
+``scan_out[2t+k]``. Counted in the routed netlists of the handed-off top
+(R18-3, release 1.2) and the tile (R16), every chain holds 2,190 flops, 855
+of them in the tile, except chain 6 with 2,181 and the four chains that took
+the channel flags' 67 flops in the ECO: chain 8 with 2,191, chain 11 with
+2,192, chain 12 with 2,202 and chain 13 with 2,242. Shift runs at 100 MHz on
+``clk`` with ``scan_en`` high, so a full load takes 2,242 cycles (22.42 us).
+The flops invert their data along the chains. Chains 1 and 7 pass an odd
+number of inversions, so they return the complement of what was shifted in,
+and the others return it as it went in (chain 8 inverted in release 1.1 and
+no longer does). The layout decides this, so it can change with each layout.
 
 ``scan_en`` must be held low throughout function. Sign-off times function
 with it at a constant 0, and its equivalence checks compare the netlists
@@ -218,12 +227,16 @@ Estimates and partial checks
   through none.
 - The top's power and static drop are estimates, because each SRAM counts
   at 1.2 mW.
-- DRC ran on 287 of the top's 1,431 windows of 10 um and on 36 of the
-  tile's 40 (C6). The other windows are unchecked.
-- Sign-off's rtl check leaves 10 of the top's 71,648 compare points (the
-  post-processor's scaling stage) and 885 of the tile's 5,236 (the power
-  unit's products) to 20,000 random cycles (C6). The project's own proofs
-  of both levels pass in the same run.
+- DRC ran on 287 of the ECO top's 1,431 windows of 10 um and on 36 of the
+  tile's 40 (C7). The other windows are unchecked.
+- Sign-off's rtl check leaves 12 of the ECO top's 71,849 compare points
+  (the post-processor's scaling stage) and 885 of the tile's 5,236 (the
+  power unit's products) to 20,000 random cycles (C7). The project's own
+  proofs of the tile and of the ECO netlist against the patched RTL pass.
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
-  black boxes at their LEF pins (C6).
+  black boxes at their LEF pins (C7).
+- The ECO top is not signed off: the locked testbench's run
+  ``test=framing`` expects release 1.1's value for a layer whose CHANNEL
+  was cut after a complete one, which release 1.2 reports as -10 dB
+  (interface, section Channel flags). Its other checks pass (C7).

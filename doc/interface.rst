@@ -682,8 +682,12 @@ top's flops and through chain k of tile t (k = 0, 1), and leaves at
 ``scan_out[2t+k]``. The flops invert their data along the chain. A change from
 scan shift back to functional mode must be followed by a reset.
 
-The tile has two chains of 855 flops. The top has 16 chains of 2,190 flops
-(one of 2,181), each passing through one tile chain of 855.
+The tile has two chains of 855 flops. Each of the top's 16 chains passes
+through one tile chain of 855. In the handed-off top (release 1.2) the
+chains hold 2,190 flops, except chain 6 with 2,181 and the four chains that
+took the channel flags' 67 flops: chain 8 with 2,191, chain 11 with 2,192,
+chain 12 with 2,202 and chain 13 with 2,242, so a full load takes 2,242
+cycles.
 
 Tile ports
 ----------

@@ -1006,7 +1006,7 @@ the ECO netlist is proved equal to that RTL.
 Each entry's flag is registered because the lookup, a three-way slot
 select and a sixteen-way user select, did not fit beside the clamp in the
 output stage. In the first trial it was read there and missed setup by
-213 ps (runs/eco1.rst). The slot's copy does not change while the group is
+213 ps (``runs/eco1.rst``). The slot's copy does not change while the group is
 in flight, and an event store entry is written at least 21 cycles before its
 value reaches stage 21, so the registered flag is always the one that the
 output stage needs.
@@ -1018,7 +1018,9 @@ the zero-signal register at stage 22. New gates start at the mean place of
 the cells they join and go into free sites there, taking the place of
 fillers. Each new flop takes the clock leaf and the scan enable of the
 nearest released scan flop on the right clock (the ungated clock, or the
-slot's gate) and follows that flop in its scan chain. The router then routes
+slot's gate) and follows that flop in its scan chain, with at most four new
+flops on one leaf: sixteen on one leaf delayed the slot registers' clock
+and cost a released path 11 ps (``runs/eco1.rst``). The router then routes
 the nets that changed, and the routed repair runs last, with the released
 top's hold margin (4.3 ps). Its setup margin is 45 ps, so that the new paths
 do not become the top's worst, since the script may not size released cells.

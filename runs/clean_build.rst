@@ -630,3 +630,150 @@ margin (``top_clock.rst``).
    +1.4        ``u_feeder7.channel_word[51]$_DFF_P_``  ``u_feeder7.channel_band_word[51]$_DFF_P_``  259.8         258.4          1
    ==========  ======================================  ===========================================  ============  =============  =====
 
+C7: release 1.2
+---------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` on commit aeb198e, from
+a fresh clone with an empty build folder and the locked limits and
+testbench beside it, while a CI run of the same commit shared the machine.
+It rebuilds the tile (R16) and release 1.1's top (R17), applies ECO 1 to R17
+(R18-3), signs off all three and runs the project's own checks on both tops.
+Then, in the same clone pulled to fee4789 (a test of the patched model, the
+pictures' and hand-off label's defaults, and the equivalence proof's
+netlist name; no built file but the pictures changes), ``make
+equiv-sinr_top_eco1``, ``make handoff``, ``make loop-report``, ``make
+path-excerpts`` and ``make images``. In C7 itself the ECO's equivalence
+proof had taken the patched RTL's synthesized netlist, which was built after
+the ECO's layout and so was the newest; fee4789 names the ECO netlist, and
+its proof passed (74 s).
+
+======================  ====================================================
+Item                    Result
+======================  ====================================================
+Wall time               ``make signoff`` 2 h 2 min 16 s, ``make handoff``
+                        13 min 35 s
+Peak memory             15.6 GB in one process; ``make handoff`` 1.75 GB
+Layouts                 tile R16 and top R17 byte for byte C6's (GDS
+                        2edcedeb and fe7767ba); ECO top R18-3, DEF and GDS
+                        equal to the working build's and to the CI run's
+Tile                    ``SIGNOFF PASS sinr_tile: 28 passed; not applicable:
+                        frozen, macros, antenna, levels, faults, record``
+Release 1.1's top       ``SIGNOFF PASS sinr_top: 30 passed; not applicable:
+                        frozen, antenna, faults, record``
+ECO top                 ``SIGNOFF OPEN sinr_top_eco1 (not signed off): 27
+                        passed; open: bench, coverage, mutants, gatesim;
+                        not applicable: antenna, faults, record``
+ECO without framing     ``SIGNOFF PARTIAL sinr_top_eco1_without_framing``:
+                        bench, coverage, gate-level runs and mutants pass
+Lock                    passed at all three
+Own scripts             all passed on both tops, each failing case failed
+                        as it must; the ECO's hold cells 1,958 kept and 7
+                        added (open target)
+Loop report             ECO top: +72.2 to +78.3 ps in all eight instances
+======================  ====================================================
+
+The ECO's open items are all the locked run ``test=framing`` and the checks
+that need it to pass (``eco1.rst``). The ECO top's frozen check kept ports,
+pins, pin order, outline and placement, with 258 cells added and none
+removed, moved or resized, and 540 nets rerouted.
+
+.. list-table:: Figures of C7 (release 1.2's ECO top) beside C6 (release 1.1)
+   :header-rows: 1
+
+   * - Figure
+     - ECO top C7 (R18-3)
+     - Top C6 (R17)
+   * - Setup at SS, TT, FF (ps)
+     - +40.0, +142.5, +175.1
+     - +64.8, +141.5, +174.9
+   * - Hold at SS / FF (ps)
+     - +18.7 / +1.2
+     - +18.3 / +0.85
+   * - Scan shift setup at SS (ns)
+     - +8.71
+     - +8.70
+   * - Clock latency at SS, TT, FF (ps)
+     - 364.2, 277.2, 229.7
+     - 364.0, 277.1, 229.7
+   * - Clock skew, port skew, clock slew (ps)
+     - 41.9, 21.7, 34.2
+     - 41.9, 21.6, 33.4
+   * - Power at TT (mW)
+     - 302.8 (302.84)
+     - 302.8 (302.77)
+   * - Static drop VDD / VSS (% of 0.7 V)
+     - 2.00 / 2.23
+     - 2.00 / 2.23
+   * - Cell area without fill (um2)
+     - 10,674.5
+     - 10,629.0
+   * - Placed cells without fill and taps
+     - 54,136
+     - 53,878
+   * - Registers
+     - 21,418
+     - 21,351
+   * - Wire length (um)
+     - 1,237,752
+     - 1,228,158
+   * - SLVT share of the top's cells, of the design's
+     - 4.80%, 20.65%
+     - 4.79%, 20.67%
+
+The manifest of ``make handoff`` (sizes in bytes, checksums cut short here;
+commit fee4789, tree dirty only in ``runs/signoff.csv``, which the run
+wrote):
+
+=========================  =========  ========  ==============================================
+File                       Bytes      sha256    Made by
+=========================  =========  ========  ==============================================
+sinr_top.gds               137277522  66350b9c  build/sinr_top_eco1/final.gds, R18-3
+sinr_top.v                 16300247   01815f0d  build/sinr_top_eco1/final.v, R18-3
+sinr_top.spef              65874901   3c2a945b  build/sinr_top_eco1/final.spef, R18-3
+sinr_top.lef               63621      d6fdda10  build/sinr_top_eco1/views/done, R18-3
+sinr_top_SS.lib            1016181    5df1d727  build/sinr_top_eco1/views/done, R18-3
+sinr_top_TT.lib            1025267    19e036b1  build/sinr_top_eco1/views/done, R18-3
+sinr_top_FF.lib            1018868    d161eaa6  build/sinr_top_eco1/views/done, R18-3
+sinr_top.func.sdc          187595     40de4b84  build/sinr_top_eco1/handoff/sinr_top.func.sdc, R18-3
+sinr_top.scan_shift.sdc    182596     1574edd6  build/sinr_top_eco1/handoff/sinr_top.scan_shift.sdc, R18-3
+sinr_tile.gds              20236476   2edcedeb  build/sinr_tile/final.gds, R16
+sinr_tile.v                2466538    e90b0c92  build/sinr_tile/final.v, R16
+sinr_tile.spef             10599798   070cc745  build/sinr_tile/final.spef, R16
+sinr_tile.lef              56240      b4a8bc7c  build/sinr_tile/views/done, R16
+sinr_tile_SS.lib           1072241    97c80264  build/sinr_tile/views/done, R16
+sinr_tile_TT.lib           1040593    bb8a2b85  build/sinr_tile/views/done, R16
+sinr_tile_FF.lib           1009347    e5a92f5c  build/sinr_tile/views/done, R16
+=========================  =========  ========  ==============================================
+
+The top's LEF is release 1.1's file byte for byte. The tile's files are
+C6's.
+
+Paths
+~~~~~
+
+The three worst setup paths at SS and hold paths at FF of the ECO top, from
+C7's timing reports (``make path-excerpts``; the tile's and release 1.1's
+top's equal C6's). The two worst setup paths are the ECO's lookup of each
+event store entry's flag; the third is released, and lost 5.8 ps because
+the decoder's beat count now also feeds the flags.
+
+.. table:: sinr_top_eco1, setup at SS, mode func (run C7)
+
+   ==========  ===============================================  =============================================  ============  =============  =====
+   Slack (ps)  Startpoint                                       Endpoint                                       Arrival (ps)  Required (ps)  Depth
+   ==========  ===============================================  =============================================  ============  =============  =====
+   +40.0       ``u_post_processor.event_slot[0][0]$_DFFE_PP_``  ``u_post_processor.event_written[0]$_DFF_P_``  964.6         1004.6         7
+   +54.8       ``u_post_processor.event_slot[1][1]$_DFFE_PP_``  ``u_post_processor.event_written[1]$_DFF_P_``  948.7         1003.5         7
+   +59.0       ``u_packet_decoder.beat_count[0]$_SDFFE_PP0P_``  ``u_packet_decoder.high_half$_SDFF_PP0_``      926.9         985.8          12
+   ==========  ===============================================  =============================================  ============  =============  =====
+
+.. table:: sinr_top_eco1, hold at FF, mode func (run C7)
+
+   ==========  ======================================  ===========================================  ============  =============  =====
+   Slack (ps)  Startpoint                              Endpoint                                     Arrival (ps)  Required (ps)  Depth
+   ==========  ======================================  ===========================================  ============  =============  =====
+   +1.2        ``u_feeder7.channel_word[17]$_DFF_P_``  ``u_feeder7.channel_band_word[17]$_DFF_P_``  259.2         257.9          1
+   +1.4        ``u_feeder7.channel_word[51]$_DFF_P_``  ``u_feeder7.channel_band_word[51]$_DFF_P_``  259.8         258.5          1
+   +1.8        ``u_feeder7.channel_word[89]$_DFF_P_``  ``u_feeder7.channel_band_word[89]$_DFF_P_``  259.9         258.1          1
+   ==========  ======================================  ===========================================  ============  =============  =====
+

@@ -219,6 +219,46 @@ this table explain the runs that changed the design or the flow.
      - 0
      - n/a
      - Vt, cluster, buffer, slew, span, root and skew variants of the tree, not kept (``top_clock.rst``)
+   * - R18-1
+     - top
+     - routed (ECO 1 on R17)
+     - -212.8
+     - n/a
+     - +4.5
+     - 0
+     - 0
+     - n/a
+     - channel flags read at the output stage; the lookup does not fit beside the clamp (``eco1.rst``)
+   * - R18-2
+     - top
+     - routed (ECO 1 on R17)
+     - +19.1 (router's extraction)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - n/a
+     - each event store entry's flag registered; routed repair with the released margins
+   * - R18
+     - top
+     - routed (ECO 1 on R17)
+     - +47.1
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - n/a
+     - routed repair with a 45 ps setup margin; released slot paths lost 11 ps to one loaded clock leaf
+   * - R18-3
+     - top
+     - routed (ECO 1 on R17)
+     - +40.0
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - n/a
+     - at most four new flops a clock leaf; released paths +59.0; 258 cells added, release 1.2's top (``eco1.rst``)
 
 .. [1] design area including the SRAM and tile macros
 
@@ -300,3 +340,12 @@ this table explain the runs that changed the design or the flow.
    * - C6
      - release 1.1: ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from a fresh clone of 33ab14a with the lock beside it, then ``make handoff`` (twice, the second with the run label R17), ``make loop-report``, ``make path-excerpts``, ``make images``, ``make power-groups``; 28 min 51 s and 8 min 22 s
      - SIGNOFF PASS at both levels with the lock check passed, own scripts pass, tile R16 byte for byte; top R17: setup +64.8, hold +0.85 (FF) and +18.3 (SS), latency 364.0 ps, 302.8 mW (top's own cells 42.81), IR 2.23%, 1,958 hold cells (``clean_build.rst``)
+   * - S14
+     - whole ``signoff run signoff/sinr_top_eco1.toml`` on R18, in the working build; the same configuration without ``test=framing`` for bench, coverage, mutants and gate-level runs
+     - FAIL: bench, gate-level runs, coverage and mutants on the locked ``test=framing`` (12 beats of user 11 read -10 dB), ``levels`` (no tile run in that build) and ``record`` (no row yet); 26 checks passed, frozen and DRC among them; setup +47.1, hold +1.2 (FF). Without ``test=framing``: bench, coverage, gate-level runs and mutants (93.3%) pass (``eco1.rst``)
+   * - S15
+     - ``signoff run --only slack,clocks,electrical,frozen,goals`` on R18-3
+     - PASS: setup +40.0 on the new lookup path, released paths +59.0, hold +1.2 (FF), frozen keeps ports, pins, pin order, outline and placement
+   * - C7
+     - release 1.2: ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` from a fresh clone of aeb198e with the lock beside it, then at fee4789 ``make equiv-sinr_top_eco1``, ``make handoff``, ``make loop-report``, ``make path-excerpts``, ``make images``; 2 h 2 min 16 s (beside a CI run) and 13 min 35 s
+     - SIGNOFF PASS tile and release 1.1's top (R16 and R17 byte for byte C6's), SIGNOFF OPEN ECO top R18-3 (the locked framing run and the checks it stops, all pending); lock passed; own scripts pass on both tops; ECO: setup +40.0, hold +1.2 (FF), latency 364.2 ps, 302.8 mW, 258 cells added, 540 nets rerouted (``clean_build.rst``, ``eco1.rst``)
