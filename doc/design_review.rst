@@ -18,9 +18,10 @@ the new plan with its measurements, and worked a register pair across two clock
 gates, an SRAM input and its read path, a tile input and output, a scan hop
 in shift mode, and the margins on a new placement, at FF and SS, by hand.
 
-Findings 24 to 31 come from a review of the channel flags of release 1.2
-before their RTL was written. It ran as a separate helper session with the
-requirements, the specification's ordering, reset and post-processor
+Findings 24 to 31 come from a review of the channel flags of release 1.2,
+made on the documents alone while the RTL patch was being written; none of
+its findings needed a change of that RTL. It ran as a separate helper
+session with the requirements, the specification's ordering, reset and post-processor
 sections, the interface and the change request, and no RTL or testbench.
 It worked a GROUP taken in the cycle after a CHANNEL's last beat, a cut
 CHANNEL then a GROUP, a reset inside a CHANNEL, two groups in flight on one
