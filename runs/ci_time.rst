@@ -41,3 +41,12 @@ HOME on the replaced machine, passed in 15 min 20 s on commit 6e9dc56 (top
 R15) and in 15 min 7 s on commit 6a6eb84 (top R17, the flow of the release
 run C6), each at a lower priority beside other runs. The second built a
 top DEF byte-identical to C6's.
+
+For release 1.2, which adds the ECO's patches, the patched model's tests,
+sign-off's lock, design and bench checks on the patched copies, the ECO
+script through routing, its hold-cell count and its equivalence proof, the
+same ``bash .ci/run`` on a fresh clone with an empty HOME passed in 32 min
+on commit aeb198e (beside the release run C7), in 27 min 46 s on c4cb05e
+(beside C7) and in 25 min 21 s on ebe6c1f, the records of release 1.2,
+alone. Each built an ECO top DEF byte-identical to C7's, and the ECO's
+bench check ended OPEN on the pending framing run.
