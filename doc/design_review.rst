@@ -30,6 +30,61 @@ layers and a bank with fewer precoders than the group names. The new cases
 of the ECO bench (``test=NAME`` below) run in the ECO's sign-off as an extra
 bench.
 
+Release 1.3 revised the flag rule so that a cut CHANNEL leaves the flag as
+it was, and only reset clears it. Findings 24 to 31 were judged again
+against that rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - No.
+     - Now
+     - Why
+   * - 24
+     - Changed
+     - The cut no longer clears a flag, so a GROUP can no longer copy a flag
+       cleared by a CHANNEL behind it. The other half still holds: a GROUP
+       right behind a complete CHANNEL must copy the flag that the CHANNEL
+       set, so the flag events stay tied to the decoder. The RTL no longer
+       clears in CHANNEL_LOW.
+   * - 25
+     - Stays
+     - The set still happens in the cycle the decoder takes the 64th beat.
+   * - 26
+     - Stays
+     - A clear flag still reports -10 dB on a short bank. ``test=short_bank``
+       now takes its clear flag from a cut CHANNEL 12 that is the first
+       since reset, since a cut after a complete one no longer clears it.
+   * - 27
+     - Stays
+     - The source rule after a reset does not depend on the flags.
+       ``test=reset_at_channel_end`` now also resets after the decoder has
+       taken the 64th beat.
+   * - 28
+     - Changed
+     - The ECO is made afresh from release 1.1's top, so the chain lengths
+       are those of the new layout, given in the interface and the
+       integration notes.
+   * - 29
+     - Stays
+     - Both ordering rules are still needed for the copy to be exact.
+   * - 30
+     - Stays
+     - Unrelated to the cut rule.
+   * - 31
+     - Closed
+     - Wording fixed in release 1.2. The rule is still stated once.
+
+Findings 32 to 42 come from a fresh review of the revised rule, made as a
+separate helper session on the documents alone (the requirements, the
+interface, the specification's post-processor, ordering, reset, RTL freeze
+and engineering change sections, and release 1.1's interface), with no RTL,
+testbench or model. It worked a cut CHANNEL as the first since reset, a cut
+after a complete one, a reset inside a cut and just after the 64th beat, a
+GROUP right behind the 64th beat, and two groups in flight on either side of
+a complete and of a cut CHANNEL.
+
 The last column names the testbench run (``test=NAME``) or the record in
 ``runs/`` that covers the finding. Whether that run passes is recorded in the
 run records and the sign-off report, not here.
@@ -349,6 +404,86 @@ run records and the sign-off report, not here.
      - Low
      - Fixed. The rule is stated once, in section Channel flags.
      - None needed.
+   * - 32
+     - After reset the first CHANNEL u is cut after 37 payload beats, then a
+       GROUP names u. Release 1.1 defined subbands 0 to 8, which the cut
+       wrote whole. The revised rule reports -10 dB on all 16, so it still
+       changes one outcome that release 1.1 defined.
+     - High
+     - Not fixed in the design. The change request asks for exactly this
+       outcome, and keeping the whole subbands would take about 320 flops,
+       beyond the change's budget of 500 cells. The interface lists it as
+       the one defined outcome that changes, and it stays open for a
+       decision. No locked vector holds such a stream: the patched model
+       gives every released vector file unchanged.
+     - ``test=unwritten_user`` (a cut CHANNEL 5 of 30 beats as the first
+       since reset), ``test=cut_channel`` (user 10 cut after 45 beats),
+       the model's ``test_cut_channel_then_group`` and
+       ``test_cases_match_generator``.
+   * - 33
+     - The new flops lengthen four scan chains, which release 1.1 defined,
+       and the lengths given were release 1.2's.
+     - High
+     - The outcome table lists the chains, and section Scan and the
+       integration notes give release 1.3's lengths.
+     - ``make eco1-checks`` (scan shift through every chain of the ECO
+       top).
+   * - 34
+     - The interface set the flag in the cycle that takes the 64th beat,
+       the specification in the next one (CHANNEL_HIGH).
+     - Low
+     - The interface names the cycle that writes the beat's upper half and
+       says why the next header cannot be taken before it.
+     - ``test=back_to_back`` (a GROUP right behind a complete CHANNEL).
+   * - 35
+     - The specification's ordering section copied the flags when a GROUP
+       "is accepted", a word the interface uses for the port's handshake.
+     - Low
+     - It says "when the decoder takes it into that slot".
+     - ``test=back_to_back``.
+   * - 36
+     - "The only place where the rule is stated" was not true.
+     - Low
+     - Sentence removed.
+     - None needed.
+   * - 37
+     - Two rows of the ordering table lacked "since the last reset", and
+       the row of a complete CHANNEL overlapped the row of a cut after it.
+     - Low
+     - Both fixed.
+     - ``test=unwritten_user`` and ``test=complete_after_cut``.
+   * - 38
+     - The row of a reset during a CHANNEL said the written words stay in
+       the SRAM, where section Reset calls them undefined.
+     - Low
+     - The row says why those words never reach a result.
+     - ``test=reset_in_channel``.
+   * - 39
+     - Two groups with a cut CHANNEL between them: the mix shows only when
+       the flag is set.
+     - Low
+     - The row gives both cases.
+     - ``test=same_user_in_flight`` (a one-beat CHANNEL 3 between two
+       groups, flag set).
+   * - 40
+     - The outcome table's second row was a subset of the first, and the
+       third lacked the rounding.
+     - Low
+     - Rows merged, floor(b/4) written out.
+     - The model's ``test_flag_cases``.
+   * - 41
+     - The framing row of a short bank changed its wording from release 1.1
+       without saying so.
+     - Low
+     - The interface calls it a correction of wording.
+     - ``test=short_bank``.
+   * - 42
+     - No document said that a discarded packet never sets a flag.
+     - Low
+     - Section Channel flags says so.
+     - ``test=reset_in_channel`` (the source finishes the cut packet, which
+       is discarded) and the model's
+       ``test_discard_through_first_tlast_after_reset``.
 
 The review also raised smaller points that the plan left to the designers.
 Each is settled in the specification: saturation of a rounded value of

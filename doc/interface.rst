@@ -240,7 +240,8 @@ The decoder counts beats from the header and compares the count with
    * - ``ingest_tlast`` before the expected last beat
      - The packet ends there. Payload beats already accepted stay written,
        and the rest of the SRAM words keep their old contents. A CONFIG cut
-       this way is not applied.
+       this way is not applied. A cut CHANNEL leaves its user's channel
+       flag as it was (see Channel flags).
    * - No ``ingest_tlast`` on the expected last beat
      - The packet is processed as if complete, and the following beats are
        discarded up to and including the next beat with ``ingest_tlast``.
@@ -440,11 +441,10 @@ Channel flags
 ~~~~~~~~~~~~~
 
 The block keeps one flag for each of the 16 users. A set flag means that the
-user's channel vector was last written by a complete CHANNEL packet since
-reset, so every word of it is defined. The flags change when the decoder
-takes a beat, in stream order, and not when the port accepts it: the two
-beats that can wait in the port (see Ingest stream) have no effect until the
-decoder takes them.
+decoder has taken a complete CHANNEL packet for that user since reset. The
+flags change when the decoder takes a beat, in stream order, and not when the
+port accepts it: the two beats that can wait in the port (see Ingest stream)
+have no effect until the decoder takes them.
 
 .. list-table::
    :header-rows: 1
@@ -454,32 +454,77 @@ decoder takes them.
      - Flag of user u
    * - Reset
      - Cleared, for all users.
-   * - The decoder takes the first payload beat of CHANNEL u
-     - Cleared. It stays clear while the payload is written.
-   * - The decoder takes the 64th payload beat of CHANNEL u
-     - Set in the same cycle, whether or not that beat carries
+   * - The decoder writes the upper half of the 64th payload beat of
+       CHANNEL u
+     - Set at the end of that cycle, whether or not the beat carries
        ``ingest_tlast``.
-   * - CHANNEL u cut by ``ingest_tlast`` after 1 to 63 payload beats
-     - Stays clear until the next complete CHANNEL u, because the vector
-       then mixes old and new words.
-   * - CHANNEL u that ends with its header
-     - Unchanged, since no word is written.
+   * - CHANNEL u cut by ``ingest_tlast`` after 0 to 63 payload beats
+     - Unchanged. The words it wrote stay written, as section Framing and
+       malformed packets says.
+
+Nothing else changes a flag. A packet that the decoder discards, such as the
+rest of a packet cut by reset or a CHANNEL sent after reset without a NOP in
+front of it, never sets one. A flag that is set stays set until the next
+reset, and a cut CHANNEL after a complete one leaves the mix of old and new
+words that release 1.1 defined.
 
 When the decoder takes a GROUP packet into a descriptor slot, the slot takes
-a copy of all 16 flags. The decoder takes a header at the earliest in the
-cycle after the beat before it, so a GROUP right behind a complete CHANNEL
-copies the flag that the CHANNEL set. A layer whose user's flag is clear in
+a copy of all 16 flags. The decoder writes a CHANNEL beat's two halves in
+the cycle it takes the beat and in the next one, and takes the next header
+at the earliest in the cycle after that, so a GROUP right behind a complete
+CHANNEL copies the flag that the CHANNEL set. A layer whose user's flag is clear in
 that copy reports -2560 (-10.0 dB) on all 16 subbands, without its offset,
 exactly as a zero channel vector does. Its result beats keep their order and
 their user, layer and group fields. The other layers of the group are
 unchanged, because a layer's signal, leakage and norm use only its own
-channel vector. This is the only place where the rule is stated; the other
-sections refer to it.
+channel vector.
 
-Release 1.1 computed such a layer from whatever its channel SRAM held. That
-was undefined for a user never written since reset, but defined for a CHANNEL
-cut after a complete one (the mix of old and new words). The second case is
-the one outcome that the flags change from a defined value.
+Outcomes changed from release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flags change results only for a layer whose user has no complete
+CHANNEL since reset. Every other stream gives release 1.1's results bit for
+bit, and the locked vectors of release 1.1 pass unchanged. The table lists
+each changed outcome with what release 1.1 said of it. Release 1.1 left all
+of them open but one, the subbands that a cut CHANNEL wrote whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stream between the last reset and the GROUP
+     - Release 1.3
+     - Release 1.1
+   * - No CHANNEL u, or only CHANNEL u packets that end with their header
+       (whatever came before the reset)
+     - -10.0 dB on every subband
+     - Undefined. Section Reset: SRAM contents count as undefined until
+       they are written again. Release 1.1's framing table also listed a
+       GROUP naming a user not written since reset as undefined.
+   * - Only cut CHANNEL u packets, the longest with b payload beats (1 to
+       63)
+     - -10.0 dB on every subband
+     - Subbands floor(b/4) to 15 read words not written since reset and
+       were undefined, by section Reset. Subbands 0 to floor(b/4) - 1,
+       which the cut wrote whole, were defined by the framing table: beats
+       already accepted stay written (none for b = 1 to 3). These subbands
+       are the one result that the flags change from a defined value. The
+       change request asks for -10.0 dB whenever no complete CHANNEL came
+       since reset, and keeping those subbands would take a count of whole
+       subbands for each user and a copy in each slot, about 320 flops,
+       beyond the change's budget of 500 cells.
+   * - Scan chains (test mode)
+     - The flags' 67 flops lengthen four chains (lengths in section Scan)
+     - 16 chains of 2,190 flops, chain 6 of 2,181.
+
+The framing table's row for a GROUP whose bank holds fewer precoders than it
+names now says that every layer is undefined then, where release 1.1 wrote
+"the extra layers". The block behaves as before. Every layer's leakage uses
+the missing precoders, so release 1.1's wording was too narrow.
+
+A stream with a complete CHANNEL u since reset gives the same results as in
+release 1.1, whatever followed the complete packet: a cut CHANNEL u leaves the
+mix of old and new words, and a complete one the new vector.
 
 Ordering
 --------
@@ -558,33 +603,42 @@ its flag still reads it. For layer l of group G, served to user u:
 
    * - Stream
      - Layer l of G
-   * - No CHANNEL u before G
+   * - No CHANNEL u between the last reset and G
      - -10.0 dB on every subband.
-   * - Complete CHANNEL u before G
+   * - Complete CHANNEL u before G, and no CHANNEL u after it
      - Computed from that vector.
    * - G, then CHANNEL u
      - The CHANNEL waits for G's last read, and G reports as if the CHANNEL
-       were not there (-10.0 dB if no complete CHANNEL u came before G).
+       were not there (-10.0 dB if no complete CHANNEL u came between the
+       last reset and G).
        Groups accepted after the CHANNEL use the new vector.
    * - G arrives while CHANNEL u is being written
      - G's header waits behind the CHANNEL's last beat, so G sees the
        outcome of the whole CHANNEL.
-   * - CHANNEL u cut by ``ingest_tlast``, then G
-     - -10.0 dB on every subband, also when an earlier complete CHANNEL u
-       had set the flag.
+   * - Complete CHANNEL u, CHANNEL u cut by ``ingest_tlast``, then G
+     - The flag stays set, and G computes from the mix of old and new
+       words, as section Framing and malformed packets defines.
+   * - CHANNEL u cut by ``ingest_tlast`` with no complete CHANNEL u since
+       reset, then G
+     - -10.0 dB on every subband.
    * - Cut CHANNEL u, complete CHANNEL u, then G
      - Computed from the complete vector.
    * - Complete CHANNEL u, reset, then G
      - -10.0 dB. Reset clears the flags but not the SRAMs.
    * - Reset during CHANNEL u, then G
      - -10.0 dB. The payload beats written before the reset stay in the
-       SRAM and the reset clears the flag. After the reset the rest of the
+       SRAM and the reset clears the flag, also when the decoder took the
+       64th beat before the reset reached it. Those words never reach a
+       result, because only a complete CHANNEL u sets the flag again, and it
+       rewrites all 128 words. After the reset the rest of the
        cut CHANNEL, or the source's NOP, is discarded as section Reset
        describes, and G must follow it.
    * - Two groups in flight naming u, CHANNEL u between their GROUP packets
      - Each group keeps its own copy. The CHANNEL waits for the first
        group's last read, so the first group uses the old vector and flag
-       and the second the new ones.
+       and the second the new ones. After a cut CHANNEL both groups have the
+       same flag. If it is set, the second group computes from the mix of
+       old and new words, and if it is clear, both report -10.0 dB.
    * - G's bank holds fewer layers than G names
      - -10.0 dB if u's flag is clear. Otherwise as section Framing and
        malformed packets says: undefined if the missing precoders were not

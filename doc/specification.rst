@@ -487,7 +487,8 @@ between a queued group's reads.
   group would give different tiles different users' data.
 - CONFIG waits until no slot is occupied. Only the CQI table needs this
   rule, because everything else a group needs travels in its GROUP packet.
-- A GROUP copies the 16 channel flags into its slot when it is accepted.
+- A GROUP copies the 16 channel flags into its slot when the decoder takes
+  it into that slot.
   Stream order gives that copy every CHANNEL before the GROUP, and the
   CHANNEL rule above keeps each vector that the copy describes unchanged
   until the group has issued its last read.
@@ -961,9 +962,12 @@ Changes after the freeze:
   that the collector relies on). Assertions add no logic. The top testbench
   passes all its runs with it, and it fired on two altered copies of the
   top, one with tile 0's valid held low and one with tile 3's tag inverted.
-- Channel flags, release 1.2 (reason: a change request from integration,
-  which asked for defined results for users with no channel vector; see the
-  interface document, section Channel flags). This change is made as an
+- Channel flags, release 1.2, revised in release 1.3 (reason: a change
+  request from integration, which asked for defined results for users with
+  no channel vector; see the interface document, section Channel flags).
+  Release 1.2 cleared a flag when a CHANNEL was cut, which changed an
+  outcome that release 1.1 had defined and failed the locked framing run.
+  Release 1.3 clears the flags only by reset. This change is made as an
   engineering change on release 1.1's routed top, described in the next
   section. The RTL change is a patch (``eco/rtl.patch``) that the Makefile
   applies to a copy under ``build/``, so ``rtl/`` still builds release 1.1
@@ -972,9 +976,12 @@ Changes after the freeze:
 Engineering change 1
 --------------------
 
-Release 1.2 is release 1.1's routed top with the channel flags added by a
+Release 1.3 is release 1.1's routed top with the channel flags added by a
 script (``flow/sinr_top/eco1.tcl``), which adds cells and rewires pins but
-moves, sizes or removes no released cell. The tile and its views are
+moves, sizes or removes no released cell. Release 1.2 made the same kind of
+change with a flag that a cut CHANNEL also cleared. It is superseded, and
+release 1.3 is made afresh from release 1.1's routed top, not on top of
+release 1.2. The tile and its views are
 unchanged. The logic follows the patched RTL register for register, so
 each new flop carries the name that synthesis gives the patched RTL, and
 the ECO netlist is proved equal to that RTL.
@@ -988,9 +995,9 @@ the ECO netlist is proved equal to that RTL.
      - Logic and clock
    * - ``channel_written`` (packet decoder)
      - 16
-     - Cleared in CHANNEL_LOW and set in CHANNEL_HIGH on beat 63 for the
-       user in the decoder's ``user`` register, cleared by the decoder's
-       reset. On the ungated clock, beside the decoder.
+     - Set in CHANNEL_HIGH on beat 63 for the user in the decoder's
+       ``user`` register, cleared only by the decoder's reset. On the
+       ungated clock, beside the decoder.
    * - ``slot_written`` (each descriptor slot)
      - 48
      - Copy of the 16 flags, on the slot's gated clock, whose gate opens
