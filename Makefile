@@ -93,7 +93,7 @@ HANDOFF_DIR_sinr_top = $(HANDOFF_TOP)
 HANDOFF_DIR_sinr_tile = build/sinr_tile
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_RUN_sinr_top ?= R18-3
+HANDOFF_RUN_sinr_top ?= R19-5
 HANDOFF_RUN_sinr_tile ?= R16
 CORNERS := SS TT FF
 
@@ -185,17 +185,14 @@ FINAL_CHECKS = CHECK_STAGE=final SLACK_STAGE=final CLOCK_TREE=1 \
 	FLAT_TOP_SPEF=$(call level_build,sinr_top)/final.spef FLAT_TILE_SPEF=build/sinr_tile/final.spef
 # SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv instead of comparing with it
 SIGNOFF_ARGS ?=
-# ECO 1 follows on release 1.1's routed top, with its own sign-off and checks,
-# and its bench checks are measured once more without the run that it fails.
+# ECO 1 follows on release 1.1's routed top, with its own sign-off and checks.
 SIGNOFF_CONFIGS := $(LEVELS) sinr_top_eco1
 signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/final.gds \
-    $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v $(ECO1_SRC)/done build/eco1/sinr_top_eco1_without_framing.json
+    $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v $(ECO1_SRC)/done
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	signoff run signoff/sinr_top_eco1_without_framing.toml --only bench,coverage,mutants,gatesim -j $(THREADS) \
-	  || status=1; \
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report check-floorplan equiv || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status
@@ -220,6 +217,7 @@ ci:
 	$(MAKE) $(ECO1_SRC)/done
 	python3 -m pytest -q $(ECO1_SRC)/tests/test_model.py
 	signoff run signoff/sinr_top_eco1.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/sinr_top_eco1.bench
+	$(MAKE) eco1-flag-reset-bad
 	$(MAKE) tile top
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds

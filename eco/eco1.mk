@@ -29,8 +29,23 @@ $(ECO1_SRC)/done: $(ECO1_SRC)/rtl.done eco/model.patch eco/tb.patch $(wildcard m
 
 $(ECO1_SRC)/tb/sinr_top_eco1_tb.sv $(ECO1_SRC)/model/sinr_model.py: $(ECO1_SRC)/done ;
 
-.PHONY: eco1-sources
+.PHONY: eco1-sources eco1-flag-reset-bad
 eco1-sources: $(ECO1_SRC)/done
+
+# test=reset_at_channel_end must fail on a copy of the patched RTL whose
+# flags are never cleared by reset (they start at zero instead)
+ECO1_FAULT := build/eco1/flag_reset_fault
+eco1-flag-reset-bad: $(ECO1_SRC)/done eco/flag_reset_fault.patch tb/sinr_top_tb.f
+	rm -rf $(ECO1_FAULT)
+	mkdir -p $(ECO1_FAULT)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_FAULT)/
+	patch -p1 -s -d $(ECO1_FAULT) < eco/flag_reset_fault.patch
+	sed -e 's|^rtl/|$(ECO1_FAULT)/rtl/|' -e 's|^tb/sinr_top_tb.sv|$(ECO1_SRC)/tb/sinr_top_eco1_tb.sv|' \
+	  tb/sinr_top_tb.f > $(ECO1_FAULT)/bench.f
+	command=$$(echo "$$CHECK_SIM_RTL" | sed -e 's|{filelist}|$(ECO1_FAULT)/bench.f|' -e 's|{top}|sinr_top_eco1_tb|'); \
+	  $$command +test=reset_at_channel_end +period_ns=0.678168 > $(ECO1_FAULT)/bench.log 2>&1 || true
+	grep -m 3 "BENCH FAIL" $(ECO1_FAULT)/bench.log
+	tail -1 $(ECO1_FAULT)/bench.log | grep -q "^BENCH FAIL"
 
 # Synthesis of the patched RTL, with the top's settings, for sign-off's
 # equivalence check of the ECO netlist
@@ -42,10 +57,10 @@ SYNTH_EXTRA_INPUTS_sinr_top_eco1 = $(SYNTH_EXTRA_INPUTS_sinr_top)
 # outputs of the routed top
 ECO1_DIR := build/sinr_top_eco1
 
-$(ECO1_DIR)/eco.odb: build/sinr_top/final.odb flow/sinr_top/eco1.tcl flow/open_corners.tcl flow/save.tcl \
-    constraints/sinr_top.flow.sdc $(BACKEND_TCL_sinr_top) $(ROUTED_REPAIR_TCL)
+$(ECO1_DIR)/eco.odb: build/sinr_top/final.odb build/sinr_top/final.spef flow/sinr_top/eco1.tcl flow/open_corners.tcl \
+    flow/save.tcl constraints/sinr_top.flow.sdc $(BACKEND_TCL_sinr_top) $(ROUTED_REPAIR_TCL)
 	mkdir -p $(@D)
-	$(call backend_env,sinr_top) $(call run_stage,sinr_top,sinr_top/eco1,$<,$@)
+	START_SPEF=build/sinr_top/final.spef $(call backend_env,sinr_top) $(call run_stage,sinr_top,sinr_top/eco1,$<,$@)
 
 $(ECO1_DIR)/final.odb: $(ECO1_DIR)/eco.odb flow/finish.tcl flow/open.tcl $(BACKEND_TCL_sinr_top)
 	$(call backend_env,sinr_top) $(call run_stage,sinr_top,finish,$<,$@)
@@ -84,12 +99,13 @@ $(ECO1_DIR)/eco1_region.png: $(ECO1_DIR)/final.def build/sinr_top/final.def flow
 ECO1_CHECKS_DIR := build/checks_eco1
 ECO1_CHECK_VARS = BUILD_DIR_sinr_top=$(ECO1_DIR) CHECKS_DIR=$(ECO1_CHECKS_DIR)
 
-.PHONY: eco1-checks eco1-hold-cells
+.PHONY: eco1-checks eco1-hold-cells eco1-route-changes
 eco1-checks: $(ECO1_DIR)/final.def $(ECO1_SRC)/rtl.done
 	status=0; \
 	$(MAKE) $(ECO1_CHECK_VARS) $(FINAL_CHECKS) FLAT_TOP_SPEF=$(ECO1_DIR)/final.spef DESIGN_sinr_top=sinr_top_eco1 \
 	  check-slack checks check-reset-x-netlist clock-report || status=1; \
 	$(MAKE) eco1-hold-cells || status=1; \
+	$(MAKE) eco1-route-changes || status=1; \
 	$(MAKE) equiv-sinr_top_eco1 || status=1; \
 	exit $$status
 
@@ -99,15 +115,14 @@ eco1-hold-cells: $(ECO1_DIR)/final.def build/sinr_top/final.def scripts/hold_cel
 	python3 scripts/hold_cells.py --def $(ECO1_DIR)/final.def --start build/sinr_top/final.def \
 	  --stage "sinr_top_eco1 final" --max $(HOLD_CELLS_TOP) --key sinr_top:hold_cells
 
+# Released nets whose wiring the ECO changed, each with its likely cause
+eco1-route-changes: $(ECO1_DIR)/final.def build/sinr_top/final.def scripts/route_changes.py
+	mkdir -p $(ECO1_CHECKS_DIR)
+	python3 scripts/route_changes.py build/sinr_top/final.def $(ECO1_DIR)/final.def --list > $(ECO1_CHECKS_DIR)/route_changes.txt
+	sed -n '1,12p' $(ECO1_CHECKS_DIR)/route_changes.txt
+
 # Abstract and timing views of the ECO top, named as the top
 $(ECO1_DIR)/views/done: $(ECO1_DIR)/final.odb flow/views.tcl constraints/sinr_top.flow.sdc \
     $(MACRO_LIBS_SS_sinr_top) $(MACRO_LIBS_TT_sinr_top) $(MACRO_LIBS_FF_sinr_top)
 	$(call write_views,sinr_top,$<,$(@D))
 	touch $@
-
-# Design file of the ECO without the locked run test=framing, for
-# signoff/sinr_top_eco1_without_framing.toml
-build/eco1/sinr_top_eco1_without_framing.json: designs/sinr_top_eco1.json
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  design["bench"]["plusargs"].remove("+test=framing"); \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -420,6 +420,268 @@
+@@ -420,6 +420,277 @@
  }
  
  
@@ -66,6 +66,7 @@
 +    stream.channel(9, random_channel(rng))
 +    stream.flag_group(rng, 0, [2, 5, 9, 15, 5])
 +    stream.channel(5, random_channel(rng), 0)
++    stream.channel(5, random_channel(rng), 30)
 +    stream.flag_group(rng, 1, [5, 9])
 +    stream.channel(5, random_channel(rng))
 +    stream.flag_group(rng, 2, [9, 5, 15])
@@ -79,10 +80,12 @@
 +        stream.channel(user, random_channel(rng))
 +    stream.flag_group(rng, 0, [1, 4, 7, 12])
 +
-+    # Cuts clear the flags that the complete packets set
++    # Cuts after complete packets keep the flags, so the layers take the mix
++    # of old and new words. A cut as the first CHANNEL 10 leaves its flag clear.
 +    stream.channel(1, random_channel(rng), 37)
 +    stream.channel(4, random_channel(rng), 63)
 +    stream.channel(12, random_channel(rng), 1)
++    stream.channel(10, random_channel(rng), 45)
 +
 +    # Header-only packets keep a set and a clear flag
 +    stream.channel(7, random_channel(rng), 0)
@@ -90,7 +93,7 @@
 +
 +    # No tlast on the 64th beat
 +    stream.channel(3, random_channel(rng), 66)
-+    stream.flag_group(rng, 1, [1, 7, 4, 3, 12])
++    stream.flag_group(rng, 1, [1, 7, 4, 3, 12, 10])
 +    return stream.beats
 +
 +
@@ -101,9 +104,11 @@
 +    stream.channel(8, random_channel(rng))
 +    stream.flag_group(rng, 0, [6, 8])
 +    stream.channel(6, random_channel(rng), 20)
-+    stream.flag_group(rng, 1, [8, 6])
++    stream.channel(2, random_channel(rng), 33)
++    stream.flag_group(rng, 1, [8, 6, 2])
 +    stream.channel(6, random_channel(rng))
-+    stream.flag_group(rng, 2, [6, 8])
++    stream.channel(2, random_channel(rng))
++    stream.flag_group(rng, 2, [6, 8, 2])
 +    stream.channel(6, random_channel(rng), 50)
 +    stream.channel(6, random_channel(rng), 65)
 +    stream.flag_group(rng, 3, [6, 8, 6])
@@ -210,11 +215,15 @@
 +
 +
 +def reset_at_channel_end_streams():
-+    """The bench resets the block in the last cycles that accept beats of the CHANNEL 9 ending the first stream."""
++    """The bench resets the block around the end of the CHANNEL 9 that ends the first stream.
++
++    That CHANNEL is the first complete one for user 9, so its flag is set only
++    when the decoder takes the 64th beat before the reset reaches it.
++    """
 +    rng = Random(310)
 +    first = FlagStream()
-+    for user in (9, 13):
-+        first.channel(user, random_channel(rng))
++    first.channel(13, random_channel(rng))
++    first.channel(9, random_channel(rng), 50)
 +    first.flag_group(rng, 0, [9, 13])
 +    first.channel(9, random_channel(rng))
 +
@@ -238,7 +247,7 @@
 +    """A PRECODER of two layers over one of eight in the same bank, then a group of four on it."""
 +    rng = Random(311)
 +    stream = FlagStream()
-+    for user in (1, 5, 8, 12):
++    for user in (1, 5, 8):
 +        stream.channel(user, random_channel(rng))
 +    stream.channel(12, random_channel(rng), 41)
 +
@@ -269,7 +278,7 @@
  # Tile cases
  class TileLayer:
      def __init__(self, tag, h, products):
-@@ -639,16 +901,16 @@
+@@ -639,16 +910,16 @@
      return f"{value:027x}"
  
  
@@ -290,7 +299,7 @@
          ops = maker(lanes)
          results = model.tile_results(ops)
          files[f"{name}.in.hex"] = text([op_line(op, lanes) for op in ops])
-@@ -661,9 +923,12 @@
+@@ -661,9 +932,12 @@
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument("--lanes", type=int, default=model.LANES, help="K, for studies only (default: the RTL's)")
      parser.add_argument("--output", type=Path, default=CASES)
@@ -304,7 +313,7 @@
      arguments.output.mkdir(parents=True, exist_ok=True)
      for stale in sorted(arguments.output.glob("*.hex")):
          if stale.name not in files:
-@@ -671,7 +936,7 @@
+@@ -671,7 +945,7 @@
              print(f"removed {stale.name}")
      for name, content in files.items():
          (arguments.output / name).write_text(content)
@@ -327,9 +336,9 @@
              for beat, data in enumerate(packet[1:65]):
                  subband, quarter = divmod(beat, 4)
                  self.write(self.channel, (user, subband), quarter, data)
-+            # A header-only CHANNEL leaves the flag alone
-+            if len(packet) > 1:
-+                self.channel_written[user] = len(packet) > 64
++            # Only the 64th payload beat changes a flag, so a cut CHANNEL leaves it as it was
++            if len(packet) > 64:
++                self.channel_written[user] = True
          elif kind == PACKET_PRECODER:
              for beat, data in enumerate(packet[1:1 + 64 * count]):
                  self.write(self.precoder, (group % 2, beat // 64, (beat // 4) % 16), beat % 4, data)
@@ -394,7 +403,7 @@
  
  
  # Result stream
-@@ -243,6 +243,236 @@
+@@ -243,6 +243,274 @@
      assert model.run(model.nop_packet() + body + later)[:48] == reference
  
  
@@ -443,9 +452,9 @@
 +    return values[0::2] + values[1::2]
 +
 +
-+@pytest.mark.parametrize("payload, written", [(0, None), (1, False), (37, False), (63, False), (64, True), (66, True)])
++@pytest.mark.parametrize("payload, written", [(0, None), (1, None), (37, None), (63, None), (64, True), (66, True)])
 +def test_channel_flag_rules(payload, written):
-+    # A header alone (None) keeps the flag, a cut clears it, 64 beats or more set it
++    # Fewer than 64 payload beats keep the flag (None), 64 or more set it
 +    for before in (False, True):
 +        predictor = feed(model.Predictor(), model.nop_packet())
 +        if before:
@@ -501,11 +510,40 @@
 +
 +
 +def test_cut_channel_then_group():
++    # After a complete CHANNEL 3 the layer takes the mix: subbands 0 to 4 from
++    # the cut packet's 20 beats, the rest from the complete one
 +    body = small_stream()
-+    cut, _ = channel(3, 4, 20)
++    cut, new = channel(3, 4, 20)
++    old = gen_cases.random_channel(gen_cases.Random(7))
++    mixed = new[:5] + old[5:]
 +    results = model.run(model.nop_packet() + body[:195] + cut + body[195:])
-+    assert layer_values(results, 0x5A, 0) == [model.SINR_MIN] * 16
++    expected = computed_values(mixed, stream_precoders(), 0, model.SNR_DB_RESET[2], 0)
++    assert layer_values(results, 0x5A, 0) == subband_order(expected)
 +    assert layer_values(results, 0x5A, 1) == layer_values(model.run(model.nop_packet() + body), 0x5A, 1)
++
++    # As the first CHANNEL 3 since reset, the cut leaves the flag clear
++    results = model.run(model.nop_packet() + body[65:195] + cut + body[195:])
++    assert layer_values(results, 0x5A, 0) == [model.SINR_MIN] * 16
++
++
++def test_cut_keeps_release_values():
++    # A Predictor that ignores its flags computes as release 1.1 did. Each
++    # layer with a set flag must give the same value in every case.
++    # Users with unwritten words read zeros, and their layers are all in FLAG_CLEAR_LAYERS
++    class Unflagged(model.Predictor):
++        def run_group(self, head, group, count, written):
++            whole = [all(None not in self.channel.get((user, subband), [None]) for subband in range(model.SUBBANDS))
++                     for user in range(model.USERS)]
++            super().run_group(head, group, count, whole)
++
++    for name, maker in gen_cases.ECO1_CASES.items():
++        beats = maker()
++        clear = FLAG_CLEAR_LAYERS[name]
++        flagged = model.run(beats)
++        unflagged = feed(Unflagged(), beats).results
++        flagged_set = [data for data, _ in flagged if layer_key(data) not in clear]
++        unflagged_set = [data for data, _ in unflagged if layer_key(data) not in clear]
++        assert flagged_set == unflagged_set, name
 +
 +
 +def test_cut_complete_then_group():
@@ -582,17 +620,22 @@
 +FLAG_CLEAR_LAYERS = {
 +    "flags_prefill": set(),
 +    "unwritten_user": {(0, 1), (0, 3), (0, 4), (1, 0), (2, 2)},
-+    "cut_channel": {(1, 0), (1, 2), (1, 4)},
-+    "complete_after_cut": {(1, 1)},
++    "cut_channel": {(1, 5)},
++    "complete_after_cut": {(1, 2)},
 +    "reset_in_channel_s0": set(),
 +    "reset_in_channel_s1": {(1, 0), (1, 2)},
-+    "same_user_in_flight": {(0, 0), (0, 2), (6, 0), (6, 2)},
-+    "back_to_back_s0": {(0, 1), (2, 2), (2, 5), (4, 2)},
++    "same_user_in_flight": {(0, 0), (0, 2)},
++    "back_to_back_s0": set(),
 +    "back_to_back_s1": {(2, 0), (2, 2), (2, 4), (2, 6), (4, 0), (4, 2), (6, 0), (8, 0)},
-+    "reset_at_channel_end_s0": set(),
++    "reset_at_channel_end_s0": {(0, 0)},
 +    "reset_at_channel_end_s1": {(1, 1)},
 +    "short_bank": {(4, 2)},
 +}
++
++
++def layer_key(data):
++    result = model.decode_result(data)
++    return result.group, result.layer
 +
 +
 +def test_flag_cases():
@@ -611,10 +654,10 @@
 +        clear = {key for key, sinr in values.items() if set(sinr) == {model.SINR_MIN}}
 +        assert clear == FLAG_CLEAR_LAYERS[name], name
 +
-+    # Cuts after 37, 63 and 1 beats, two header-only packets and one past the 64th beat
++    # Cuts after 37, 63, 1 and 45 beats, two header-only packets and one past the 64th beat
 +    shapes = [((packet[0] >> 20) & 0xF, len(packet)) for packet in packets(gen_cases.case_cut_channel())
 +              if packet[0] & 0xF == model.PACKET_CHANNEL]
-+    assert shapes[4:] == [(1, 38), (4, 64), (12, 2), (7, 1), (12, 1), (3, 67)]
++    assert shapes[4:] == [(1, 38), (4, 64), (12, 2), (10, 46), (7, 1), (12, 1), (3, 67)]
 +
 +    # The bench holds the result stream at four GROUP packets in a row with the CHANNEL 6 behind them
 +    for beats in gen_cases.back_to_back_streams():
@@ -626,20 +669,12 @@
 +    # and resets the block at the end of the complete CHANNEL that ends the first reset stream
 +    last = packets(gen_cases.case_reset_at_channel_end_s0())[-1]
 +    assert (last[0] & 0xF, (last[0] >> 20) & 0xF, len(last)) == (model.PACKET_CHANNEL, 9, 65)
++    # and which is the stream's only complete CHANNEL 9
++    complete = [packet for packet in packets(gen_cases.case_reset_at_channel_end_s0())
++                if packet[0] & 0xF == model.PACKET_CHANNEL and (packet[0] >> 20) & 0xF == 9 and len(packet) >= 65]
++    assert complete == [last]
 +
 +
  # Generated vectors
  def test_cases_match_generator():
      files = gen_cases.build(model.LANES)
-@@ -250,7 +480,10 @@
-     # Only the .hex files come from the generator; other checks keep their own fixtures here
-     on_disk = {path.name: path.read_text() for path in cases.glob("*.hex")}
-     assert sorted(on_disk) == sorted(files)
--    assert [name for name in files if on_disk[name] != files[name]] == []
-+
-+    # Release 1.1's framing case cuts CHANNEL 11 before a group that names it,
-+    # and that layer now reports -10 dB
-+    assert [name for name in files if on_disk[name] != files[name]] == ["framing.out.hex"]
- 
- 
- def test_case_contents():

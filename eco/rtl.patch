@@ -54,8 +54,8 @@
  // to tlast. CHANNEL beats leave as two 128-bit writes on consecutive cycles,
  // PRECODER beats as one 256-bit write. After every reset it drops beats
  // through the first tlast, so a source cut off in mid-packet resynchronizes.
-+// A flag per user tells whether the user's channel vector was last written
-+// by a complete CHANNEL since reset.
++// A flag per user tells whether a complete CHANNEL for that user has been
++// taken since reset.
  
  module packet_decoder
    import sinr_pkg::*;
@@ -69,18 +69,17 @@
  );
  
    typedef enum logic [2:0] {
-@@ -266,6 +269,19 @@
+@@ -266,6 +269,18 @@
      end
    end
  
 +  // Channel flags
-+  // A flag is cleared while its user's payload is written and set with the
-+  // upper half of the 64th beat, so a cut CHANNEL leaves it clear.
++  // A flag is set with the upper half of the 64th beat and cleared only by
++  // reset. A cut CHANNEL leaves it as it was, because release 1.1 defined
++  // the mix of old and new words that such a cut leaves.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      channel_written <= 16'd0;
-+    end else if (state == CHANNEL_LOW) begin
-+      channel_written[user] <= 1'b0;
 +    end else if (state == CHANNEL_HIGH && channel_end) begin
 +      channel_written[user] <= 1'b1;
 +    end

@@ -29,16 +29,18 @@
  
    // Bench state
    int unsigned errors;
-@@ -97,6 +103,8 @@
+@@ -97,6 +103,10 @@
    int unsigned post_slot;
    int unsigned post_passes;
    bit post_finish_packet;
 +  bit cut_on_accept;
++  bit late_armed;
++  int unsigned late_wait;
 +  int unsigned fresh_starts;
  
    // Ingest source
    int unsigned in_slot;
-@@ -117,6 +125,11 @@
+@@ -117,6 +127,11 @@
    longint unsigned group_accept_cycle [MAX_GROUPS];
    longint unsigned last_accept_cycle;
    int unsigned beats_accepted;
@@ -50,7 +52,7 @@
  
    // Result sink
    int unsigned out_slot;
-@@ -131,6 +144,12 @@
+@@ -131,6 +146,12 @@
    longint unsigned stall_number;
    longint unsigned stall_offset;
    int unsigned stalls_done;
@@ -63,7 +65,7 @@
    bit result_valid_seen;
    bit result_quiet;
    bit result_ready_seen;
-@@ -171,7 +190,7 @@
+@@ -171,7 +192,7 @@
      logic [259:0] beat;
      logic [67:0] result;
  
@@ -72,7 +74,7 @@
      case_name[slot] = name;
      length_words[0] = '1;
      length_words[1] = '1;
-@@ -348,6 +367,28 @@
+@@ -348,6 +369,28 @@
                   cycle - group_accept_cycle[groups_in_pass - 2]);
          channel_index++;
        end
@@ -101,7 +103,7 @@
        at_header = beat[256];
        in_index++;
        if (in_index % in_length[in_slot] == 0) begin
-@@ -356,6 +397,7 @@
+@@ -356,6 +399,7 @@
        end
        if (finish_packet && beat[256]) begin
          finish_packet = 1'b0;
@@ -109,7 +111,7 @@
          in_index = 0;
          in_total = post_passes * in_length[in_slot];
          in_pass = 0;
-@@ -434,10 +476,19 @@
+@@ -434,10 +478,19 @@
          out_index = 0;
          out_total = post_passes * out_length[post_slot];
          out_armed = 1'b1;
@@ -130,7 +132,7 @@
            ingest_tvalid = 1'b0;
            start_stream(post_slot, post_passes);
          end
-@@ -486,7 +537,7 @@
+@@ -486,7 +539,7 @@
          ingest_tlast = beat[256];
  
          // A cut reset starts in the cycle that first offers its beat
@@ -139,7 +141,7 @@
            cut_armed = 1'b0;
            rst_n = 1'b0;
            reset_low_cycles = 0;
-@@ -495,6 +546,13 @@
+@@ -495,6 +548,26 @@
      end
      ingest_ready_seen = (ingest_tready === 1'b1);
  
@@ -150,10 +152,23 @@
 +      reset_low_cycles = 0;
 +    end
 +
++    // A late cut reaches the pin late_wait + 1 rising edges after the one
++    // that took the stream's last beat
++    if (late_armed && rst_n && in_index == in_total) begin
++      if (late_wait == 0) begin
++        late_armed = 1'b0;
++        rst_n = 1'b0;
++        reset_low_cycles = 0;
++      end
++      else begin
++        late_wait--;
++      end
++    end
++
      // Result backpressure. The stall pattern restarts when a group's first
      // result is presented, since that marks the tiles' layer phase. Stalls of
      // 10 to 20 cycles then start 36 and 37 cycles apart, so they step by one
-@@ -521,6 +579,19 @@
+@@ -521,6 +594,19 @@
        end
        result_tready = (stall_offset >= 10 + stall_number % 11);
      end
@@ -173,7 +188,7 @@
      result_valid_seen = (result_tvalid === 1'b1);
      result_ready_seen = result_tready;
      result_data_seen = result_tdata;
-@@ -560,12 +631,52 @@
+@@ -560,12 +646,52 @@
      return best_index;
    endfunction
  
@@ -226,16 +241,18 @@
      int unsigned lanes;
      int unsigned groups;
  
-@@ -585,6 +696,8 @@
+@@ -585,6 +711,10 @@
      post_slot = 0;
      post_passes = 1;
      post_finish_packet = 1'b0;
 +    cut_on_accept = 1'b0;
++    late_armed = 1'b0;
++    late_wait = 0;
 +    fresh_starts = 0;
      in_slot = 0;
      in_index = 0;
      in_total = 0;
-@@ -602,6 +715,11 @@
+@@ -602,6 +732,11 @@
      groups_in_pass = 0;
      last_accept_cycle = 0;
      beats_accepted = 0;
@@ -247,7 +264,7 @@
      out_slot = 0;
      out_index = 0;
      out_total = 0;
-@@ -610,6 +728,12 @@
+@@ -610,6 +745,12 @@
      stall_anchor_index = '1;
      stall_anchor_cycle = 0;
      stalls_done = 0;
@@ -260,7 +277,7 @@
      result_valid_seen = 1'b0;
      result_quiet = 1'b0;
      result_ready_seen = 1'b0;
-@@ -639,12 +763,21 @@
+@@ -639,12 +780,21 @@
      random_state = 32'h9e3779b9 ^ seed;
      $display("test %s, seed %0d, clock period %0.6f ns", test_name, seed, period_ns);
  
@@ -284,7 +301,7 @@
        finish_run();
      end
      if (lanes != LANES) begin
-@@ -782,6 +915,128 @@
+@@ -782,6 +932,147 @@
          end
        end
  
@@ -372,8 +389,10 @@
 +      end
 +
 +      // Resets in the cycles that accept payload beats 61 to 64 of the
-+      // CHANNEL ending s0. The source then finishes that packet, or sends a
-+      // NOP first when all its beats were accepted.
++      // CHANNEL ending s0, then 1 to 8 cycles after the 64th. The source
++      // then finishes that packet, or sends a NOP first when all its beats
++      // were accepted. The later resets reach the decoder after it has taken
++      // the 64th beat and set the flag of user 9, which the reset must clear.
 +      "reset_at_channel_end": begin
 +        load_case(0, "reset_at_channel_end_s0");
 +        load_case(1, "reset_at_channel_end_s1");
@@ -405,8 +424,25 @@
 +          wait_reset_done();
 +          wait_stream_done();
 +        end
-+        if (fresh_starts == 0) begin
-+          fail("the source never started afresh after a reset");
++        for (int unsigned late = 1; late <= 8; late++) begin
++          request_reset(0, 1, 1'b0);
++          wait_reset_done();
++          post_slot = 1;
++          post_passes = 1;
++          post_finish_packet = 1'b1;
++          late_wait = late - 1;
++          late_armed = 1'b1;
++          while (late_armed) @(posedge clk);
++          $display("reset %0d cycles after the cycle that accepts payload beat 64 of the last CHANNEL", late);
++          if (out_index != out_length[0]) begin
++            fail($sformatf("%0d of %0d result beats of reset_at_channel_end_s0 before the reset", out_index,
++                           out_length[0]));
++          end
++          wait_reset_done();
++          wait_stream_done();
++        end
++        if (fresh_starts != 11) begin
++          fail($sformatf("the source started afresh after %0d resets, 11 expected", fresh_starts));
 +        end
 +      end
 +

@@ -1,4 +1,4 @@
-# Release 1.2: the channel flags, made as an ECO on release 1.1's routed top
+# Release 1.3: the channel flags, made as an ECO on release 1.1's routed top
 include = ["signoff/sinr_top.limits.toml", "signoff/sinr_top.power.toml", "signoff/sinr_top.common.toml"]
 design = "designs/sinr_top_eco1.json"
 
