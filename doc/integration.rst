@@ -201,15 +201,16 @@ Scan
 There are 16 chains. Chain 2t+k enters at ``scan_in[2t+k]``, passes
 through top flops and through chain k of tile t, and leaves at
 ``scan_out[2t+k]``. Counted in the routed netlists of the handed-off top
-(R18-3, release 1.2) and the tile (R16), every chain holds 2,190 flops, 855
-of them in the tile, except chain 6 with 2,181 and the four chains that took
-the channel flags' 67 flops in the ECO: chain 8 with 2,191, chain 11 with
-2,192, chain 12 with 2,202 and chain 13 with 2,242. Shift runs at 100 MHz on
-``clk`` with ``scan_en`` high, so a full load takes 2,242 cycles (22.42 us).
-The flops invert their data along the chains. Chains 1 and 7 pass an odd
-number of inversions, so they return the complement of what was shifted in,
-and the others return it as it went in (chain 8 inverted in release 1.1 and
-no longer does). The layout decides this, so it can change with each layout.
+(R19-5, release 1.3) and the tile (R16), every chain holds 2,190 flops, 855
+of them in the tile, except chain 6 with 2,181 and the five chains that took
+the channel flags' 67 flops in the ECO: chain 4 with 2,193, chain 8 with
+2,191, chain 11 with 2,196, chain 12 with 2,213 and chain 13 with 2,224.
+Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a full load takes
+2,224 cycles (22.24 us). The flops invert their data along the chains.
+Chains 1, 4, 7 and 12 pass an odd number of inversions, so they return the
+complement of what was shifted in, and the others return it as it went in
+(release 1.1's chain 8 inverted and its chains 4 and 12 did not). The layout
+decides this, so it can change with each layout.
 
 ``scan_en`` must be held low throughout function. Sign-off times function
 with it at a constant 0, and its equivalence checks compare the netlists

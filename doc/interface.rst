@@ -514,8 +514,10 @@ of them open but one, the subbands that a cut CHANNEL wrote whole.
        subbands for each user and a copy in each slot, about 320 flops,
        beyond the change's budget of 500 cells.
    * - Scan chains (test mode)
-     - The flags' 67 flops lengthen four chains (lengths in section Scan)
-     - 16 chains of 2,190 flops, chain 6 of 2,181.
+     - The flags' 67 flops lengthen five chains and change the polarity of
+       three (section Scan)
+     - 16 chains of 2,190 flops, chain 6 of 2,181. Chains 1, 7 and 8
+       inverted.
 
 The framing table's row for a GROUP whose bank holds fewer precoders than it
 names now says that every layer is undefined then, where release 1.1 wrote
@@ -737,11 +739,13 @@ top's flops and through chain k of tile t (k = 0, 1), and leaves at
 scan shift back to functional mode must be followed by a reset.
 
 The tile has two chains of 855 flops. Each of the top's 16 chains passes
-through one tile chain of 855. In the handed-off top (release 1.2) the
-chains hold 2,190 flops, except chain 6 with 2,181 and the four chains that
-took the channel flags' 67 flops: chain 8 with 2,191, chain 11 with 2,192,
-chain 12 with 2,202 and chain 13 with 2,242, so a full load takes 2,242
-cycles.
+through one tile chain of 855. In the handed-off top (release 1.3, layout
+R19-5) the chains hold 2,190 flops, except chain 6 with 2,181 and the five
+chains that took the channel flags' 67 flops: chain 4 with 2,193, chain 8
+with 2,191, chain 11 with 2,196, chain 12 with 2,213 and chain 13 with
+2,224, so a full load takes 2,224 cycles. Chains 1, 4, 7 and 12 return the
+complement of what was shifted in, and the others return it unchanged.
+Release 1.1's chain 8 inverted and its chains 4 and 12 did not.
 
 Tile ports
 ----------

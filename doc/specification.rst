@@ -1021,13 +1021,21 @@ output stage needs.
 The script finds every released object by name or by its connections: the
 decoder's ``state``, ``user`` and ``beat_count`` registers, the decoder's
 reset leaf, the slots' registers and their clock gates, the event store and
-the zero-signal register at stage 22. New gates start at the mean place of
-the cells they join and go into free sites there, taking the place of
-fillers. Each new flop takes the clock leaf and the scan enable of the
-nearest released scan flop on the right clock (the ungated clock, or the
-slot's gate) and follows that flop in its scan chain, with at most four new
-flops on one leaf: sixteen on one leaf delayed the slot registers' clock
-and cost a released path 11 ps (``runs/eco1.rst``). The router then routes
-the nets that changed, and the routed repair runs last, with the released
-top's hold margin (4.3 ps). Its setup margin is 45 ps, so that the new paths
-do not become the top's worst, since the script may not size released cells.
+the zero-signal register at stage 22. The decoder's registers and the
+event store's fields are read through inverters placed at the registers, so
+each released output gains one short load. New gates go into the nearest
+free sites, taking the place of fillers. Each new flop takes the clock leaf
+and the scan enable of a released scan flop on the right clock (the
+ungated clock, or the slot's gate) and follows that flop in its scan
+chain, with at most four new flops on one leaf: sixteen on one leaf delayed
+the slot registers' clock and cost a released path 11 ps (release 1.2's
+trials, in the run record of ECO 1). The neighbour is chosen among the 60
+nearest so that the new flop finds a site within 8 um that no released
+signal wire on M1, V1 or M2 crosses, because the scan flop has pins and
+blockages on M2 and the router moves the released wires off it. A leaf
+takes new flops only if every sink on it holds by 8 ps or more at FF, so
+that the extra load cannot pull a released register under the routed
+repair's margin. The router then routes the nets that changed, and the
+routed repair runs last, with the released top's hold margin (4.3 ps) and a
+setup margin of 60 ps, so that the new paths stay above the released top's
+worst path, since the script may not size released cells.

@@ -1,17 +1,146 @@
 ECO 1: channel flags on the released top
 ========================================
 
-Release 1.2 adds the channel flags of the interface document (section
-Channel flags) to release 1.1's routed top R17 as an engineering change.
-A layer whose user has no complete CHANNEL since reset now reports -10 dB
-on every subband instead of whatever its channel SRAM holds. The RTL,
-model and testbench changes are patches in ``eco/`` applied to copies under
+ECO 1 adds the channel flags of the interface document (section Channel
+flags) to release 1.1's routed top R17 as an engineering change. A layer
+whose user has no complete CHANNEL since reset reports -10 dB on every
+subband instead of whatever its channel SRAM holds. The RTL, model and
+testbench changes are patches in ``eco/`` applied to copies under
 ``build/eco1``; ``flow/sinr_top/eco1.tcl`` makes the change on R17's routed
-database. The result is layout R18-3, the top that release 1.2 hands off.
-The tile (R16) and its views are not touched.
+database. The tile (R16) and its views are not touched.
+
+Release 1.2 made the change first (layout R18-3). It did not sign off,
+because its flag rule changed an outcome that release 1.1 had defined, and
+it is superseded. Release 1.3 revises the rule and makes the change afresh
+from R17 (layout R19-5). The release 1.2 record follows the revision.
+
+Release 1.3: the revision
+-------------------------
+
+Rule
+~~~~
+
+Release 1.2 cleared a user's flag when the decoder took the first payload
+beat of a CHANNEL, so a CHANNEL cut after a complete one left the flag
+clear and the layer reported -10 dB. Release 1.1 had defined that case as
+the mix of old and new words, and the locked run ``test=framing`` checks it
+(user 11, cut after 22 beats). Release 1.3 clears the flags only by reset.
+The 64th payload beat sets a flag, and a cut leaves it as it was. A layer
+therefore reports -10 dB only when its user has no complete CHANNEL since
+reset, and every stream with one gives release 1.1's results bit for bit.
+The interface's subsection Outcomes changed from release 1.1 lists each
+changed outcome. One of them was defined in release 1.1: the subbands that
+a cut CHANNEL wrote whole when it was the first CHANNEL of its user since
+reset. The change request asks for -10 dB there too, and keeping them would
+take about 320 flops, so this stays open (review finding 32).
+
+The RTL patch drops the clear in CHANNEL_LOW. The patched model keeps the
+flag on a cut and gives every released vector file unchanged, and its
+pytest checks that every layer with a set flag in the ECO cases gives the
+value of a model that ignores the flags (release 1.1's rule). With the
+model run under release 1.2's rule, 7 of the 44 tests fail. The locked
+bench passes on the patched RTL with all its runs (S16), so the
+configuration without ``test=framing`` and the pending rows are gone.
+
+``test=reset_at_channel_end``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the reset always reached the decoder before it took the
+64th beat of the last CHANNEL 9, and the run alone did not catch a flag that
+survives reset. The first stream now holds only a cut CHANNEL 9 before the
+last one, and the bench resets in the cycles that accept payload beats 61
+to 64 and then 1 to 8 cycles after the 64th. A probe of the decoder's flags
+in the cycle that the reset reaches it (bound into a two-state simulation
+of the patched RTL, not part of the project's checks) read user 9's flag
+set from the reset 2 cycles after the 64th beat on::
+
+   reset 1 cycles after the cycle that accepts payload beat 64 of the last CHANNEL
+   PROBE reset reaches the decoder with flags 0010000000000000
+   reset 2 cycles after the cycle that accepts payload beat 64 of the last CHANNEL
+   PROBE reset reaches the decoder with flags 0010001000000000
+
+``make eco1-flag-reset-bad`` copies the patched RTL, removes the flags'
+reset (they start at zero instead, so that the fault is not hidden behind
+unknown values) and runs ``test=reset_at_channel_end`` in the four-state
+simulator. It fails with 352 errors, the first on the replayed first
+stream, whose group reads user 9 computed where -10 dB is expected::
+
+   BENCH FAIL cycle 2402: reset_at_channel_end_s0 result beat 0 (line 0): expected 000000090000f600 last 0, got 0000000900000f61 last 0
+   BENCH FAIL 352 errors
+
+The same fault in release 1.2's RTL passes release 1.2's
+``test=reset_at_channel_end`` and fails ``test=unwritten_user``,
+``test=reset_in_channel`` and ``test=back_to_back`` (two-state runs of the
+old patches, not part of the project's checks). CI runs the fault check.
+
+Layout
+~~~~~~
+
+The trace of R18-3 (``scripts/route_changes.py``, which compares the
+wiring of every net of two DEFs and gives each changed net a likely cause)
+found why release 1.2 rerouted 540 nets. Sign-off counts the 258 new nets
+too, so 282 released nets changed: 81 whose pins the ECO changed, 111 with
+a wire under a new cell, 30 beside a new cell, 56 beside a changed net and
+4 others. 94 of the 111 sat under the 48 slot copies, which went four at a
+time next to their scan neighbours in one dense band. The scan flop has pins
+and blockages on M2, and the router moved the released M2 wires off 51 of
+the 57 new flops placed under them, but off only 12 of 89 gates.
+
+The ``rst_n`` port lost 21.3 ps of setup in R18-3 to one hold cell. Four
+flags had joined the clock leaf of the reset's pin register, whose hold at
+FF was +5.2 ps. Its capture clock came 0.9 ps later, the routed repair found
+the pin register under its 4.3 ps margin and put ``hold20483`` (BUFx2) in
+front of it::
+
+   R17    rst_n -> hold19234 -> u_reset_pipeline.pin_rst_n/D                 +166.60 ps
+   R18-3  rst_n -> hold19234 -> hold20483 -> u_reset_pipeline.pin_rst_n/D    +145.28 ps
+   R19-5  rst_n -> hold19234 -> u_reset_pipeline.pin_rst_n/D                 +166.75 ps
+
+The revised script (R19-5) keeps the same rules and adds three:
+
+- New flops go to a site clear of released signal wiring on M1, V1 and M2.
+  Among the 60 nearest scan flops on the right clock, the one with such a
+  site within 8 um wins. 59 of the 67 flops found one, and the other 8 took
+  the nearest free site. Gates take the nearest free site (with the rule
+  for gates as well, R19-2 moved them far from their logic and rerouted
+  more nets).
+- A clock leaf takes new flops only if every sink on it holds by 8 ps or
+  more at FF, read from R17's parasitics. The 67 flops went onto 36 leaves
+  (18 in R18-3).
+- The decoder's state, beat count and user registers and the decoder's
+  reset leaf are read through inverters placed at the registers, so each
+  released output gains one short load. In R19-3 the beat count's released
+  path to ``high_half`` had fallen from +64.8 to +64.2 ps.
+
+The flag logic is simpler too: one OA21 a flag in place of an AND5, an
+OAI21 and a NOR2. The script added 222 cells (67 scan flops, 155 gates) and
+the routed repair 14 (4 hold cells, 10 buffers). A routed repair at a 75 ps
+setup margin (R19-4) added 112 buffers and rerouted 616 nets, so the margin
+is 60 ps, which the router's extraction reads about 7 ps below sign-off.
+
+==============================  ======  =====  =====  =====  =====
+Layout                          R18-3   R19-1  R19-3  R19-4  R19-5
+==============================  ======  =====  =====  =====  =====
+Cells added                     258     225    226    344    236
+Nets rerouted (sign-off)        540     514    430    616    440
+Released nets changed           282     289    204    272    204
+Of them under a new cell        111     n/a    32     40     34
+Setup at SS (ps)                +40.0   +43.9  +56.8  +79.2  +68.3
+Hold at FF (ps)                 +1.2    +1.2   +1.2   +1.2   +1.2
+==============================  ======  =====  =====  =====  =====
+
+Figures of R19-1 to R19-5 come from sign-off's frozen, parasitics and
+slack checks in the working build (S17), the classes from
+``make eco1-route-changes``. Of R19-5's 204 changed released nets, 105 had
+pins the ECO changed (more than R18-3's 81, because the flops now spread
+over 36 leaves and more scan hops), 34 lay under a new cell, 11 beside one,
+33 beside a changed net and 21 elsewhere.
+
+Release 1.2 (superseded)
+-------------------------
 
 Change
-------
+~~~~~~
 
 =============================  =====  =========================================
 Logic                          Flops  Cells the script adds
@@ -46,7 +175,7 @@ chains are unchanged (2,190, chain 6 2,181). The scan-shift simulation
 through every chain of R18-3 passes (``make eco1-checks``).
 
 Runs
-----
+~~~~
 
 R18-1 read the flag at the output stage: the slot select, the user select
 and the existing clamp in one cycle. The routed top missed setup at SS by
@@ -88,7 +217,7 @@ The router's extraction had put that path at +50.6 ps.
 Each ECO run takes about two minutes on the released database.
 
 Timing and figures
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Sign-off of R18-3 in the release run C7 (``clean_build.rst``) beside
 release 1.1's top R17 in the same run; setup with 5% OCV and 20 ps of
@@ -133,7 +262,7 @@ ECO netlist, flat timing and the accumulator-loop report (+72.2 to +78.3 ps,
 unchanged) pass on R18-3.
 
 What failed or was not checked
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The locked testbench's run ``test=framing`` fails on the ECO's RTL, its
   synthesized netlist and the ECO netlist, with 12 beats of user 11 that

@@ -259,6 +259,56 @@ this table explain the runs that changed the design or the flow.
      - 0
      - n/a
      - at most four new flops a clock leaf; released paths +59.0; 258 cells added, release 1.2's top (``eco1.rst``)
+   * - R19-1
+     - top
+     - routed (ECO 1 on R17)
+     - +43.9
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - n/a
+     - release 1.3's flag logic (one OA21 a flag) with release 1.2's placement; 225 cells added, 514 nets rerouted
+   * - R19-2
+     - top
+     - routed (ECO 1 on R17)
+     - +50.0 (router's extraction)
+     - 0
+     - +4.5 (router's extraction)
+     - 0
+     - 0
+     - n/a
+     - every new cell at a free site clear of released M1/V1/M2 wiring; 223 cells, 478 nets rerouted (route_changes)
+   * - R19-3
+     - top
+     - routed (ECO 1 on R17)
+     - +56.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - n/a
+     - the clear-site rule for flops only and scan neighbours whose leaves hold by 8 ps or more; 226 cells, 430 nets rerouted; released path +64.2; rst_n +166.7
+   * - R19-4
+     - top
+     - routed (ECO 1 on R17)
+     - +79.2
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - n/a
+     - decoder registers read through inverters at the registers, routed repair at 75 ps; 344 cells, 616 nets rerouted, not kept
+   * - R19-5
+     - top
+     - routed (ECO 1 on R17)
+     - +68.3
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - n/a
+     - gates at the nearest free site, routed repair at 60 ps; 236 cells, 440 nets rerouted, release 1.3's top (``eco1.rst``)
 
 .. [1] design area including the SRAM and tile macros
 
@@ -349,3 +399,9 @@ this table explain the runs that changed the design or the flow.
    * - C7
      - release 1.2: ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` from a fresh clone of aeb198e with the lock beside it, then at fee4789 ``make equiv-sinr_top_eco1``, ``make handoff``, ``make loop-report``, ``make path-excerpts``, ``make images``; 2 h 2 min 16 s (beside a CI run) and 13 min 35 s
      - SIGNOFF PASS tile and release 1.1's top (R16 and R17 byte for byte C6's), SIGNOFF OPEN ECO top R18-3 (the locked framing run and the checks it stops, all pending); lock passed; own scripts pass on both tops; ECO: setup +40.0, hold +1.2 (FF), latency 364.2 ps, 302.8 mW, 258 cells added, 540 nets rerouted (``clean_build.rst``, ``eco1.rst``)
+   * - S16
+     - ``signoff run --only lock,design,bench`` on the revised patches, in the working build
+     - FAIL only on the pending rows of the framing run, which no longer fails: all 14 bench runs pass, ``test=framing`` included; rows removed
+   * - S17
+     - ``signoff run --only frozen,slack,parasitics`` on R19-1, R19-3, R19-4 and R19-5, each a configuration copy that names the layout
+     - PASS each: setup +43.9, +56.8, +79.2, +68.3; hold +1.2 (FF) in all; 225, 226, 344 and 236 cells added; 514, 430, 616 and 440 nets rerouted
