@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -420,6 +420,277 @@
+@@ -420,6 +420,289 @@
  }
  
  
@@ -86,6 +86,7 @@
 +    stream.channel(4, random_channel(rng), 63)
 +    stream.channel(12, random_channel(rng), 1)
 +    stream.channel(10, random_channel(rng), 45)
++    stream.channel(11, random_channel(rng), 63)
 +
 +    # Header-only packets keep a set and a clear flag
 +    stream.channel(7, random_channel(rng), 0)
@@ -93,7 +94,18 @@
 +
 +    # No tlast on the 64th beat
 +    stream.channel(3, random_channel(rng), 66)
-+    stream.flag_group(rng, 1, [1, 7, 4, 3, 12, 10])
++    stream.flag_group(rng, 1, [1, 7, 4, 3, 12, 10, 11])
++
++    # Group 3 of one layer takes a second slot while group 2 of eight
++    # computes, and ends last. The first layer of group 4, after the first
++    # complete CHANNEL 13, comes right after group 3's last layer, whose slot
++    # keeps a copy with user 13's flag clear.
++    stream.precoder(2, stream.matched(rng, [1, 4, 7, 12, 1, 4, 7, 12]))
++    stream.precoder(3, stream.matched(rng, [4]))
++    stream.group(2, flag_layers(rng, [1, 4, 7, 12, 1, 4, 7, 12]))
++    stream.group(3, flag_layers(rng, [4]))
++    stream.channel(13, random_channel(rng))
++    stream.flag_group(rng, 4, [13, 1])
 +    return stream.beats
 +
 +
@@ -278,7 +290,7 @@
  # Tile cases
  class TileLayer:
      def __init__(self, tag, h, products):
-@@ -639,16 +910,16 @@
+@@ -639,16 +922,16 @@
      return f"{value:027x}"
  
  
@@ -299,7 +311,7 @@
          ops = maker(lanes)
          results = model.tile_results(ops)
          files[f"{name}.in.hex"] = text([op_line(op, lanes) for op in ops])
-@@ -661,9 +932,12 @@
+@@ -661,9 +944,12 @@
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument("--lanes", type=int, default=model.LANES, help="K, for studies only (default: the RTL's)")
      parser.add_argument("--output", type=Path, default=CASES)
@@ -313,7 +325,7 @@
      arguments.output.mkdir(parents=True, exist_ok=True)
      for stale in sorted(arguments.output.glob("*.hex")):
          if stale.name not in files:
-@@ -671,7 +945,7 @@
+@@ -671,7 +957,7 @@
              print(f"removed {stale.name}")
      for name, content in files.items():
          (arguments.output / name).write_text(content)
@@ -620,7 +632,7 @@
 +FLAG_CLEAR_LAYERS = {
 +    "flags_prefill": set(),
 +    "unwritten_user": {(0, 1), (0, 3), (0, 4), (1, 0), (2, 2)},
-+    "cut_channel": {(1, 5)},
++    "cut_channel": {(1, 5), (1, 6)},
 +    "complete_after_cut": {(1, 2)},
 +    "reset_in_channel_s0": set(),
 +    "reset_in_channel_s1": {(1, 0), (1, 2)},
@@ -654,10 +666,10 @@
 +        clear = {key for key, sinr in values.items() if set(sinr) == {model.SINR_MIN}}
 +        assert clear == FLAG_CLEAR_LAYERS[name], name
 +
-+    # Cuts after 37, 63, 1 and 45 beats, two header-only packets and one past the 64th beat
++    # Cuts after 37, 63, 1, 45 and 63 beats, two header-only packets, one past the 64th beat and a complete CHANNEL 13
 +    shapes = [((packet[0] >> 20) & 0xF, len(packet)) for packet in packets(gen_cases.case_cut_channel())
 +              if packet[0] & 0xF == model.PACKET_CHANNEL]
-+    assert shapes[4:] == [(1, 38), (4, 64), (12, 2), (10, 46), (7, 1), (12, 1), (3, 67)]
++    assert shapes[4:] == [(1, 38), (4, 64), (12, 2), (10, 46), (11, 64), (7, 1), (12, 1), (3, 67), (13, 65)]
 +
 +    # The bench holds the result stream at four GROUP packets in a row with the CHANNEL 6 behind them
 +    for beats in gen_cases.back_to_back_streams():
