@@ -7,11 +7,14 @@ know about the block and provide to it. Port behaviour and packet formats
 are in the interface document, and the runs named here (R for layout, S for
 sign-off, C for a whole sign-off of a clean build) are in ``runs/runs.rst``.
 
-Release 1.2 hands off release 1.1's top with the channel flags of the
-interface document added by an engineering change (layout R18-3). Its
+Release 1.3 hands off release 1.1's top with the channel flags of the
+interface document added by an engineering change (layout R19-5). Its
 ports, pins, pin order, outline and abstract are those of release 1.1 (the
-LEF is the same file), and its port arcs moved by at most 0.2 ps. A layer
-whose user has no complete CHANNEL since reset now reports -10.0 dB.
+LEF is the same file). A layer whose user has no complete CHANNEL since
+reset now reports -10.0 dB; every other stream gives release 1.1's results.
+Release 1.2 (layout R18-3) made the same change with a flag that a cut
+CHANNEL also cleared, which changed a result that release 1.1 defined. It is
+superseded and must not be integrated.
 
 Views
 -----
@@ -22,7 +25,7 @@ file in ``MANIFEST`` with its size, checksum, make target, run and commit.
 ============================================  ==========================================
 File                                          Contents
 ============================================  ==========================================
-``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R18-3) and the tile (R16)
+``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R19-5) and the tile (R16)
 ``sinr_top.lef``, ``sinr_tile.lef``           Abstracts
 ``sinr_top.v``, ``sinr_tile.v``               Routed netlists
 ``sinr_top.spef``, ``sinr_tile.spef``         Extracted parasitics

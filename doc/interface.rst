@@ -485,8 +485,10 @@ Outcomes changed from release 1.1
 The flags change results only for a layer whose user has no complete
 CHANNEL since reset. Every other stream gives release 1.1's results bit for
 bit, and the locked vectors of release 1.1 pass unchanged. The table lists
-each changed outcome with what release 1.1 said of it. Release 1.1 left all
-of them open but one, the subbands that a cut CHANNEL wrote whole.
+each changed outcome with what release 1.1 said of it. Of the results,
+release 1.1 left all open but one, the subbands that a cut CHANNEL wrote
+whole. The scan chains, which the layout decides, change as they would with
+any new flops.
 
 .. list-table::
    :header-rows: 1

@@ -777,3 +777,35 @@ the decoder's beat count now also feeds the flags.
    +1.8        ``u_feeder7.channel_word[89]$_DFF_P_``  ``u_feeder7.channel_band_word[89]$_DFF_P_``  259.9         258.1          1
    ==========  ======================================  ===========================================  ============  =============  =====
 
+
+C8: first build of release 1.3
+------------------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` on commit 6821758, from
+a fresh clone with an empty build folder and the locked limits and
+testbench beside it, while a CI run of c9e32eb and later C9 shared the
+machine. It rebuilds the tile (R16) and release 1.1's top (R17), applies
+the revised ECO 1 to R17 (R19-5), signs off all three and runs the project's
+own checks on both tops. Hand mutants of the changed lines, run while C8
+went on, found two gaps in the ECO's cases (``eco1.rst``), so C9 repeated
+the build with the better cases and is the release run.
+
+======================  ====================================================
+Item                    Result
+======================  ====================================================
+Wall time               1 h 54 min 28 s
+Peak memory             15.7 GB in one process
+Layouts                 tile R16 and top R17 byte for byte C7's; ECO top
+                        R19-5, DEF and GDS (ff7b0965) equal to the working
+                        build's and to the CI run's DEF
+Tile                    ``SIGNOFF PASS sinr_tile: 28 passed; not applicable:
+                        frozen, macros, antenna, levels, faults, record``
+Release 1.1's top       ``SIGNOFF PASS sinr_top: 30 passed; not applicable:
+                        frozen, antenna, faults, record``
+ECO top                 ``SIGNOFF PASS sinr_top_eco1: 31 passed; not
+                        applicable: antenna, faults, record``
+Lock                    passed at all three
+Own scripts             all passed on both tops, each failing case failed
+                        as it must; the ECO's hold cells 1,958 kept and 4
+                        added (open target)
+======================  ====================================================

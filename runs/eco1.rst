@@ -73,6 +73,36 @@ The same fault in release 1.2's RTL passes release 1.2's
 ``test=reset_in_channel`` and ``test=back_to_back`` (two-state runs of the
 old patches, not part of the project's checks). CI runs the fault check.
 
+Mutants of the changed lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant draw covers the whole design and does not aim at the
+changed logic, so 20 mutants of the changed lines were made by hand, each on
+a copy of the patched RTL, and run through ``test=framing`` and the eight
+ECO runs in a two-state simulation (not part of the project's checks). The
+first round left two gaps that are now closed: a flag set on the 63rd beat
+and an event that reads the other entry's slot passed every run. The case
+``cut_channel`` now cuts a first CHANNEL 11 after 63 beats, and puts the
+first layer of a group behind the last layer of a group whose freed slot
+keeps a copy with the flag clear. Both mutants fail it. Of the 20, 15 fail
+at least one run and 5 pass all nine:
+
+- the flag set in CHANNEL_LOW instead of CHANNEL_HIGH of the 64th beat: no
+  header can be taken between the two halves, and a reset in between
+  clears the flag anyway;
+- set ahead of reset in the flag's update: a reset lasts at least 16
+  cycles, and the decoder's state leaves CHANNEL_HIGH in its first;
+- the flag taken one stage late (``pointer_s22``): events are at least 16
+  cycles apart;
+- every entry reading slot 0's copy, and the lookup reading the live flags
+  instead of any copy: a copy differs from the live flags only after a
+  complete CHANNEL, which starts after the group's last read and takes at
+  least 128 cycles, while the post-processor, whose result FIFO space is
+  reserved before a layer starts, looks up the group's last layer a fixed
+  number of cycles after that read. A group accepted after such a CHANNEL
+  finds every earlier group's slot freed and takes slot 0. This is
+  reasoning, not a proof, and the pipeline latency was not measured.
+
 Layout
 ~~~~~~
 
@@ -128,6 +158,25 @@ Of them under a new cell        111     n/a    32     40     34
 Setup at SS (ps)                +40.0   +43.9  +56.8  +79.2  +68.3
 Hold at FF (ps)                 +1.2    +1.2   +1.2   +1.2   +1.2
 ==============================  ======  =====  =====  =====  =====
+
+The release run showed that R19-5 gives away up to 0.9 ps of release 1.1's
+margin on four checks that still pass: ``result_tready`` hold at FF +5.5 ps
+(release 1.1 +6.3), ``rst_n`` hold +5.1 (+5.2), ``ingest_tready`` setup
++180.7 (+180.9) and scan-in setup in shift +8.704 ns (+8.705). The ports
+are timed against the mean clock arrival, and the result port's
+``main_valid`` sits on ``clknet_leaf_203_clk`` under ``clkbuf_7_0__f_clk``,
+whose four other leaves took 17 new flops. That buffer's subtree came out
+about 1 ps later::
+
+   R17    ... clkbuf_7_0__f_clk/Y 199.45  clkbuf_leaf_203_clk/Y 236.76  main_valid/CLK 238.22   hold +6.35
+   R19-5  ... clkbuf_7_0__f_clk/Y 200.08  clkbuf_leaf_203_clk/Y 237.73  main_valid/CLK 239.19   hold +5.47
+
+The script's leaf filter reads only the sinks of the leaf itself. R19-6,
+run after the release run began and not released, applied the filter over
+every leaf under the same buffer: ``result_tready`` hold came back to
++13.0 ps, but the flops went farther from their logic, the routed repair
+added 91 cells (313 in all) and 591 nets were rerouted. The item stands in
+``signoff/open_targets``.
 
 Figures of R19-1 to R19-5 come from sign-off's frozen, parasitics and
 slack checks in the working build (S17), the classes from

@@ -309,6 +309,16 @@ this table explain the runs that changed the design or the flow.
      - 0
      - n/a
      - gates at the nearest free site, routed repair at 60 ps; 236 cells, 440 nets rerouted, release 1.3's top (``eco1.rst``)
+   * - R19-6
+     - top
+     - routed (ECO 1 on R17)
+     - +70.6 (router's extraction)
+     - 0
+     - +4.3 (router's extraction)
+     - 0
+     - 0
+     - n/a
+     - the leaf filter over every leaf under the same buffer; result_tready hold +13.0 at FF, but 313 cells and 591 nets rerouted; trial after the release run, not kept
 
 .. [1] design area including the SRAM and tile macros
 
