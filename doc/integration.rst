@@ -93,10 +93,10 @@ power and drop figures are kept in this one table.
 ===================================  =========================  =====
 Figure                               Value                      Run
 ===================================  =========================  =====
-Tile power at TT, full issue rate    16.34 mW                   C7
-Tile static drop, 0.5% share         0.23% VDD, 0.29% VSS       C7
-Top power at TT, macros included     302.8 mW, estimate         C7
-Top static drop, 2.5% share          2.00% VDD, 2.23% VSS,      C7
+Tile power at TT, full issue rate    16.34 mW                   C9
+Tile static drop, 0.5% share         0.23% VDD, 0.29% VSS       C9
+Top power at TT, macros included     302.8 mW, estimate         C9
+Top static drop, 2.5% share          2.00% VDD, 2.23% VSS,      C9
                                      estimate
 ===================================  =========================  =====
 
@@ -110,25 +110,25 @@ Clock
 
 ``clk`` is the only clock, at 1474.56 MHz (678.168 ps) in function and
 100 MHz (10 ns) in scan shift. Its insertion delay below was measured
-with OpenSTA on the handed-off top of release 1.2 (R18-3), with propagated
+with OpenSTA on the handed-off top of release 1.3 (R19-5), with propagated
 clocks, the parasitics of its SPEF and the hand-off func SDC, one corner a
 session (``scripts/handoff_clock.tcl``). Each of the 21,450 register clock
 pins (21,418 flops and the 32 clock pins of the SRAMs and tiles) counts
 midway between its early and late arrival, and clock gates are left out. The figures count from the input of the tree's first buffer, 2 um
 from the pin, so the BUFx2_ASAP7_75t_L that the SDC puts in front of
 ``clk`` (8.9 ps at FF to 17.9 ps at SS) is not included.
-Sign-off C7 reported a mean latency of 364.2 ps at SS, 277.2 ps at TT and
-229.7 ps at FF by its own measure, which counts from the port (release 1.1,
+Sign-off C9 reported a mean latency of 364.2 ps at SS, 277.2 ps at TT and
+229.8 ps at FF by its own measure, which counts from the port (release 1.1,
 R17: 364.0 ps at SS; release 1.0: 447 ps).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R18-3
+.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R19-5
 
    ======================================  =====  =====  =====
    Figure                                  SS     TT     FF
    ======================================  =====  =====  =====
-   Mean over the registers                 341.2  259.9  216.0
-   Earliest register, early derate         166.7  126.4  104.9
-   Latest register, late derate            386.3  297.4  250.3
+   Mean over the registers                 341.2  260.0  216.1
+   Earliest register, early derate         166.8  126.4  104.9
+   Latest register, late derate            386.4  297.4  250.3
    Slew at ``clk`` from BUFx2_ASAP7_75t_L  43.2   28.6   20.8
    ======================================  =====  =====  =====
 
@@ -161,19 +161,19 @@ under the hand-off SDC is given in brackets. It is lower on the inputs
 because it also counts the BUFx2 drive and derates the outside launch by
 the block's 5% OCV.
 
-.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R18-3
+.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R19-5
 
    =======================================  ===============  ===============  ===============
    Figure                                   SS               TT               FF
    =======================================  ===============  ===============  ===============
-   ``ingest_*`` setup arc, worst            -150.3           -126.1           -112.6
-   ``ingest_*`` hold arc, worst             298.1            226.7            192.5
-   ``result_*`` clock to output, latest     574.0            427.1            344.3
-   ``result_*`` clock to output, earliest   421.0            316.6            258.2
-   Margin on the 305 ps input delay         +162.2 (+112.1)  +219.4 (+181.5)  +249.8 (+222.2)
-   Margin on the 0 ps minimum input delay   +35.1 (+34.8)    +25.2 (+21.6)    +15.5 (+11.7)
-   Margin on the 240 ps output delay        +185.4 (+175.3)  +251.0 (+243.5)  +289.8 (+283.1)
-   Margin on the 0 ps minimum output delay  +71.8 (+71.9)    +48.7 (+49.2)    +34.2 (+35.5)
+   ``ingest_*`` setup arc, worst            -150.3           -126.2           -112.6
+   ``ingest_*`` hold arc, worst             298.2            226.8            192.6
+   ``result_*`` clock to output, latest     574.1            427.2            344.4
+   ``result_*`` clock to output, earliest   421.1            316.6            258.3
+   Margin on the 305 ps input delay         +162.3 (+112.1)  +219.3 (+181.5)  +249.7 (+222.2)
+   Margin on the 0 ps minimum input delay   +35.0 (+34.8)    +25.2 (+21.6)    +15.5 (+11.7)
+   Margin on the 240 ps output delay        +185.3 (+175.4)  +251.0 (+243.5)  +289.9 (+283.1)
+   Margin on the 0 ps minimum output delay  +71.9 (+71.9)    +48.6 (+49.2)    +34.2 (+35.5)
    =======================================  ===============  ===============  ===============
 
 The smallest margin is hold on the ingest inputs at FF, +11.7 ps flat
@@ -232,15 +232,18 @@ Estimates and partial checks
 - The top's power and static drop are estimates, because each SRAM counts
   at 1.2 mW.
 - DRC ran on 287 of the ECO top's 1,431 windows of 10 um and on 36 of the
-  tile's 40 (C7). The other windows are unchecked.
+  tile's 40 (C9). The other windows are unchecked.
 - Sign-off's rtl check leaves 12 of the ECO top's 71,849 compare points
   (the post-processor's scaling stage) and 885 of the tile's 5,236 (the
-  power unit's products) to 20,000 random cycles (C7). The project's own
+  power unit's products) to 20,000 random cycles (C9). The project's own
   proofs of the tile and of the ECO netlist against the patched RTL pass.
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
-  black boxes at their LEF pins (C7).
-- The ECO top is not signed off: the locked testbench's run
-  ``test=framing`` expects release 1.1's value for a layer whose CHANNEL
-  was cut after a complete one, which release 1.2 reports as -10 dB
-  (interface, section Channel flags). Its other checks pass (C7).
+  black boxes at their LEF pins (C9).
+- One result that release 1.1 defined changes: after a CHANNEL cut short
+  as the first for its user since reset, the subbands that the cut wrote
+  whole read -10.0 dB (interface, section Channel flags). Software that
+  relied on release 1.1's value there must send a complete CHANNEL first.
+- The ECO top gives away up to 0.9 ps of release 1.1's port margins
+  (``result_tready`` hold at FF +5.5 ps against +6.3); every port check
+  passes (C9).

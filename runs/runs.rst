@@ -415,3 +415,9 @@ this table explain the runs that changed the design or the flow.
    * - S17
      - ``signoff run --only frozen,slack,parasitics`` on R19-1, R19-3, R19-4 and R19-5, each a configuration copy that names the layout
      - PASS each: setup +43.9, +56.8, +79.2, +68.3; hold +1.2 (FF) in all; 225, 226, 344 and 236 cells added; 514, 430, 616 and 440 nets rerouted
+   * - C8
+     - ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` from a fresh clone of 6821758 with the lock beside it; 1 h 54 min 28 s
+     - SIGNOFF PASS tile, release 1.1's top and ECO top R19-5 (31 passed); lock passed; own scripts pass; superseded by C9 for the ECO's better cases (``clean_build.rst``)
+   * - C9
+     - release 1.3: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone of 1af73b9 with the lock beside it, then ``make handoff``, ``make loop-report``, ``make path-excerpts``, ``make images``; 2 h 10 min 8 s and 13 min 19 s
+     - SIGNOFF PASS tile, release 1.1's top (R16 and R17 byte for byte) and ECO top R19-5 (31 passed); lock passed; own scripts pass; ECO: setup +68.3, hold +1.2 (FF), latency 364.2 ps, 302.8 mW, 236 cells added, 440 nets rerouted (``clean_build.rst``, ``eco1.rst``)

@@ -30,7 +30,7 @@ sinr_top,wire_length_um,1.22816e+06
 sinr_top_eco1,bench_channel_update_cycles,2580
 sinr_top_eco1,bench_group_chunks,8
 sinr_top_eco1,bench_group_cycles,1152
-sinr_top_eco1,cell_area_um2,10674.5
+sinr_top_eco1,cell_area_um2,10671.5
 sinr_top_eco1,core_area_um2,133305
 sinr_top_eco1,die_area_um2,136675
 sinr_top_eco1,excepted_endpoints,0
@@ -38,8 +38,8 @@ sinr_top_eco1,exceptions,2
 sinr_top_eco1,group_cycles_per_chunk,144
 sinr_top_eco1,hold_slack_ns,0.001227
 sinr_top_eco1,period_ns,0.678168
-sinr_top_eco1,power_mw,302.841
-sinr_top_eco1,setup_slack_ns,0.040013
-sinr_top_eco1,synth_cells,44560
+sinr_top_eco1,power_mw,302.839
+sinr_top_eco1,setup_slack_ns,0.068294
+sinr_top_eco1,synth_cells,44475
 sinr_top_eco1,timed_endpoints,101052
-sinr_top_eco1,wire_length_um,1.23775e+06
+sinr_top_eco1,wire_length_um,1.24029e+06
