@@ -17,8 +17,8 @@ include flow/backend.mk
 include tools/equiv.mk
 include eco/eco1.mk
 
-# The top that is handed off: release 1.2's ECO top (build/sinr_top gives
-# release 1.1's)
+# The top that is handed off: the ECO 1 top (build/sinr_top gives its base
+# layout without the change)
 HANDOFF_TOP ?= $(ECO1_DIR)
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)

@@ -410,12 +410,14 @@ run records and the sign-off report, not here.
        wrote whole. The revised rule reports -10 dB on all 16, so it still
        changes one outcome that release 1.1 defined.
      - High
-     - Not fixed in the design. The change request asks for exactly this
-       outcome, and keeping the whole subbands would take about 320 flops,
-       beyond the change's budget of 500 cells. The interface lists it as
-       the one defined outcome that changes, and it stays open for a
-       decision. No locked vector holds such a stream: the patched model
-       gives every released vector file unchanged.
+     - Closed, with no change to the design. The change is accepted as part
+       of ECO 1's rule, whose purpose is that a layer without a complete
+       channel vector since reset reports -10 dB, the minimum. Keeping the
+       whole subbands would also take about 320 flops, beyond the change's
+       budget of 500 cells. The interface lists it as the one defined
+       outcome that changes. No locked vector holds such a stream, and the
+       patched model gives every released vector file unchanged.
+       ``test=unwritten_user`` stays as the check of this outcome.
      - ``test=unwritten_user`` (a cut CHANNEL 5 of 30 beats as the first
        since reset), ``test=cut_channel`` (user 10 cut after 45 beats),
        the model's ``test_cut_channel_then_group`` and

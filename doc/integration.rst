@@ -240,10 +240,13 @@ Estimates and partial checks
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
   black boxes at their LEF pins (C9).
-- One result that release 1.1 defined changes: after a CHANNEL cut short
+- One result that release 1.1 defined changes. After a CHANNEL cut short
   as the first for its user since reset, the subbands that the cut wrote
-  whole read -10.0 dB (interface, section Channel flags). Software that
-  relied on release 1.1's value there must send a complete CHANNEL first.
+  whole read -10.0 dB (interface, section Channel flags). The change is
+  accepted as part of ECO 1's rule, whose purpose is that a layer without a
+  complete channel vector since reset reports the minimum, -10.0 dB.
+  Software that relied on release 1.1's value there must send a complete
+  CHANNEL first.
 - The ECO top gives away up to 0.9 ps of release 1.1's port margins
   (``result_tready`` hold at FF +5.5 ps against +6.3); every port check
   passes (C9).

@@ -511,10 +511,11 @@ any new flops.
        which the cut wrote whole, were defined by the framing table: beats
        already accepted stay written (none for b = 1 to 3). These subbands
        are the one result that the flags change from a defined value. The
-       change request asks for -10.0 dB whenever no complete CHANNEL came
-       since reset, and keeping those subbands would take a count of whole
-       subbands for each user and a copy in each slot, about 320 flops,
-       beyond the change's budget of 500 cells.
+       change is accepted as part of ECO 1's rule, whose purpose is that a
+       layer without a complete channel vector since reset reports the
+       minimum, -10.0 dB. Keeping those subbands would also take a count of
+       whole subbands for each user and a copy in each slot, about 320
+       flops, beyond the change's budget of 500 cells.
    * - Scan chains (test mode)
      - The flags' 67 flops lengthen five chains and change the polarity of
        three (section Scan)
@@ -624,7 +625,9 @@ its flag still reads it. For layer l of group G, served to user u:
        words, as section Framing and malformed packets defines.
    * - CHANNEL u cut by ``ingest_tlast`` with no complete CHANNEL u since
        reset, then G
-     - -10.0 dB on every subband.
+     - -10.0 dB on every subband. Release 1.1 defined the subbands that the
+       cut wrote whole, and the change is accepted as part of ECO 1's rule
+       (section Outcomes changed from release 1.1).
    * - Cut CHANNEL u, complete CHANNEL u, then G
      - Computed from the complete vector.
    * - Complete CHANNEL u, reset, then G

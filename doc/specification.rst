@@ -986,6 +986,13 @@ unchanged. The logic follows the patched RTL register for register, so
 each new flop carries the name that synthesis gives the patched RTL, and
 the ECO netlist is proved equal to that RTL.
 
+The flags change one result that release 1.1 defined. After a CHANNEL cut
+short as the first for its user since reset, the subbands that the cut wrote
+whole read -10.0 dB (interface document, section Outcomes changed from
+release 1.1). The change is accepted as part of ECO 1's rule, whose purpose
+is that a layer without a complete channel vector since reset reports the
+minimum, -10.0 dB.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 12 60
