@@ -1046,3 +1046,158 @@ repair's margin. The router then routes the nets that changed, and the
 routed repair runs last, with the released top's hold margin (4.3 ps) and a
 setup margin of 60 ps, so that the new paths stay above the released top's
 worst path, since the script may not size released cells.
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells in their base layers, so that
+a later functional fix needs new metal and via masks only. A spare is a
+placed cell whose data inputs are tied low and whose output is open. A
+metal-only change takes a spare off its tie and wires it into the patch,
+and every repair of such a change must also be made from spares, because
+no cell can be added, moved, sized or removed.
+
+The mix follows ECO 1, the one functional change made so far. Its patch, as
+built on the routed top, is 67 scan flops and 155 gates in three places: the
+packet decoder (the 16 flags and their set logic), the descriptor table
+(the 48 slot copies) and the post-processor (the event store lookup and the
+output stage). The table gives the patch by type and region, and the spares
+that each region's clusters hold. The top's pool is sized so that ECO 1
+uses at most half of the spares of any type within reach of its logic.
+Reach is the clusters of the region whose logic a patch cell serves: a
+cluster lies among that region's cells, and the farthest cell of a region
+is within about 100 um of one of its clusters, which at SS costs a new
+wire about 20 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Type
+     - Decoder patch
+     - Decoder spares
+     - Table patch
+     - Table spares
+     - Post-processor patch
+     - Post-processor spares
+   * - SDFHx1
+     - 16
+     - 32
+     - 48
+     - 96
+     - 3
+     - 16
+   * - INVx1
+     - 26
+     - 56
+     - 0
+     - 24
+     - 2
+     - 16
+   * - INVx2
+     - 9
+     - 24
+     - 0
+     - 0
+     - 12
+     - 24
+   * - AND3x1, NOR3x1
+     - 3, 1
+     - 8, 8
+     - 0
+     - 0
+     - 0
+     - 0
+   * - AND5x1
+     - 16
+     - 32
+     - 0
+     - 0
+     - 0
+     - 0
+   * - OA21x2
+     - 16
+     - 32
+     - 0
+     - 0
+     - 0
+     - 0
+   * - OR2x2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 6
+     - 16
+   * - OA222x2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 32
+     - 64
+   * - AO22x1
+     - 0
+     - 8
+     - 0
+     - 12
+     - 28
+     - 56
+   * - AOI22x1, NOR2x1
+     - 0
+     - 0, 8
+     - 0
+     - 0, 12
+     - 3, 1
+     - 8, 8
+
+Each cluster of these three regions also holds two BUFx2, two HB2xp67 (the
+kit's delay cell) and a NAND2x1, for repair and small fixes. The top adds
+clusters where later changes are likeliest and ECO 1 did not reach: four in
+the ingest router and one by each of the eight feeders, each of 4 SDFHx1,
+2 INVx1, INVx2, 2 BUFx2, BUFx4, HB2xp67, 2 NAND2x1, 2 NOR2x1, AND2x2,
+OR2x2, AO22x1, AOI22x1, OA21x2 and XOR2x1 (21 cells). In all the top holds
+952 spares in 40 clusters, about 2% of its cells. The tile holds 8
+clusters of the same kind with a second XOR2x1 (22 cells, 176 in all, about
+1% of its cells): three by the accumulators and layer sums, three by the
+lane products and two by the operand, result and power logic. A tile fix
+lands in all eight tile instances at once, so the tile's pool is kept small
+and general.
+
+The remapped patch
+~~~~~~~~~~~~~~~~~~
+
+The hand-built patch above is not the only mapping of ECO 1. Synthesis of
+the patched RTL with every cell but the spare types barred gives the
+mapping that a later change would most likely arrive in, and its count by
+type is given in the run record of the spare base (``make eco1-patch-mix``).
+A type that it needs more of than the pool holds within reach is listed
+there.
+
+Spares in the layout
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare input but a flop's scan pins goes to a TIELOx1 cell of its own
+cluster, with at most 16 inputs on a tie, so a taken spare changes no other
+cluster. Spare gates and ties are dont_touch, so that repair neither sizes
+nor removes them and the stage that removes unloaded cells passes them by.
+Spare flops are not dont_touch, because the clock tree builder must be free
+to connect them.
+
+Spare flops are SDFHx1 scan flops like every other register. They take the
+ungated clock and the scan enable, and the scan stitch puts them on the
+chains by location with the other flops, so full scan holds and the
+scan-shift simulation shifts through them. A flop taken by a change keeps
+its place in its chain. A register of a gated clock, such as ECO 1's slot
+copies, is made by moving the spare's clock pin to the nearest leaf of that
+clock gate, with at most four new sinks on one leaf, which is a change in
+metal only. Spares keep their names in a change, so equivalence pairs a
+taken spare flop with the RTL register by its logic.
+
+The spares are placed by a stage of their own after the first global
+placement (``flow/spares.tcl`` with each level's plan). For each region the
+cluster centres come from a few rounds of k-means over the region's cells,
+and each cluster's cells start in a compact block at its centre. Placement
+then legalizes them with the rest of the design. The list of every spare
+(name, type, place, region, free or used) is generated from the routed
+layout by ``scripts/spare_list.py`` into the run records.
