@@ -42,17 +42,22 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF ROUTED_REPAIR_TCL
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 design_top = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' designs/$(1).json)
 
-# Synthesis
+# Synthesis: design, netlist, and the name under which a target may give
+# its own dont-use list (SYNTH_DONT_USE_<name>)
+define synthesize
+mkdir -p $(dir $(2))
+SYNTH_TOP=$(call design_top,$(1)) SYNTH_NETLIST=$(2).tmp SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+SYNTH_LIBS="$(LIBS_SS) $(SYNTH_EXTRA_LIBS_$(1))" SYNTH_DONT_USE="$(or $(SYNTH_DONT_USE_$(3)),$(SYNTH_DONT_USE))" \
+SYNTH_FILES="$(call design_files,$(1))" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+SYNTH_SDC=constraints/$(1).flow.sdc SYNTH_STAGES="$(SYNTH_STAGES)" \
+$(GATESYN) --run-record $(dir $(2))synth.record.json tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
+  || { tail -30 $(dir $(2))synth.log; exit 1; }
+mv $(2).tmp $(2)
+endef
+
 .SECONDEXPANSION:
 build/%/synth.v: tools/synth.tcl designs/%.json constraints/%.flow.sdc $$(call design_files,$$*) $$(SYNTH_EXTRA_INPUTS_$$*)
-	mkdir -p $(@D)
-	SYNTH_TOP=$(call design_top,$*) SYNTH_NETLIST=$@.tmp SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-	SYNTH_LIBS="$(LIBS_SS) $(SYNTH_EXTRA_LIBS_$*)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
-	SYNTH_SDC=constraints/$*.flow.sdc SYNTH_STAGES="$(SYNTH_STAGES)" \
-	$(GATESYN) --run-record $(@D)/synth.record.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
-	  || { tail -30 $(@D)/synth.log; exit 1; }
-	mv $@.tmp $@
+	$(call synthesize,$*,$@,$*)
 
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
 
@@ -87,6 +92,9 @@ build/%/5_stitched.odb: build/%/4_global.odb flow/scan_stitch.tcl $(STAGE_COMMON
 
 build/%/6_placed.odb: build/%/5_stitched.odb flow/place.tcl $(STAGE_COMMON)
 	$(call run_stage,$*,place,$<,$@)
+
+build/%/6_spares.odb: build/%/6_placed.odb flow/spares.tcl flow/%/spares.tcl $(STAGE_COMMON)
+	$(call run_stage,$*,spares,$<,$@)
 
 # Abstract and timing views of a routed level, one corner in each session.
 # Each session gets the macros' Liberty of every corner and reads only its own.
