@@ -93,8 +93,8 @@ HANDOFF_DIR_sinr_top = $(HANDOFF_TOP)
 HANDOFF_DIR_sinr_tile = build/sinr_tile
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_RUN_sinr_top ?= R19-5
-HANDOFF_RUN_sinr_tile ?= R16
+HANDOFF_RUN_sinr_top ?= R22
+HANDOFF_RUN_sinr_tile ?= R20
 CORNERS := SS TT FF
 
 # The run labels as a file that changes only with them, so that a new label
@@ -185,7 +185,7 @@ FINAL_CHECKS = CHECK_STAGE=final SLACK_STAGE=final CLOCK_TREE=1 \
 	FLAT_TOP_SPEF=$(call level_build,sinr_top)/final.spef FLAT_TILE_SPEF=build/sinr_tile/final.spef
 # SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv instead of comparing with it
 SIGNOFF_ARGS ?=
-# ECO 1 follows on release 1.1's routed top, with its own sign-off and checks.
+# ECO 1 follows on the spare top, with its own sign-off and checks.
 SIGNOFF_CONFIGS := $(LEVELS) sinr_top_eco1
 signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/final.gds \
     $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v $(ECO1_SRC)/done
@@ -217,7 +217,7 @@ ci:
 	$(MAKE) $(ECO1_SRC)/done
 	python3 -m pytest -q $(ECO1_SRC)/tests/test_model.py
 	signoff run signoff/sinr_top_eco1.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/sinr_top_eco1.bench
-	$(MAKE) eco1-flag-reset-bad
+	$(MAKE) eco1-flag-reset-bad spare-list-bad
 	$(MAKE) tile top
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds

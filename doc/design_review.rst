@@ -85,6 +85,17 @@ after a complete one, a reset inside a cut and just after the 64th beat, a
 GROUP right behind the 64th beat, and two groups in flight on either side of
 a complete and of a cut CHANNEL.
 
+Findings 43 to 57 come from a review of the spare cells of release 1.4 and
+of ECO 1 made again in metal only, by a separate helper session that read
+the specification's sections Spare cells and Engineering change 1, the
+spare and ECO scripts, the sign-off configuration of the ECO and the routed
+results of the first trial layouts, and ran nothing. It worked spare flop
+clocks and scan, ties and their fan-out, hold repair without new cells,
+fill around changed wiring, equivalence with spares present, and a patch
+cone larger than the pool within reach. The first trials it read were
+R21-1 and R22-1 in the run records. Each finding changed the scripts or the
+plan, or is listed as open below.
+
 The last column names the testbench run (``test=NAME``) or the record in
 ``runs/`` that covers the finding. Whether that run passes is recorded in the
 run records and the sign-off report, not here.
@@ -486,6 +497,110 @@ run records and the sign-off report, not here.
      - ``test=reset_in_channel`` (the source finishes the cut packet, which
        is discarded) and the model's
        ``test_discard_through_first_tlast_after_reset``.
+   * - 43
+     - The first metal-only trial closed with setup at -1216 ps at SS, and
+       the ECO stage had no check that would stop it.
+     - High
+     - The spares stay in compact clusters, a cone takes spares from its own
+       region's clusters first, and the stage stops when setup or hold is
+       negative on the router's parasitics.
+     - The ECO stage log and sign-off's slack check on the ECO top (run
+       records of release 1.4).
+   * - 44
+     - The hold loop passed its 4.3 ps margin in seconds, so it took only
+       endpoints with negative slack.
+     - High
+     - The margin is given in the library's unit (ps).
+     - The ECO stage log, hold rounds, and sign-off's slack check at FF.
+   * - 45
+     - Spares inserted before placement were spread up to 137 um by
+       incremental global placement, so a cluster no longer served one place.
+     - High
+     - The spare stage runs after placement and puts each spare in the free
+       site nearest its cluster's centre.
+     - ``make spare-lists`` fails when a cluster spans more than 40 um in x
+       and y together.
+   * - 46
+     - The script's reach was 150 um against the plan's 100 um, a cone
+       borrowed spares from any region, and within 100 um the first pool
+       did not hold ECO 1.
+     - High
+     - Reach is 100 um, the serving region's clusters come first, and the
+       clusters sit beside the registers a change reads.
+     - The ECO's spare list (use and distance of every taken spare, and
+       free of all by region and type).
+   * - 47
+     - The synthesized remap of ECO 1 needs AO21x1 and OAI21x1, which no
+       kit holds, and more AND2x2, OA21x2 and INVx1 beside the event store
+       than the pool has.
+     - High
+     - Open. The kits follow the hand patch; the specification says a change
+       in the remap's form must first be mapped by hand to the kit's types.
+     - ``make eco1-patch-mix``.
+   * - 48
+     - Spare flops were not dont_touch, so repair sized two of them to
+       SDFHx2 and they left the pool.
+     - Medium
+     - Spare flops join the clock tree free and are made dont_touch once it
+       is built.
+     - The spare lists count every spare flop as SDFHx1.
+   * - 49
+     - Moving a spare's clock pin to a gated leaf had no limit on distance
+       and dropped release 1.3's rule that the leaf's sinks hold by 8 ps.
+     - Medium
+     - The leaf must lie within 15 um, hold by 8 ps at FF and take at most
+       four new sinks.
+     - The ECO stage log (``eco1 clock`` lines) and sign-off's clocks and
+       slack checks on the ECO top.
+   * - 50
+     - A tie whose spares were all taken was left driving an empty net.
+     - Medium
+     - The net is removed and the tie's output stays open.
+     - Sign-off's structure check on the ECO top.
+   * - 51
+     - Equivalence with unused spare flops and with taken spares that keep
+       spare names was not shown.
+     - Medium
+     - None needed in the design; the proofs were run.
+     - Sign-off's equiv and rtl checks on all three layouts, and
+       ``make equiv`` and ``make equiv-sinr_top_eco1``.
+   * - 52
+     - The plan said the scan stitch puts spare flops on the chains, while
+       the stage inserts each behind its nearest scan flop, which can make
+       chains uneven.
+     - Medium
+     - The plan describes the stage as built.
+     - The scan-shift check of both levels and of the ECO top (chain
+       lengths in the run records).
+   * - 53
+     - The ECO stage set every cell dont_touch and left it so in its
+       database.
+     - Medium
+     - Cells that were not dont_touch in the base are released at the end.
+     - Not covered by a check; the script was read.
+   * - 54
+     - HB2xp67, the delay spare, is on the layout's dont-use list.
+     - Low
+     - None needed: spares are made and wired by script, and the list only
+       steers repair.
+     - Sign-off's design and structure checks on both levels.
+   * - 55
+     - k-means is seeded in x order only, and nothing checks that each
+       feeder has a cluster beside it.
+     - Low
+     - Open. The clusters are listed with their places in the spare list.
+     - The spare list of the top.
+   * - 56
+     - The clock power and tree cost of the spare flops were not measured.
+     - Low
+     - Measured per level from sign-off's power report.
+     - The run record of the spare base.
+   * - 57
+     - Fill and base layers look safe, but the number of rerouted nets has
+       no bound.
+     - Low
+     - Recorded, with no bound set.
+     - Sign-off's frozen check (``nets_rerouted``) and the rerouting trace.
 
 The review also raised smaller points that the plan left to the designers.
 Each is settled in the specification: saturation of a rounded value of

@@ -976,8 +976,18 @@ Changes after the freeze:
 Engineering change 1
 --------------------
 
+Release 1.4 makes the change in metal only, on a top laid out afresh with
+spare cells (section Spare cells). The script (``flow/sinr_top/eco1.tcl``)
+builds the same logic as in release 1.3, gate for gate and with the same
+types, but every gate and flop is a spare taken off its tie and wired in,
+every hold repair is a spare delay cell, and no cell is added, moved, sized
+or removed, fill included. The metal and via layers from V1 up change; M1
+and the base layers do not. The rest of this section tells how release 1.3
+made the change by adding cells, which release 1.4 keeps where it still
+applies: the registers, the lookup and the rules for clock leaves.
+
 Release 1.3 is release 1.1's routed top with the channel flags added by a
-script (``flow/sinr_top/eco1.tcl``), which adds cells and rewires pins but
+script, which adds cells and rewires pins but
 moves, sizes or removes no released cell. Release 1.2 made the same kind of
 change with a flag that a cut CHANNEL also cleared. It is superseded, and
 release 1.3 is made afresh from release 1.1's routed top, not on top of
@@ -1057,43 +1067,49 @@ metal-only change takes a spare off its tie and wires it into the patch,
 and every repair of such a change must also be made from spares, because
 no cell can be added, moved, sized or removed.
 
+Mix and count
+~~~~~~~~~~~~~
+
 The mix follows ECO 1, the one functional change made so far. Its patch, as
-built on the routed top, is 67 scan flops and 155 gates in three places: the
+built on the routed top, is 67 scan flops and 155 gates in four places: the
 packet decoder (the 16 flags and their set logic), the descriptor table
-(the 48 slot copies) and the post-processor (the event store lookup and the
-output stage). The table gives the patch by type and region, and the spares
-that each region's clusters hold. The top's pool is sized so that ECO 1
-uses at most half of the spares of any type within reach of its logic.
-Reach is the clusters of the region whose logic a patch cell serves: a
-cluster lies among that region's cells, and the farthest cell of a region
-is within about 100 um of one of its clusters, which at SS costs a new
-wire about 20 ps.
+(the 48 slot copies), the event store (the lookup of each entry's flag) and
+the post-processor's output stage. The table gives the patch by type and
+region, and the spares that each region's clusters hold. The pool is sized
+so that ECO 1 uses at most half of the spares of any type within reach of
+its logic. Reach is the clusters of the region whose logic a patch cell
+serves. A cluster sits beside the registers that a change of its region
+reads or replaces, and a taken spare must lie within 100 um of the logic it
+joins, which at SS costs a new wire about 20 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Type
      - Decoder patch
      - Decoder spares
      - Table patch
      - Table spares
-     - Post-processor patch
-     - Post-processor spares
+     - Event store patch
+     - Event store spares
+     - Output patch / spares
    * - SDFHx1
      - 16
      - 32
      - 48
      - 96
-     - 3
-     - 16
+     - 2
+     - 8
+     - 1 / 16
    * - INVx1
      - 26
      - 56
      - 0
      - 24
-     - 2
-     - 16
+     - 0
+     - 8
+     - 2 / 8
    * - INVx2
      - 9
      - 24
@@ -1101,9 +1117,11 @@ wire about 20 ps.
      - 0
      - 12
      - 24
+     - 0 / 4
    * - AND3x1, NOR3x1
      - 3, 1
      - 8, 8
+     - 0
      - 0
      - 0
      - 0
@@ -1115,6 +1133,7 @@ wire about 20 ps.
      - 0
      - 0
      - 0
+     - 0
    * - OA21x2
      - 16
      - 32
@@ -1122,6 +1141,7 @@ wire about 20 ps.
      - 0
      - 0
      - 0
+     - 0 / 4
    * - OR2x2
      - 0
      - 0
@@ -1129,6 +1149,7 @@ wire about 20 ps.
      - 0
      - 6
      - 16
+     - 0 / 4
    * - OA222x2
      - 0
      - 0
@@ -1136,6 +1157,7 @@ wire about 20 ps.
      - 0
      - 32
      - 64
+     - 0
    * - AO22x1
      - 0
      - 8
@@ -1143,61 +1165,74 @@ wire about 20 ps.
      - 12
      - 28
      - 56
+     - 0 / 4
    * - AOI22x1, NOR2x1
      - 0
      - 0, 8
      - 0
      - 0, 12
-     - 3, 1
-     - 8, 8
+     - 2, 0
+     - 8, 4
+     - 1, 1 / 4, 8
 
-Each cluster of these three regions also holds two BUFx2, two HB2xp67 (the
-kit's delay cell) and a NAND2x1, for repair and small fixes. The top adds
-clusters where later changes are likeliest and ECO 1 did not reach: four in
-the ingest router and one by each of the eight feeders, each of 4 SDFHx1,
-2 INVx1, INVx2, 2 BUFx2, BUFx4, HB2xp67, 2 NAND2x1, 2 NOR2x1, AND2x2,
-OR2x2, AO22x1, AOI22x1, OA21x2 and XOR2x1 (21 cells). In all the top holds
-952 spares in 40 clusters, about 2% of its cells. The tile holds 8
-clusters of the same kind with a second XOR2x1 (22 cells, 176 in all, about
-1% of its cells): three by the accumulators and layer sums, three by the
-lane products and two by the operand, result and power logic. A tile fix
-lands in all eight tile instances at once, so the tile's pool is kept small
-and general.
+The decoder has four clusters of 58 cells beside its state, user and beat
+count registers, the descriptor table twelve clusters of 17 spread over its
+slots, the event store four clusters of 52 beside its entries, and the
+output stage four clusters of 21 beside the tag and zero-signal delays and
+the clamp. Each cluster of these regions also holds two BUFx2 and one or two
+HB2xp67 (the kit's delay cell) for repair, and a NAND2x1 and a NOR2x1 for
+small fixes. The top adds clusters where later changes are likeliest and
+ECO 1 did not reach: four in the ingest router and eight among the feeders,
+each of 4 SDFHx1, 2 INVx1, INVx2, 2 BUFx2, BUFx4, HB2xp67, 2 NAND2x1,
+2 NOR2x1, AND2x2, OR2x2, AO22x1, AOI22x1, OA21x2 and XOR2x1 (21 cells, the
+same kit as the output stage's). In all the top holds 980 spares in 36
+clusters and 152 ties, about 2% of its cells. The tile holds 8 clusters of
+the same kit with a second XOR2x1 (22 cells, 176 in all, with 24 ties):
+three by the accumulators and layer sums, three by the lane products and
+two by the operand, result and power logic. A tile fix lands in all eight
+tile instances at once, so the tile's pool is kept small and general.
 
-The remapped patch
-~~~~~~~~~~~~~~~~~~
-
-The hand-built patch above is not the only mapping of ECO 1. Synthesis of
-the patched RTL with every cell but the spare types barred gives the
-mapping that a later change would most likely arrive in, and its count by
-type is given in the run record of the spare base (``make eco1-patch-mix``).
-A type that it needs more of than the pool holds within reach is listed
-there.
+Synthesis of the patched RTL with every cell but the spare types barred
+gives the mapping that a later change would most likely arrive in
+(``make eco1-patch-mix``). It maps ECO 1 to 67 flops and 254 gates, 34 of
+which it shares with existing logic, and it uses AND2x2, AO21x1, OA21x2,
+OAI21x1 and far more INVx1 in the event store lookup where the hand patch
+uses OA222x2 and AO22x1. The pool does not cover that mapping within reach:
+AO21x1 and OAI21x1 are in no kit, and AND2x2, OA21x2 and INVx1 fall short
+beside the event store. A change in that form must first be mapped by hand
+to the kit's types, as ECO 1 is.
 
 Spares in the layout
 ~~~~~~~~~~~~~~~~~~~~
 
-Every spare input but a flop's scan pins goes to a TIELOx1 cell of its own
-cluster, with at most 16 inputs on a tie, so a taken spare changes no other
-cluster. Spare gates and ties are dont_touch, so that repair neither sizes
-nor removes them and the stage that removes unloaded cells passes them by.
-Spare flops are not dont_touch, because the clock tree builder must be free
-to connect them.
+The spares go in by a stage of their own between placement and the clock
+tree (``flow/spares.tcl`` with each level's plan). For each region the
+cluster centres come from a few rounds of k-means over the region's
+registers, and every spare takes the free site nearest its cluster's
+centre, so a cluster stays compact and the placed cells do not move.
+
+Every spare input but a flop's clock and scan pins goes to a TIELOx1 cell
+of its own cluster, with at most 16 inputs on a tie, so a taken spare
+changes no other cluster. A tie that a change leaves with no input has its
+net removed, and its output stays open like a spare's. Spare gates and ties
+are dont_touch, so that repair neither sizes nor removes them and the
+removal of unloaded cells passes them by.
 
 Spare flops are SDFHx1 scan flops like every other register. They take the
-ungated clock and the scan enable, and the scan stitch puts them on the
-chains by location with the other flops, so full scan holds and the
-scan-shift simulation shifts through them. A flop taken by a change keeps
-its place in its chain. A register of a gated clock, such as ECO 1's slot
-copies, is made by moving the spare's clock pin to the nearest leaf of that
-clock gate, with at most four new sinks on one leaf, which is a change in
-metal only. Spares keep their names in a change, so equivalence pairs a
-taken spare flop with the RTL register by its logic.
+ungated clock and the scan enable, and each goes into a scan chain behind
+the nearest scan flop, so full scan holds and the scan-shift simulation
+shifts through them; at the top the chains are restitched by location with
+the clock tree. They join the tree free, and are made dont_touch once it is
+built, so that repair keeps them SDFHx1. A register of a gated clock, such
+as ECO 1's slot copies, is made by moving the spare's clock pin to the
+nearest leaf of that clock gate, within 15 um, with at most four new sinks
+on one leaf and only on a leaf whose sinks all hold by 8 ps or more at FF.
+That is a change in metal only. Spares keep their names in a change, so
+equivalence pairs a taken spare flop with the RTL register by its logic.
 
-The spares are placed by a stage of their own after the first global
-placement (``flow/spares.tcl`` with each level's plan). For each region the
-cluster centres come from a few rounds of k-means over the region's cells,
-and each cluster's cells start in a compact block at its centre. Placement
-then legalizes them with the rest of the design. The list of every spare
-(name, type, place, region, free or used) is generated from the routed
-layout by ``scripts/spare_list.py`` into the run records.
+A metal-only change repairs hold with spares alone. An endpoint under the
+routed hold margin (4.3 ps) at FF gets the nearest free HB2xp67 or BUFx2 in
+front of its pin, in up to three rounds, and the stage stops if setup or
+hold is still negative. The list of every spare (name, type, place, region,
+free or used, and for a change its use and distance) is generated from the
+routed layouts by ``scripts/spare_list.py`` into the run records.

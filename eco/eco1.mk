@@ -1,6 +1,6 @@
-# ECO 1 (release 1.2): the channel flags, on release 1.1's routed top.
-# The frozen RTL, model and testbench are copied under build/ and patched
-# there, so that the rest of the Makefile still rebuilds release 1.1.
+# ECO 1: the channel flags, made in metal only on the spare top's routed
+# database. The frozen RTL, model and testbench are copied under build/ and
+# patched there, so that the rest of the Makefile still builds the base.
 
 ECO1_SRC := build/eco1/src
 ECO1_CASES := build/eco1/cases
@@ -53,7 +53,27 @@ SYNTH_BLACKBOXES_sinr_top_eco1 = $(SYNTH_BLACKBOXES_sinr_top)
 SYNTH_EXTRA_LIBS_sinr_top_eco1 = $(SYNTH_EXTRA_LIBS_sinr_top)
 SYNTH_EXTRA_INPUTS_sinr_top_eco1 = $(SYNTH_EXTRA_INPUTS_sinr_top)
 
-# The ECO on release 1.1's routed database, then the final checks and
+# Spare cells for a metal-only change: the patched RTL synthesized with the
+# candidate spare types alone, and the patch cone counted by type. Flops stay
+# the synthesis's own, since layout swaps every flop to SDFHx1.
+ECO1_REMAP := build/eco1/remap
+ECO1_SPARE_TYPES := INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 AND3x1 NOR3x1 AND5x1 \
+	AO21x1 AO22x1 AOI22x1 OA21x2 OAI21x1 OA222x2 XOR2x1
+ECO1_SPARE_CELLS := $(addsuffix _ASAP7_75t_L,$(ECO1_SPARE_TYPES) DFFHQNx1)
+liberty_cells = $(shell zcat -f $(1) | sed -n 's/^ *cell *. *"\{0,1\}\([A-Za-z0-9]*_ASAP7_75t_[A-Z]*\).*/\1/p')
+SYNTH_DONT_USE_eco1_remap = $(filter-out $(ECO1_SPARE_CELLS),$(call liberty_cells,$(LIBS_SS)))
+
+$(ECO1_REMAP)/synth.v: tools/synth.tcl designs/sinr_top_eco1.json constraints/sinr_top_eco1.flow.sdc \
+    $$(call design_files,sinr_top_eco1) $$(SYNTH_EXTRA_INPUTS_sinr_top_eco1)
+	$(call synthesize,sinr_top_eco1,$@,eco1_remap)
+
+.PHONY: eco1-patch-mix
+eco1-patch-mix: $(ECO1_REMAP)/synth.v scripts/patch_mix.py scripts/netlist.py
+	python3 scripts/patch_mix.py --netlist $< --liberty $(LIBS_SS) $(SYNTH_EXTRA_LIBS_sinr_top_eco1) \
+	  --spares $(ECO1_SPARE_CELLS) > $(ECO1_REMAP)/patch_mix.rst
+	cat $(ECO1_REMAP)/patch_mix.rst
+
+# The ECO on the spare top's routed database, then the final checks and
 # outputs of the routed top
 ECO1_DIR := build/sinr_top_eco1
 
@@ -88,9 +108,9 @@ eco1: $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.png
 EQUIV_SOURCE_sinr_top_eco1 = $(ECO1_DIR)/final.v
 $(eval $(call equiv_level,sinr_top_eco1))
 
-# The changed region with the new cells marked, for the README
-$(ECO1_DIR)/eco1_region.png: $(ECO1_DIR)/final.def build/sinr_top/final.def flow/sinr_top/eco1_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< START_DEF=build/sinr_top/final.def IMAGE=$@ $(call level_env,sinr_top) \
+# The changed region with the taken spares marked, for the README
+$(ECO1_DIR)/eco1_region.png: $(ECO1_DIR)/final.def flow/sinr_top/eco1_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(call level_env,sinr_top) \
 	  openroad -no_splash -exit flow/sinr_top/eco1_picture.tcl > $(ECO1_DIR)/eco1_picture.log 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/eco1_picture.log; exit 1; }
 
@@ -126,3 +146,25 @@ $(ECO1_DIR)/views/done: $(ECO1_DIR)/final.odb flow/views.tcl constraints/sinr_to
     $(MACRO_LIBS_SS_sinr_top) $(MACRO_LIBS_TT_sinr_top) $(MACRO_LIBS_FF_sinr_top)
 	$(call write_views,sinr_top,$<,$(@D))
 	touch $@
+
+# Spare lists of both levels and of the ECO top, into the run records. Each
+# names the layout run that made its DEF.
+SPARE_RUN_sinr_tile ?= $(HANDOFF_RUN_sinr_tile)
+SPARE_RUN_sinr_top ?= R21
+.PHONY: spare-lists spare-list-bad
+spare-lists: build/sinr_tile/final.def build/sinr_top/final.def $(ECO1_DIR)/final.def $(ECO1_DIR)/eco.log scripts/spare_list.py
+	python3 scripts/spare_list.py --def build/sinr_tile/final.def --lef $(CELL_LEFS) --level sinr_tile \
+	  --run $(SPARE_RUN_sinr_tile) --out runs/spares_sinr_tile.rst
+	python3 scripts/spare_list.py --def build/sinr_top/final.def --lef $(CELL_LEFS) --level sinr_top \
+	  --run $(SPARE_RUN_sinr_top) --out runs/spares_sinr_top.rst
+	python3 scripts/spare_list.py --def $(ECO1_DIR)/final.def --lef $(CELL_LEFS) --level sinr_top_eco1 \
+	  --run $(HANDOFF_RUN_sinr_top) --eco-log $(ECO1_DIR)/eco.log --out runs/spares_sinr_top_eco1.rst
+
+# The list must refuse a spare whose inputs are only partly taken off its tie
+spare-list-bad: scripts/spare_list.py tests/cases/spare_partly_tied.def
+	mkdir -p build/checks
+	if python3 scripts/spare_list.py --def tests/cases/spare_partly_tied.def --lef $(CELL_LEFS) --level bad \
+	    --run none --out build/checks/spare_partly_tied.rst > build/checks/spare_partly_tied.txt; then \
+	  echo "the spare list passed a partly tied spare"; exit 1; \
+	fi
+	grep "^FAIL  spare_bad_0_NAND2x1_0: inputs B still tied" build/checks/spare_partly_tied.txt

@@ -16,7 +16,7 @@ BACKEND_COMMON := flow/save.tcl flow/open_corners.tcl constraints/$$*.flow.sdc $
 
 routed: build/sinr_tile/final.gds build/sinr_tile/final.png
 
-build/%/7_cts.odb: build/%/6_placed.odb flow/cts.tcl flow/unloaded.tcl $(HOLD_REPAIR_TCL) $(BACKEND_COMMON)
+build/%/7_cts.odb: build/%/6_spares.odb flow/cts.tcl flow/unloaded.tcl $(HOLD_REPAIR_TCL) $(BACKEND_COMMON)
 	$(call backend_env,$*) $(call run_stage,$*,cts,$<,$@)
 
 build/%/8_route.odb: build/%/7_cts.odb flow/route.tcl $(ROUTED_REPAIR_TCL) $(HOLD_REPAIR_TCL) $(BACKEND_COMMON)

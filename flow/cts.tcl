@@ -39,6 +39,14 @@ report_cts
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Spare flops join the tree free, and are kept from repair once it is built,
+# so that they stay SDFHx1 in the spare pool
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

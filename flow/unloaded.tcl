@@ -1,5 +1,5 @@
 # Removes buffers, inverters and ties that drive nothing, with their nets,
-# until none is left, and prints their names
+# until none is left, and prints their names. Spares are dont_touch and stay.
 
 proc remove_unloaded_cells {} {
     set block [ord::get_db_block]
@@ -8,7 +8,7 @@ proc remove_unloaded_cells {} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(CK)?(BUF|INV)|^TIE} [[$inst getMaster] getName]]} {
+            if {![regexp {^(CK)?(BUF|INV)|^TIE} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             set loads 0

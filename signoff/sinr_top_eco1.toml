@@ -1,4 +1,4 @@
-# Release 1.3: the channel flags, made as an ECO on release 1.1's routed top
+# Release 1.4: the channel flags, made in metal only on the spare top
 include = ["signoff/sinr_top.limits.toml", "signoff/sinr_top.power.toml", "signoff/sinr_top.common.toml"]
 design = "designs/sinr_top_eco1.json"
 
@@ -7,15 +7,15 @@ synth = "build/sinr_top_eco1/synth.v"
 def = "build/sinr_top_eco1/final.def"
 gds = "build/sinr_top_eco1/final.gds"
 
-# Only new cells and the routing of the nets they touch may differ from the
-# released top. Filler cells that the new cells replace are not logic.
+# Only wiring may differ from the spare top: every cell, filler and spare
+# stays in its place with its size and name.
 [frozen]
 start = "build/sinr_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 0
 
 [[goal]]
 figure = "cells_removed"
@@ -31,6 +31,7 @@ figure = "nets_rerouted"
 
 [[goal]]
 figure = "cells_resized"
+max = 0
 
 # Cases of the channel flags, with vectors from the patched model
 [[extra_bench]]

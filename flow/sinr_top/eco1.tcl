@@ -1,4 +1,4 @@
-# ECO 1 on release 1.1's routed top: the channel flags
+# ECO 1 on the spare top, in metal only: the channel flags
 
 source flow/open_corners.tcl
 set ::clock_tree_built 1
@@ -6,7 +6,6 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 source $::env(BACKEND_TCL)
-source $::env(ROUTED_REPAIR_TCL)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $clock_layers
 set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
@@ -16,11 +15,11 @@ foreach corner {SS FF} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Objects of the released netlist
+# Objects of the base netlist
 proc existing_inst {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
-        error "eco1: no instance $name in the released top"
+        error "eco1: no instance $name in the base top"
     }
     return $inst
 }
@@ -48,20 +47,6 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cells that existed before the ECO, for the statistics and the lock around
-# placement, and the scan flops among them with their places
-set released_insts [dict create]
-set released_flops {}
-foreach inst [$block getInsts] {
-    dict set released_insts [$inst getName] 1
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend released_flops $inst {*}[inst_center $inst]
-    }
-}
-
-# New cells and nets
-set added_cells {}
-
 proc new_net {name} {
     if {[$::block findNet $name] ne "NULL"} {
         error "eco1: net $name exists already"
@@ -69,160 +54,102 @@ proc new_net {name} {
     return [odb::dbNet_create $::block $name]
 }
 
-# Free sites
-# Each row keeps the spans that released cells take and, apart, the spans of
-# signal wiring on M1, V1 and M2. A new scan flop goes where neither lies,
-# because its cell has pins and blockages on M2, and in release 1.2 the router
-# moved the released wires off 51 of the 57 new flops placed under them. It
-# did so for only 12 of 89 gates, whose pins are on M1, so gates take the
-# nearest free site and stay close to their logic.
-set row_base ""
-set rows_by_y [dict create]
-foreach row [$block getRows] {
-    lassign [$row getOrigin] row_x row_y
-    set site_width [[$row getSite] getWidth]
-    set row_height [[$row getSite] getHeight]
-    if {$row_base eq "" || $row_y < $row_base} {
-        set row_base $row_y
+# Every cell keeps its place and size: nothing but wiring may change
+set touchable {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        lappend touchable $inst
     }
-    dict lappend rows_by_y $row_y [list $row_x [expr {$row_x + [$row getSiteCount] * $site_width}] [$row getOrient]]
+    $inst setDoNotTouch 1
+    if {![$inst isFixed]} {
+        $inst setPlacementStatus FIRM
+    }
 }
-set bin_width 5000
-set cell_spans [dict create]
-set wire_spans [dict create]
 
-proc take_span {kind x0 y0 x1 y1} {
-    upvar #0 $kind spans
-    set first [expr {int(floor(double($y0 - $::row_base) / $::row_height))}]
-    set last [expr {int(ceil(double($y1 - $::row_base) / $::row_height)) - 1}]
-    for {set index $first} {$index <= $last} {incr index} {
-        set row_y [expr {$::row_base + $index * $::row_height}]
-        for {set bin [expr {$x0 / $::bin_width}]} {$bin <= $x1 / $::bin_width} {incr bin} {
-            dict lappend spans $row_y,$bin [list $x0 $x1]
+# Free spares by type, with their places
+# A spare is free while its data inputs all hang on spare ties. A taken
+# spare loses its ties, and its inputs and output join the patch's nets.
+proc on_tie {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net ne "NULL" && [string match spare_*_tie_*_lo [$net getName]]}]
+}
+
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match spare_* [$inst getName]] || [string match TIE* $master]} {
+        continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {SI SE CLK} && ![on_tie $iterm]} {
+            set free 0
         }
     }
+    if {$free} {
+        dict lappend free_spares $master [list $inst {*}[inst_center $inst]]
+    }
+}
+dict for {master spares} $free_spares {
+    puts "eco1 pool: $master [llength $spares]"
 }
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller] || ![$inst isPlaced]} {
-        continue
+# The nearest free spare of a type within reach of a point. It is taken off
+# its ties; its use and distance are listed.
+set spare_reach 100000
+set used_spares {}
+# Spares of the region that serves the logic being patched come first, so
+# that a cone stays in its own clusters; others are taken only when the
+# region has none of the type left.
+set serving_region ""
+proc take_spare {master x y use {only ""}} {
+    if {![dict exists $::free_spares $master]} {
+        error "eco1: no spare $master"
     }
-    set box [$inst getBBox]
-    take_span cell_spans [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+    set best ""
+    foreach region [list $::serving_region ""] {
+        set best_distance ""
+        set index 0
+        set best_index 0
+        foreach entry [dict get $::free_spares $master] {
+            lassign $entry inst spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {($only ne "" && $inst ne $only) || ($region ne "" && ![string match spare_${region}_* [$inst getName]])} {
+                incr index
                 continue
             }
-        } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
-            continue
-        }
-        set box [$shape getBox]
-        take_span wire_spans [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-}
-
-# The free site nearest to a point for a cell of the given width, within a
-# radius, as {x y orient cost}, or an empty list
-proc free_site {x y width radius with_wires} {
-    set best {}
-    set best_cost [expr {$radius + 1}]
-    set center_row [expr {int(floor(double($y - $::row_base) / $::row_height))}]
-    set row_span [expr {$radius / $::row_height + 1}]
-    for {set step 0} {$step <= 2 * $row_span} {incr step} {
-        set index [expr {$center_row + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
-        set row_y [expr {$::row_base + $index * $::row_height}]
-        set row_distance [expr {abs($row_y + $::row_height / 2 - $y)}]
-        if {$row_distance >= $best_cost || ![dict exists $::rows_by_y $row_y]} {
-            continue
-        }
-        set forbidden {}
-        set kinds [expr {$with_wires ? {cell_spans wire_spans} : {cell_spans}}]
-        for {set bin [expr {($x - $radius - $width) / $::bin_width}]} {$bin <= ($x + $radius + $width) / $::bin_width} {incr bin} {
-            foreach kind $kinds {
-                upvar #0 $kind spans
-                if {[dict exists $spans $row_y,$bin]} {
-                    foreach span [dict get $spans $row_y,$bin] {
-                        lappend forbidden [list [expr {[lindex $span 0] - $width}] [lindex $span 1]]
-                    }
-                }
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+                set best_index $index
             }
+            incr index
         }
-        set forbidden [lsort -integer -index 0 $forbidden]
-        foreach segment [dict get $::rows_by_y $row_y] {
-            lassign $segment segment_x0 segment_x1 orient
-            set low $segment_x0
-            foreach span [concat $forbidden [list [list [expr {$segment_x1 - $width + 1}] $segment_x1]]] {
-                lassign $span span_start span_end
-                # Allowed places run from low to span_start, both included
-                set high [expr {min($span_start, $segment_x1 - $width)}]
-                if {$high >= $low} {
-                    set wanted [expr {$x - $width / 2}]
-                    set place [expr {min(max($wanted, $low), $high)}]
-                    set place [expr {$segment_x0 + (($place - $segment_x0 + $::site_width - 1) / $::site_width) * $::site_width}]
-                    if {$place > $high} {
-                        set place [expr {$place - $::site_width}]
-                    }
-                    if {$place >= $low && $place <= $high} {
-                        set cost [expr {abs($place + $width / 2 - $x) + $row_distance}]
-                        if {$cost < $best_cost} {
-                            set best [list $place $row_y $orient $cost]
-                            set best_cost $cost
-                        }
-                    }
-                }
-                set low [expr {max($low, $span_end)}]
-            }
+        if {$best ne "" && $best_distance <= $::spare_reach} {
+            break
         }
     }
+    if {$best eq "" || $best_distance > $::spare_reach} {
+        error "eco1: no free $master within $::spare_reach of $x $y for $use"
+    }
+    dict set ::free_spares $master [lreplace [dict get $::free_spares $master] $best_index $best_index]
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal] && [on_tie $iterm]} {
+            set tie [$iterm getNet]
+            $tie setDoNotTouch 0
+            $iterm disconnect
+            $tie setDoNotTouch 1
+        }
+    }
+    lappend ::used_spares [list [$best getName] $master $use [format %.1f [expr {$best_distance / 1000.0}]]]
     return $best
 }
 
-# Puts a new cell at a site and takes the site's span
-set wired_flops 0
-proc place_at {inst site} {
-    lassign $site x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set width [[$inst getMaster] getWidth]
-    take_span cell_spans $x $y [expr {$x + $width}] [expr {$y + $::row_height}]
-}
-
-set site_radius 30000
-proc site_near {x y width} {
-    set site [free_site $x $y $width $::site_radius 0]
-    if {$site eq {}} {
-        error "eco1: no free site within $::site_radius of $x $y"
-    }
-    return $site
-}
-
-# One cell: master, name, pin to net, and the instances whose mean position
-# is its starting place. Without a site given, it takes the nearest free one.
-proc add_cell {master name connections near {site {}}} {
-    set cell_master [$::db findMaster $master]
-    if {$cell_master eq "NULL"} {
-        error "eco1: no cell $master"
-    }
-    set inst [odb::dbInst_create $::block $cell_master $name]
-    foreach {pin net} $connections {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "eco1: $master has no pin $pin"
-        }
-        $iterm connect $net
-    }
+# A spare gate: master, use, pin to net, and the instances whose mean
+# position it should be near
+proc spare_cell {master use connections near} {
     set sum_x 0
     set sum_y 0
     foreach other $near {
@@ -231,20 +158,27 @@ proc add_cell {master name connections near {site {}}} {
         incr sum_y $y
     }
     set count [llength $near]
-    if {$site eq {}} {
-        set site [site_near [expr {$sum_x / $count}] [expr {$sum_y / $count}] [$cell_master getWidth]]
+    set inst [take_spare ${master} [expr {$sum_x / $count}] [expr {$sum_y / $count}] $use]
+    foreach {pin net} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco1: $master has no pin $pin"
+        }
+        $iterm connect $net
     }
-    place_at $inst $site
-    lappend ::added_cells $inst
+    $inst setDoNotTouch 1
     return $inst
 }
 
-# A gate whose output drives a new net of the given name; netlist readers
-# want cells and nets named apart
+# A gate whose output drives a new net of the given name
 proc gate {master name inputs near} {
     set net [new_net $name]
-    add_cell $master ${name}_cell [concat $inputs [list Y $net]] $near
+    spare_cell $master $name [concat $inputs [list Y $net]] $near
     return $net
+}
+
+proc add_cell {master name connections near} {
+    return [spare_cell $master $name $connections $near]
 }
 
 # Clock of a leaf net: the clock gate above it, or the clock port
@@ -267,22 +201,31 @@ proc clock_source {net} {
     }
 }
 
-# Scan neighbour of a new flop
-# A new flop follows a released scan flop in its chain and takes that flop's
-# clock leaf. The neighbour runs on the given clock (a clock gate or port),
-# its output feeds the next flop's scan input directly, its leaf has taken
-# fewer than leaf_sinks_added new sinks, and every sink of that leaf holds by
-# at least leaf_hold_floor at FF. Among the nearest such flops the one with
-# a site clear of released wiring close by wins. Spreading the new sinks
-# keeps each leaf's delay close to what it was. In release 1.2 a leaf that
-# also clocks the reset's pin register took four flops, and the hold cell
-# that then went in front of that register cost the rst_n port 21 ps of
-# setup.
+# Leaves of a clock gate with the places of their sinks
+proc gate_leaves {gate} {
+    set leaves {}
+    foreach inst [$::block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$leaf ne "NULL" && [clock_source $leaf] eq $gate} {
+            lappend leaves [list $leaf {*}[inst_center $inst]]
+        }
+    }
+    return $leaves
+}
+
+# A register of the patch on a spare scan flop. The spare stays where it is
+# and in its chain, and keeps its name, so equivalence pairs it with the
+# patched RTL's register by its logic. The spares sit on the ungated clock;
+# a register of a gated clock moves its clock pin to the nearest leaf of that
+# gate within leaf_reach that has taken fewer than leaf_sinks_added new sinks
+# and whose sinks all hold by leaf_hold_floor at FF, so that the added load
+# pulls no base register under the routed repair's margin.
 set leaf_sinks_added 4
 set leaf_hold_floor 8.0
-set neighbour_count 60
-set flop_radius 8000
-set new_sinks [dict create]
+set leaf_reach 15000
 set leaf_holds [dict create]
 
 proc leaf_hold {leaf} {
@@ -313,66 +256,83 @@ proc leaf_hold {leaf} {
     return $worst
 }
 
-proc scan_neighbour {x y clock width} {
-    set ranked {}
-    foreach {inst inst_x inst_y} $::released_flops {
-        lappend ranked [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst $inst_x $inst_y]
+set new_sinks [dict create]
+set gate_leaf_cache [dict create]
+set register_map {}
+# The leaf of a gate nearest to a flop that passes the rules above, or ""
+proc gate_leaf {flop clock} {
+    if {![dict exists $::gate_leaf_cache $clock]} {
+        dict set ::gate_leaf_cache $clock [gate_leaves $clock]
     }
-    set best {}
-    set best_cost 0
-    set taken 0
-    foreach candidate [lsort -integer -index 0 $ranked] {
-        lassign $candidate distance inst inst_x inst_y
-        if {$taken >= $::neighbour_count || ($best ne {} && $distance >= $best_cost)} {
-            break
-        }
-        if {[scan_successor $inst] eq ""} {
+    lassign [inst_center $flop] flop_x flop_y
+    set best ""
+    set best_distance ""
+    foreach entry [dict get $::gate_leaf_cache $clock] {
+        lassign $entry leaf x y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$distance > $::leaf_reach || ([dict exists $::new_sinks [$leaf getName]]
+            && [dict get $::new_sinks [$leaf getName]] >= $::leaf_sinks_added)} {
             continue
         }
-        set leaf [pin_net $inst CLK]
-        if {[dict exists $::new_sinks [$leaf getName]] && [dict get $::new_sinks [$leaf getName]] >= $::leaf_sinks_added} {
-            continue
-        }
-        if {$clock ne "" && [clock_source $leaf] ne $clock} {
-            continue
-        }
-        if {[leaf_hold $leaf] < $::leaf_hold_floor} {
-            continue
-        }
-        incr taken
-        set site [free_site $inst_x $inst_y $width $::flop_radius 1]
-        if {$site ne {} && ($best eq {} || $distance + [lindex $site 3] < $best_cost)} {
-            set best [list $inst $site]
-            set best_cost [expr {$distance + [lindex $site 3]}]
+        if {($best_distance eq "" || $distance < $best_distance) && [leaf_hold $leaf] >= $::leaf_hold_floor} {
+            set best $leaf
+            set best_distance $distance
         }
     }
-    if {$best ne {}} {
-        return $best
-    }
-
-    # No site clear of wiring: the nearest flop that passes, at any free site
-    foreach candidate [lsort -integer -index 0 $ranked] {
-        lassign $candidate distance inst inst_x inst_y
-        set leaf [pin_net $inst CLK]
-        if {[scan_successor $inst] eq ""
-            || ([dict exists $::new_sinks [$leaf getName]] && [dict get $::new_sinks [$leaf getName]] >= $::leaf_sinks_added)
-            || ($clock ne "" && [clock_source $leaf] ne $clock) || [leaf_hold $leaf] < $::leaf_hold_floor} {
-            continue
-        }
-        incr ::wired_flops
-        return [list $inst [site_near $inst_x $inst_y $width]]
-    }
-    error "eco1: no scan flop on clock $clock"
+    return [list $best $best_distance]
 }
 
-# A released register's output in true polarity, from an inverter placed at
-# the register
+proc add_flop {name data clock near_x near_y} {
+    set master SDFHx1_ASAP7_75t_L
+    if {$clock eq "port"} {
+        set flop [take_spare $master $near_x $near_y $name]
+        if {[clock_source [pin_net $flop CLK]] ne "port"} {
+            error "eco1: spare [$flop getName] is not on the ungated clock"
+        }
+    } else {
+        # The nearest free spare flop with a leaf of the gate close by, the
+        # serving region's first
+        set ranked {}
+        foreach entry [dict get $::free_spares $master] {
+            lassign $entry inst x y
+            set foreign [expr {![string match spare_${::serving_region}_* [$inst getName]]}]
+            lappend ranked [list [expr {abs($x - $near_x) + abs($y - $near_y)}] $inst $foreign]
+        }
+        set ranked [lsort -integer -index 2 [lsort -integer -index 0 $ranked]]
+        set flop ""
+        foreach candidate $ranked {
+            lassign $candidate distance inst
+            if {$distance > $::spare_reach} {
+                continue
+            }
+            lassign [gate_leaf $inst $clock] leaf leaf_distance
+            if {$leaf ne ""} {
+                set flop [take_spare $master $near_x $near_y $name $inst]
+                break
+            }
+        }
+        if {$flop eq ""} {
+            error "eco1: no spare flop within $::spare_reach with a leaf of $clock for $name"
+        }
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $leaf
+        dict incr ::new_sinks [$leaf getName]
+        puts "eco1 clock: [$flop getName] to [$leaf getName] of $clock, [format %.1f [expr {$leaf_distance / 1000.0}]] um"
+    }
+    [$flop findITerm D] connect $data
+    $flop setDoNotTouch 1
+    lappend ::register_map [list $name [$flop getName]]
+    return [pin_net $flop QN]
+}
+
+# A base register's output in true polarity, from a spare inverter near the
+# register
 proc register_tap {name net_name master} {
     set register [existing_inst $name]
     return [gate $master $net_name [list A [pin_net $register QN]] [list $register]]
 }
 
-# Moves a released cell's input to another net
+# Moves a base cell's input to another net
 proc rewire {iterm net} {
     set inst [$iterm getInst]
     $inst setDoNotTouch 0
@@ -381,61 +341,19 @@ proc rewire {iterm net} {
     $inst setDoNotTouch 1
 }
 
-proc scan_successor {flop} {
-    set found ""
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            set found $iterm
-        }
-    }
-    return $found
-}
-
-# A new scan flop: clock from the leaf of its neighbour, scan enable and the
-# chain from the same neighbour, which it follows in the chain. It takes the
-# name that synthesis gives the patched RTL's register, so that equivalence
-# pairs the two.
-proc add_flop {name data clock near_x near_y} {
-    set width [[$::db findMaster SDFHx1_ASAP7_75t_L] getWidth]
-    lassign [scan_neighbour $near_x $near_y $clock $width] neighbour site
-    set output [new_net "eco1_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]_qn"]
-    set flop [add_cell SDFHx1_ASAP7_75t_L [escaped $name] [list D $data QN $output \
-        CLK [pin_net $neighbour CLK] SE [pin_net $neighbour SE]] [list $neighbour] $site]
-    set successor [scan_successor $neighbour]
-    [$flop findITerm SI] connect [pin_net $neighbour QN]
-    rewire $successor $output
-    dict incr ::new_sinks [[pin_net $neighbour CLK] getName]
-    lappend ::stitched "$name after [$neighbour getName]"
-    return $output
-}
-
-set stitched {}
-
-# Lock the released cells, so that legalization moves only new ones and
-# repair may add cells but not size or remove released ones. Fillers stay
-# free, since new cells take their place.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-        continue
-    }
-    $inst setDoNotTouch 1
-    if {![$inst isFixed]} {
-        $inst setPlacementStatus FIRM
-    }
-}
-
-# Edits from here on are placed and routed together
+# Edits from here on are routed together
 follow_edits
 
 # Channel flags beside the decoder
+set serving_region decoder
 # Set in CHANNEL_HIGH (state 4) on payload beat 63 for the user in the
 # decoder's user register, cleared only by the decoder's reset.
 set decoder_near [list [existing_inst {u_packet_decoder.state[0]$_SDFF_PP0_}] \
     [existing_inst {u_packet_decoder.user[0]$_SDFFE_PP0P_}]]
 
 # The decoder's registers are read through inverters at the registers, so
-# that each released output gains one short load. The beat count feeds a
-# released path of 64 ps, which a load far away would shorten.
+# that each base output gains one short load. The beat count feeds a
+# base path of 64 ps, which a load far away would shorten.
 foreach bit {0 1 2} {
     set state($bit) [register_tap "u_packet_decoder.state\[$bit\]\$_SDFF_PP0_" eco1_state_$bit INVx1_ASAP7_75t_L]
 }
@@ -482,29 +400,35 @@ for {set user_index 0} {$user_index < 16} {incr user_index} {
         [list A1 $set_flag A2 $flag($user_index) B $decoder_reset_n Y $flag_next] $decoder_near
 }
 
-# Copy of the flags in each descriptor slot, on the slot's gated clock
-foreach slot {0 1 2} {
-    set slot_flop [existing_inst "u_descriptor_table.g_slot\[$slot\].slot_group\[0\]\$_DFF_P_"]
-    set slot_gate [escaped "u_descriptor_table.g_slot\[$slot\].u_slot_gate.u_cell"]
-    if {[clock_source [pin_net $slot_flop CLK]] ne $slot_gate} {
-        error "eco1: slot $slot's registers are not behind $slot_gate"
-    }
-    lassign [inst_center $slot_flop] slot_x slot_y
-    for {set user_index 0} {$user_index < 16} {incr user_index} {
-        set copy_name "u_descriptor_table.g_slot\[$slot\].slot_written\[$user_index\]\$_DFF_P_"
-        set copy_qn($slot,$user_index) [add_flop $copy_name $flag($user_index) $slot_gate $slot_x $slot_y]
-    }
-}
-
-# Flag of each event store entry
-# An entry names the slot and user of one layer-end event. The slot's copy
-# selects the user's flag, and each entry's flag is registered in every cycle.
+# The event store's lookup, between the entries and the slots
 set lookup_near [list [existing_inst {u_post_processor.event_slot[0][0]$_DFFE_PP_}] \
     [existing_inst {u_descriptor_table.g_slot[1].slot_group[0]$_DFF_P_}]]
 lassign [inst_center [lindex $lookup_near 0]] event_x event_y
 lassign [inst_center [lindex $lookup_near 1]] table_x table_y
 set lookup_x [expr {($event_x + $table_x) / 2}]
 set lookup_y [expr {($event_y + $table_y) / 2}]
+
+# Copy of the flags in each descriptor slot, on the slot's gated clock
+# A copy drives two lookup gates and a scan input, so it is taken near the
+# lookup, on a leaf of its slot's gate close by. Taken by the slot registers,
+# the copies' wires to the lookup broke the slew limit at SS (R22-5).
+set serving_region descriptor
+foreach slot {0 1 2} {
+    set slot_flop [existing_inst "u_descriptor_table.g_slot\[$slot\].slot_group\[0\]\$_DFF_P_"]
+    set slot_gate [escaped "u_descriptor_table.g_slot\[$slot\].u_slot_gate.u_cell"]
+    if {[clock_source [pin_net $slot_flop CLK]] ne $slot_gate} {
+        error "eco1: slot $slot's registers are not behind $slot_gate"
+    }
+    for {set user_index 0} {$user_index < 16} {incr user_index} {
+        set copy_name "u_descriptor_table.g_slot\[$slot\].slot_written\[$user_index\]\$_DFF_P_"
+        set copy_qn($slot,$user_index) [add_flop $copy_name $flag($user_index) $slot_gate $lookup_x $lookup_y]
+    }
+}
+
+# Flag of each event store entry
+set serving_region events
+# An entry names the slot and user of one layer-end event. The slot's copy
+# selects the user's flag, and each entry's flag is registered in every cycle.
 
 # A field bit of an entry in both polarities. The inverter sits at its
 # register and drives the wire to the lookup, which the register's own
@@ -550,6 +474,7 @@ foreach entry {0 1} {
 }
 
 # Flag of the value in stage 22, from the entry at pointer_s21
+set serving_region output
 # The zero-signal register's inverted output keeps its scan load; its
 # other loads now take "neither zero signal nor a clear flag".
 set zero_qn [register_qn {u_post_processor.u_signal_zero_delay.stages[20]$_DFF_P_}]
@@ -579,44 +504,189 @@ foreach iterm $zero_loads {
 }
 puts "eco1: [llength $zero_loads] loads of the zero-signal register moved to the flag's gate"
 
-global_connect
 
-# Place the new cells in free sites near their starting places, route the
-# nets that changed, and extract
-puts "eco1: [llength $added_cells] cells added, $wired_flops flops over released wiring"
-foreach line $stitched {
-    puts "eco1 scan: $line"
+# A tie left with no input goes open, like any spare's output, so that no
+# net hangs on it
+set open_ties 0
+proc open_empty_ties {} {
+    foreach net [$::block getNets] {
+        if {[string match spare_*_tie_*_lo [$net getName]] && [llength [$net getITerms]] == 1} {
+            set tie [[lindex [$net getITerms] 0] getInst]
+            $tie setDoNotTouch 0
+            $net setDoNotTouch 0
+            odb::dbNet_destroy $net
+            $tie setDoNotTouch 1
+            incr ::open_ties
+        }
+    }
 }
+open_empty_ties
+
+# Route the changed nets and extract
+puts "eco1: [llength $used_spares] spares taken"
 set edits [follow_edits -detailed -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"]
 puts "eco1: follow_edits $edits"
 global_route -end_incremental
 
-# Routed repair, hold last, with the released top's hold margin. Released
-# cells cannot be sized here, so the new paths must stay above the released
-# top's worst setup slack (64.8 ps at sign-off). The router's extraction reads
-# them about 7 ps worse than sign-off, so 60 ps is enough. A margin of 75 ps
-# took 112 more buffers and rerouted 616 nets.
-set eco_setup_margin 60
-repair_on_routed_wires $eco_setup_margin $routed_hold_margin
-global_connect
-
-# Released cells go back to their old status
-foreach inst [$block getInsts] {
-    if {![dict exists $released_insts [$inst getName]] || [[$inst getMaster] isFiller]} {
-        continue
+# Drive repair with spare buffers
+# A net whose slew at SS exceeds drive_slew_limit gets the nearest free
+# spare buffer beside its driver, which then drives all its loads. Sign-off
+# allows 320 ps; the router's extraction read these nets up to 24 ps slower
+# than sign-off (R22-6), so the limit here is 280 ps.
+set drive_slew_limit 280
+set serving_region ""
+set drive_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+proc slew_misses {limit} {
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner SS
+    set text [sta::redirect_string_end]
+    set_max_transition 320 [current_design]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
+                lappend nets [get_full_name $net]
+            }
+        }
     }
+    return $nets
+}
+
+# The type among several whose nearest free spare lies closest to a point
+proc nearest_type {masters x y} {
+    set best ""
+    set best_distance ""
+    foreach master $masters {
+        if {![dict exists $::free_spares $master]} {
+            continue
+        }
+        foreach entry [dict get $::free_spares $master] {
+            lassign $entry inst spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $master
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no free spare of $masters"
+    }
+    return $best
+}
+
+set drive_count 0
+for {set round 1} {$round <= 2} {incr round} {
+    set nets [slew_misses $drive_slew_limit]
+    puts "eco1 drive round $round: [llength $nets] nets over $drive_slew_limit ps at SS"
+    if {[llength $nets] == 0} {
+        break
+    }
+    follow_edits
+    foreach name $nets {
+        set net [$block findNet [escaped $name]]
+        if {$net eq "NULL"} {
+            set net [$block findNet $name]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+            error "eco1: net $name misses the slew limit and has no cell driver"
+        }
+        lassign [inst_center [$driver getInst]] x y
+        set buffer [take_spare [nearest_type $drive_buffers $x $y] $x $y "drive $name"]
+        set driven [new_net eco1_drive_[incr drive_count]]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} {
+                rewire $iterm $driven
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $driven
+        $buffer setDoNotTouch 1
+        puts "eco1 drive: $name through [$buffer getName]"
+    }
+    open_empty_ties
+    set edits [follow_edits -detailed -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"]
+    puts "eco1: drive round $round follow_edits $edits"
+    global_route -end_incremental
+}
+if {[llength [slew_misses $drive_slew_limit]]} {
+    error "eco1: nets still miss $drive_slew_limit ps of slew after two rounds"
+}
+
+# Hold repair with spare buffers
+# No cell can be added or sized, so an endpoint that misses hold at FF gets
+# the nearest free spare delay cell in front of its pin, and the changed
+# nets are routed again. The margin is the base's routed hold margin.
+set spare_hold_cells {HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+for {set round 1} {$round <= 3} {incr round} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 200 -slack_max $routed_hold_margin] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {[lsearch -exact $misses $name] < 0} {
+            lappend misses $name
+        }
+    }
+    puts "eco1 hold round $round: [llength $misses] endpoints under $routed_hold_margin ps at FF"
+    if {[llength $misses] == 0} {
+        break
+    }
+    follow_edits
+    foreach name $misses {
+        set split [string last / $name]
+        set inst [existing_inst [string range $name 0 [expr {$split - 1}]]]
+        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        set delayed [new_net eco1_hold_${round}_[llength $used_spares]]
+        lassign [inst_center $inst] x y
+        set taken [take_spare [nearest_type $spare_hold_cells $x $y] $x $y "hold $name"]
+        [$taken findITerm A] connect $net
+        [$taken findITerm Y] connect $delayed
+        $taken setDoNotTouch 1
+        rewire $iterm $delayed
+    }
+    open_empty_ties
+    set edits [follow_edits -detailed -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"]
+    puts "eco1: hold round $round follow_edits $edits"
+    global_route -end_incremental
+}
+
+# A miss that the spares could not mend stops the stage
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    report_worst_slack -max
+    report_worst_slack -min
+    error "eco1: the change misses timing on the router's parasitics"
+}
+
+# Results
+puts "eco1: $open_ties ties left open"
+report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_expanded
+report_worst_slack -max
+report_worst_slack -min
+foreach entry $used_spares {
+    puts "eco1 spare: [join $entry { }]"
+}
+foreach entry $register_map {
+    puts "eco1 register: [join $entry { }]"
+}
+
+# Cells go back to their old status
+foreach inst $touchable {
     $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
     }
 }
-
-set new_count 0
-foreach inst [$block getInsts] {
-    if {![dict exists $released_insts [$inst getName]] && ![[$inst getMaster] isFiller]} {
-        incr new_count
-    }
-}
-puts "eco1: $new_count cells more than release 1.1, fillers aside"
 
 source flow/save.tcl

@@ -1,4 +1,5 @@
-# Picture of the region that ECO 1 changed, with its new cells marked
+# Picture of the region that ECO 1 changed, with the spares it took in red
+# and the free ones in blue
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -6,32 +7,41 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
-# Cells of the start layout, by name
-set handle [open $::env(START_DEF)]
-set start_names [dict create]
-foreach {match name} [regexp -all -inline -line {^\s*- (\S+) \S+ \+} [read $handle]] {
-    dict set start_names $name 1
-}
-close $handle
-
-# New cells other than fillers, in microns
+# Spares in microns, apart by whether the change took them: a taken spare
+# has no input left on a spare tie
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
+proc micron_box {inst} {
+    set box [$inst getBBox]
+    set scale $::scale
+    return [list [expr {[$box xMin] / double($scale)}] [expr {[$box yMin] / double($scale)}] \
+        [expr {[$box xMax] / double($scale)}] [expr {[$box yMax] / double($scale)}]]
+}
 set boxes {}
+set free_boxes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller] || [dict exists $start_names [$inst getName]]} {
+    if {![string match spare_* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} {
         continue
     }
-    set box [$inst getBBox]
-    lappend boxes [expr {[$box xMin] / double($scale)}] [expr {[$box yMin] / double($scale)}] \
-        [expr {[$box xMax] / double($scale)}] [expr {[$box yMax] / double($scale)}]
+    set tied 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_*_tie_*_lo [$net getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied} {
+        lappend free_boxes {*}[micron_box $inst]
+    } else {
+        lappend boxes {*}[micron_box $inst]
+    }
 }
 if {![llength $boxes]} {
-    error "no new cells against $::env(START_DEF)"
+    error "no spare is taken in $::env(DEF)"
 }
 
-# The region around nine in ten of them, drawn without wires, supply mesh
-# and fill; a few repair cells far from the change fall outside it
+# The region around nine in ten of the taken spares, drawn without wires,
+# supply mesh and fill
 set xs {}
 set ys {}
 foreach {x0 y0 x1 y1} $boxes {
@@ -63,16 +73,27 @@ save_image -resolution $resolution -area [list $left $bottom $right $top] \
     -display_option {Misc/Instances/Names false} \
     $plain
 
-# Each new cell as a red box, at least three pixels wide
-set draw {}
-foreach {x0 y0 x1 y1} $boxes {
-    set px0 [expr {round(($x0 - $left) / $resolution)}]
-    set py0 [expr {round(($top - $y1) / $resolution)}]
-    set px1 [expr {max($px0 + 3, round(($x1 - $left) / $resolution))}]
-    set py1 [expr {max($py0 + 3, round(($top - $y0) / $resolution))}]
-    append draw "rectangle $px0,$py0 $px1,$py1 "
+# Each spare as a box, at least three pixels wide
+proc rectangles {boxes} {
+    set draw {}
+    foreach {x0 y0 x1 y1} $boxes {
+        if {$x1 < $::left || $x0 > $::right || $y1 < $::bottom || $y0 > $::top} {
+            continue
+        }
+        set px0 [expr {round(($x0 - $::left) / $::resolution)}]
+        set py0 [expr {round(($::top - $y1) / $::resolution)}]
+        set px1 [expr {max($px0 + 3, round(($x1 - $::left) / $::resolution))}]
+        set py1 [expr {max($py0 + 3, round(($::top - $y0) / $::resolution))}]
+        append draw "rectangle $px0,$py0 $px1,$py1 "
+    }
+    return $draw
 }
-exec convert $plain -fill none -stroke red -strokewidth 2 -draw $draw $::env(IMAGE)
+set free_draw [rectangles $free_boxes]
+if {$free_draw eq ""} {
+    set free_draw "point 0,0"
+}
+exec convert $plain -fill none -stroke blue -strokewidth 2 -draw $free_draw \
+    -stroke red -draw [rectangles $boxes] $::env(IMAGE)
 file delete $plain
 set inside 0
 foreach {x0 y0 x1 y1} $boxes {
@@ -80,5 +101,5 @@ foreach {x0 y0 x1 y1} $boxes {
         incr inside
     }
 }
-puts "eco picture: $inside of [expr {[llength $boxes] / 4}] new cells in [format %.1f [expr {$right - $left}]] x [format %.1f [expr {$top - $bottom}]] um"
+puts "eco picture: $inside of [expr {[llength $boxes] / 4}] taken spares in [format %.1f [expr {$right - $left}]] x [format %.1f [expr {$top - $bottom}]] um"
 
