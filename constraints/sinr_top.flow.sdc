@@ -23,9 +23,17 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Early input arrival that the flow times against
+# The flow reads these budgets with both corners loaded, and at FF it read
+# the input ports' hold up to 9 ps better than sign-off, which takes the
+# mean arrival at each corner alone: in R21-5, ingest_tdata[70] held by
+# 7.2 ps in the flow and missed by 1.5 ps at sign-off. The flow therefore
+# takes inputs 10 ps early, so that hold repair pads them by that much more.
+set input_hold_margin 10
+
 # Ingest stream and reset
 set_input_delay {*}$outside -max 305 [get_ports {ingest_tdata* ingest_tvalid ingest_tlast rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {ingest_tdata* ingest_tvalid ingest_tlast rst_n}]
+set_input_delay {*}$outside -min -$input_hold_margin [get_ports {ingest_tdata* ingest_tvalid ingest_tlast rst_n}]
 set_output_delay {*}$outside -max 305 [get_ports ingest_tready]
 set_output_delay {*}$outside -min 0 [get_ports ingest_tready]
 
@@ -33,7 +41,7 @@ set_output_delay {*}$outside -min 0 [get_ports ingest_tready]
 set_output_delay {*}$outside -max 240 [get_ports {result_tdata* result_tvalid result_tlast}]
 set_output_delay {*}$outside -min 0 [get_ports {result_tdata* result_tvalid result_tlast}]
 set_input_delay {*}$outside -max 240 [get_ports result_tready]
-set_input_delay {*}$outside -min 0 [get_ports result_tready]
+set_input_delay {*}$outside -min -$input_hold_margin [get_ports result_tready]
 
 # Scan ports, held to the ingest figure
 # scan_en carries no case analysis here, so repair sees the shift paths and
