@@ -126,6 +126,28 @@ def swap_pins(text, spec):
     fail(f"no instance of {master} with distinct {first} and {second} nets")
 
 
+def drop_free_spare_flops(text):
+    """Replace each spare flop whose D still hangs on a spare tie by a constant
+    on its scan output: with scan_en held at 0 it drives only the next scan
+    input, and a register that nothing reads leaves the pairing without a
+    partner. Returns the text and the count."""
+    instance = re.compile(r"^\s*SDF\w+\s+\\?(spare_\S+)\s*\((.*?)\);", re.M | re.S)
+    pieces = []
+    position = 0
+    count = 0
+    for match in instance.finditer(text):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2))}
+        if not re.fullmatch(r"\\?spare_\S*_tie_\d+_lo", pins.get("D", "")):
+            continue
+        pieces.append(text[position:match.start()])
+        if pins.get("QN"):
+            pieces.append(f"\n assign {pins['QN']} = 1'b0;")
+        position = match.end()
+        count += 1
+    pieces.append(text[position:])
+    return "".join(pieces), count
+
+
 def findings(path):
     kinds = {}
     with open(path) as handle:
@@ -165,6 +187,9 @@ def main():
     with open(arguments.netlist) as handle:
         netlist = handle.read()
     netlist = remove_ports(netlist, top, arguments.remove_port)
+    netlist, spare_count = drop_free_spare_flops(netlist)
+    if spare_count:
+        print(f"equiv_job: {spare_count} free spare flops held at 0 on their scan outputs")
     if arguments.mutate:
         netlist = swap_pins(netlist, arguments.mutate)
     ignored = physical_cells(netlist)
