@@ -23,7 +23,8 @@ equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 	@for level in $(filter-out $(EQUIV_LEVELS),$(LEVELS)); do echo "$$level: no netlist yet, not proved"; done
 	@test -n "$(EQUIV_LEVELS)" || { echo "no level has a netlist"; exit 1; }
 
-# One proof: level, working folder, extra options of the job.
+# One proof: level, working folder, extra options of the job. A level may
+# add options of its own in EQUIV_OPTIONS_<level>.
 # The checker refuses symbolic links and inputs in its own folder, so it
 # runs under the physical path with its inputs in in/. A proof never
 # starts the layout again, so the source is no prerequisite.
@@ -46,7 +47,7 @@ equiv_run = \
 	python3 tools/equiv_job.py --design designs/$(1).json --netlist $$netlist --dir $(2) \
 	  $(addprefix --lib ,$(call equiv_libs,$(1))) $(addprefix --remove-port ,$(EQUIV_SCAN_OUT)) \
 	  $(addprefix --constant ,$(EQUIV_CONSTANTS)) $(foreach box,$(SYNTH_BLACKBOXES_$(1)),--cut-box-pin $(box):scan_in) \
-	  --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(3) || exit 1; \
+	  --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(EQUIV_OPTIONS_$(1)) $(3) || exit 1; \
 	start=$$(date +%s); \
 	( cd $(2) && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ); status=$$?; \
 	grep -h "Verdict:" $(2)/eqcheck.out | sed 's/.*Verdict:/Verdict:/' || tail -5 $(2)/eqcheck.out; \
