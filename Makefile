@@ -223,7 +223,7 @@ ci:
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report clock-report-bad loop-report-bad equiv equiv-bad \
 	  check-port-registers-bad check-clock-gating-bad check-port-slack-bad hold-cells hold-cells-bad
-	$(MAKE) $(ECO1_DIR)/final.def eco1-hold-cells equiv-sinr_top_eco1
+	$(MAKE) $(ECO1_DIR)/final.def eco1-hold-cells equiv-sinr_top_eco1 equiv-sinr_top_eco1-bad
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

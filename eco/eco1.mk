@@ -106,6 +106,9 @@ eco1: $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.png
 # Equivalence of the ECO netlist with the patched RTL. The ECO's synthesized
 # netlist can be newer than its layout, so the proof names the netlist.
 EQUIV_SOURCE_sinr_top_eco1 = $(ECO1_DIR)/final.v
+# The taken spare flops keep their names in the layout; the ECO stage's
+# register map names the RTL register of each for the proof's pairing.
+EQUIV_OPTIONS_sinr_top_eco1 = --rename $(ECO1_DIR)/register_map.txt
 $(eval $(call equiv_level,sinr_top_eco1))
 
 # The changed region with the taken spares marked, for the README
@@ -168,3 +171,19 @@ spare-list-bad: scripts/spare_list.py tests/cases/spare_partly_tied.def
 	  echo "the spare list passed a partly tied spare"; exit 1; \
 	fi
 	grep "^FAIL  spare_bad_0_NAND2x1_0: inputs B still tied" build/checks/spare_partly_tied.txt
+
+# The proof must not pass the ECO netlist when the register map swaps one
+# user's copies in slots 0 and 1, so the pairing rests on the logic. The
+# checker answers that case with no proof (exit 2) rather than a difference.
+ECO1_MAP_BAD := build/sinr_top_eco1/register_map_swapped.txt
+.PHONY: equiv-sinr_top_eco1-bad
+equiv-sinr_top_eco1-bad: tools/equiv_job.py
+	awk '/slot_written\[0\]/ {n++; if (n == 1) {first = $$2; keep = $$0; next} if (n == 2) {print $$1, first; split(keep, w, " "); print w[1], $$2; next}} {print}' \
+	  $(ECO1_DIR)/register_map.txt > $(ECO1_MAP_BAD)
+	test "$$(wc -l < $(ECO1_MAP_BAD))" -eq "$$(wc -l < $(ECO1_DIR)/register_map.txt)"
+	! cmp -s $(ECO1_MAP_BAD) $(ECO1_DIR)/register_map.txt
+	@$(call equiv_run,sinr_top_eco1,$(ECO1_DIR)/equiv_bad,--rename $(ECO1_MAP_BAD)); \
+	if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "the proof did not run to a verdict"; exit 1; fi; \
+	grep -q "Verdict: \(NOT\|INCONCLUSIVE\)" $(ECO1_DIR)/equiv_bad/eqcheck.out \
+	  || { echo "the proof gave no verdict against the swapped register map"; exit 1; }; \
+	echo "the swapped register map is not proved equal (exit $$status), as it must not be"

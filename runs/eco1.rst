@@ -9,6 +9,11 @@ testbench changes are patches in ``eco/`` applied to copies under
 ``build/eco1``; ``flow/sinr_top/eco1.tcl`` makes the change on R17's routed
 database. The tile (R16) and its views are not touched.
 
+Release 1.4 makes the same change again in metal only, on a top laid out
+afresh with spare cells (layout R22 on R21, ``spares.rst``). What follows
+records releases 1.3 and 1.2 as they were made. Review finding 32, which
+stood open here, is accepted as part of ECO 1's rule.
+
 Release 1.2 made the change first (layout R18-3). It did not sign off,
 because its flag rule changed an outcome that release 1.1 had defined, and
 it is superseded. Release 1.3 revises the rule and makes the change afresh

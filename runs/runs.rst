@@ -319,6 +319,86 @@ this table explain the runs that changed the design or the flow.
      - 0
      - n/a
      - the leaf filter over every leaf under the same buffer; result_tready hold +13.0 at FF, but 313 cells and 591 nets rerouted; trial after the release run, not kept
+   * - R20-1
+     - tile
+     - routed
+     - +19.3 (router's extraction)
+     - 0
+     - +13.4 (router's extraction)
+     - 0
+     - 0
+     - 2,337
+     - 176 spares placed before the scan stitch and spread by placement (``spares.rst``)
+   * - R20
+     - tile
+     - routed
+     - +29.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 2,336.9
+     - spares in free sites after placement, spare flops dont_touch after the tree; release 1.4's tile, SIGNOFF PASS in the working build (S18)
+   * - R21-1, R22-1
+     - top, ECO
+     - routed
+     - -1,216 (ECO, router's extraction)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - spares before the scan stitch, spread up to 137 um by placement; the metal-only ECO's lookup ran over clusters 140 um apart
+   * - R21-2, R22-2
+     - top, ECO
+     - routed
+     - -633 (ECO, router's extraction)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - spares in free sites after placement; post-processor clusters far from the event store
+   * - R21-3, R22-3
+     - top, ECO
+     - routed
+     - -88 (ECO, router's extraction)
+     - n/a
+     - +4.5
+     - 0
+     - 0
+     - n/a
+     - clusters centred on the registers a change reads; the ECO still borrowed from other regions
+   * - R21-4, R22-4
+     - top, ECO
+     - routed
+     - +46.4 (ECO, router's extraction)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - n/a
+     - the serving region's spares first; sign-off (S19): frozen keeps the base layers, one slew 0.7 ps over, base misses ingest hold by 1.1 ps
+   * - R21-5, R22-5
+     - top, ECO
+     - routed
+     - +56.0 (ECO, router's extraction)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - n/a
+     - sign-off (S20): 13 slews over at the lookup's inputs; base misses hold on three ingest bits by up to 1.5 ps; 2,282 hold cells
+   * - R21-6, R22-6
+     - top, ECO
+     - routed
+     - +51.0 (ECO, router's extraction)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - n/a
+     - inputs taken 10 ps early in the flow; slot copies by the lookup; drive repair with spare buffers (20 nets); 2,752 hold cells; release 1.4's layouts R21 and R22 (S21)
 
 .. [1] design area including the SRAM and tile macros
 
@@ -421,3 +501,15 @@ this table explain the runs that changed the design or the flow.
    * - C9
      - release 1.3: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone of 1af73b9 with the lock beside it, then ``make handoff``, ``make loop-report``, ``make path-excerpts``, ``make images``; 2 h 10 min 8 s and 13 min 19 s
      - SIGNOFF PASS tile, release 1.1's top (R16 and R17 byte for byte) and ECO top R19-5 (31 passed); lock passed; own scripts pass; ECO: setup +68.3, hold +1.2 (FF), latency 364.2 ps, 302.8 mW, 236 cells added, 440 nets rerouted (``clean_build.rst``, ``eco1.rst``)
+   * - S18
+     - whole ``signoff run signoff/sinr_tile.toml`` on R20, in the working build
+     - SIGNOFF PASS (29 passed): setup +29.5, hold +1.7 (FF) and +9.4 (SS), 16.61 mW, equivalence and rtl with the spare flops present
+   * - S19
+     - ``signoff run --only frozen,structure,slack,electrical,clocks,goals`` on R22-4
+     - frozen passes with ``base_layers`` (0 cells added, removed, moved or resized), structure passes with spare ties left open; FAIL slew (320.7 ps against 320 at one lookup input) and hold at FF on three ingest inputs of the base (-1.1 ps)
+   * - S20
+     - ``signoff run --only slack,electrical,clocks`` on R21-5 and R22-5
+     - FAIL: base hold at FF -1.5 ps on ingest_tdata[70] and two other bits; ECO 13 slews up to 347 ps at the lookup's inputs
+   * - S21
+     - ``signoff run --only slack,electrical,clocks`` on R21-6 and R22-6
+     - PASS both; base hold at FF +1.9 ps (a feeder's channel word), the ingest inputs above +3 ps

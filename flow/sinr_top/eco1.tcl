@@ -679,6 +679,14 @@ foreach entry $register_map {
     puts "eco1 register: [join $entry { }]"
 }
 
+# The RTL register that each taken spare flop implements, for the
+# equivalence proof's pairing
+set map_file [open [file join [file dirname $::env(STAGE_OUT)] register_map.txt] w]
+foreach entry $register_map {
+    puts $map_file [join $entry { }]
+}
+close $map_file
+
 # Cells go back to their old status
 foreach inst $touchable {
     $inst setDoNotTouch 0
