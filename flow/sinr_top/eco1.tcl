@@ -505,22 +505,6 @@ foreach iterm $zero_loads {
 puts "eco1: [llength $zero_loads] loads of the zero-signal register moved to the flag's gate"
 
 
-# A tie left with no input goes open, like any spare's output, so that no
-# net hangs on it
-set open_ties 0
-proc open_empty_ties {} {
-    foreach net [$::block getNets] {
-        if {[string match spare_*_tie_*_lo [$net getName]] && [llength [$net getITerms]] == 1} {
-            set tie [[lindex [$net getITerms] 0] getInst]
-            $tie setDoNotTouch 0
-            $net setDoNotTouch 0
-            odb::dbNet_destroy $net
-            $tie setDoNotTouch 1
-            incr ::open_ties
-        }
-    }
-}
-open_empty_ties
 
 # Route the changed nets and extract
 puts "eco1: [llength $used_spares] spares taken"
@@ -612,7 +596,6 @@ for {set round 1} {$round <= 2} {incr round} {
         $buffer setDoNotTouch 1
         puts "eco1 drive: $name through [$buffer getName]"
     }
-    open_empty_ties
     set edits [follow_edits -detailed -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"]
     puts "eco1: drive round $round follow_edits $edits"
     global_route -end_incremental
@@ -653,7 +636,6 @@ for {set round 1} {$round <= 3} {incr round} {
         $taken setDoNotTouch 1
         rewire $iterm $delayed
     }
-    open_empty_ties
     set edits [follow_edits -detailed -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"]
     puts "eco1: hold round $round follow_edits $edits"
     global_route -end_incremental
@@ -667,7 +649,6 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
 }
 
 # Results
-puts "eco1: $open_ties ties left open"
 report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_expanded
 report_worst_slack -max
