@@ -743,14 +743,13 @@ top's flops and through chain k of tile t (k = 0, 1), and leaves at
 ``scan_out[2t+k]``. The flops invert their data along the chain. A change from
 scan shift back to functional mode must be followed by a reset.
 
-The tile has two chains of 855 flops. Each of the top's 16 chains passes
-through one tile chain of 855. In the handed-off top (release 1.3, layout
-R19-5) the chains hold 2,190 flops, except chain 6 with 2,181 and the five
-chains that took the channel flags' 67 flops: chain 4 with 2,193, chain 8
-with 2,191, chain 11 with 2,196, chain 12 with 2,213 and chain 13 with
-2,224, so a full load takes 2,224 cycles. Chains 1, 4, 7 and 12 return the
-complement of what was shifted in, and the others return it unchanged.
-Release 1.1's chain 8 inverted and its chains 4 and 12 did not.
+The tile has two chains of 871 flops, 16 of them spare flops. Each of the
+top's 16 chains passes through one tile chain of 871. In the handed-off top
+(release 1.4, layout R22) the chains hold 2,201 to 2,257 flops, spare flops
+included, so a full load takes 2,257 cycles. Chains 2, 3, 5, 7, 10 and 15
+return the complement of what was shifted in, and the others return it
+unchanged. Release 1.3's chains 1, 4, 7 and 12 inverted; the layout decides
+which chains invert.
 
 Tile ports
 ----------

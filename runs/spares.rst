@@ -75,3 +75,106 @@ now takes these inputs 10 ps early, which pads every ingest input, and that
 costs 470 hold cells (R21-5 2,282, R21-6 2,752). A trial with 6 ps took
 2,365 hold cells and passed sign-off's slack check, but with the worst
 ingest input at +0.9 ps at FF, so 10 ps was kept.
+
+The spare bases
+---------------
+
+Figures from the release run C10 (the tile R20 and the spare top R21)
+beside release 1.3's run C9 (the tile R16 and release 1.1's top R17). The
+spares' power is the sum over the spare instances of sign-off's power
+report at TT on the full issue rate; almost all of it is the clock pins of
+the spare flops, which sit on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Tile R20 (C10)
+     - Spare top R21 (C10)
+     - C9 (tile R16, top R17)
+   * - Spares and ties
+     - 176 and 24, 1.24% of cells, 1.13% of cell area
+     - 980 and 152, 2.05% of cells, 1.42% of cell area
+     - none
+   * - Spares' power at TT, leakage
+     - 0.059 mW, 0.24 uW
+     - 0.378 mW, 1.23 uW (the tiles' spares apart)
+     - none
+   * - Power at TT
+     - 16.61 mW
+     - 305.6 mW
+     - 16.34 and 302.8 mW
+   * - Setup at SS, TT, FF (ps)
+     - +29.5, +205.8, +301.3
+     - +62.0, +155.4, +188.4
+     - tile +27.2, +201.8, +292.7; top +64.8, +141.5, +174.9
+   * - Hold at SS / FF (ps)
+     - +9.4 / +1.7
+     - +16.9 / +1.9
+     - tile +10.8 / +2.4; top +18.3 / +0.85
+   * - Scan shift setup at SS (ns)
+     - +8.789
+     - +8.721
+     - +8.823 and +8.705
+   * - Clock latency at SS, TT, FF (ps)
+     - 181.8, 132.2, 103.7
+     - 379.5, 292.4, 244.7
+     - tile 184.0, 133.2, 103.8; top 364.0, 277.1, 229.7
+   * - Clock skew, port skew, clock slew (ps)
+     - 10.7, 5.6, 23.2
+     - 72.4, 20.3, 42.3
+     - tile 6.6, 2.8, 22.7; top 41.9, 21.6, 33.4
+   * - Static drop, worst rail
+     - 0.29%
+     - 2.26%
+     - 0.29% and 2.23%
+   * - Cell area without fill (um2), placed cells
+     - 2,336.9, 16,164
+     - 10,826.3, 55,345
+     - 2,304.7, 15,957; 10,629.0, 53,878
+   * - Hold cells
+     - n/a
+     - 2,752
+     - 1,958
+
+The top's clock is later and wider than release 1.1's: the tree builder
+ran on a new placement with 200 more sinks on the ungated clock, and its
+skew within sign-off's limits rose from 41.9 to 72.4 ps. It was not traced
+further; the mean insertion of 379.5 ps stands with release 1.1's open
+target of 350 ps in ``signoff/open_targets``.
+
+ECO 1 in metal only
+-------------------
+
+``flow/sinr_top/eco1.tcl`` builds release 1.3's logic on R21's routed
+database gate for gate, with every cell a spare. Each patch cell takes the
+nearest free spare of its type in the clusters of the region it serves
+(decoder, descriptor table, event store, output stage) within 100 um, and
+only then one of another region; a register of a slot's gated clock takes
+a spare flop that has a leaf of the slot's gate within 15 um whose sinks
+hold by 8 ps at FF. After routing, every net over 280 ps of slew at SS gets
+the nearest spare buffer beside its driver (drive repair), and every
+endpoint under the routed hold margin at FF the nearest spare delay cell
+(hold repair). Nothing else changes, and the taken spares keep their names;
+the stage writes a register map that the project's equivalence proof uses
+to pair them with the RTL's registers.
+
+In R22 (C10) the ECO took 260 spares: 222 for the patch (67 flops, 155
+gates), 19 buffers for the drive repair and 19 delay cells or buffers for
+16 hold endpoints in two rounds. The patch's spares lie up to 90.5 um from
+the logic they join (20.7 um on average), and 48 spare flops moved their
+clock pins to slot-gate leaves up to 14.6 um away. ECO 1's own cells take
+at most half of each type in the region they serve; with the drive repair,
+the descriptor table's clusters gave 17 of their 24 BUFx2. ``runs/spares_sinr_top_eco1.rst``
+lists every spare with its use and distance, and what is left free by
+type and region (720 spares).
+
+Each tie whose spares were all taken keeps its empty net. In C10 the
+stage had removed those nets, and sign-off counted the 24 ties as removed
+cells, so the ECO top failed its goal of no cell removed; the stage was
+changed and the ECO top rebuilt and signed off again (C10b).
+
+The rerouting trace (``make eco1-route-changes``) shows wiring changed on
+V1 and M2 to M7; M1 and the base layers are unchanged, as sign-off's frozen
+check confirms.
