@@ -7,14 +7,22 @@ know about the block and provide to it. Port behaviour and packet formats
 are in the interface document, and the runs named here (R for layout, S for
 sign-off, C for a whole sign-off of a clean build) are in ``runs/runs.rst``.
 
-Release 1.3 hands off release 1.1's top with the channel flags of the
-interface document added by an engineering change (layout R19-5). Its
-ports, pins, pin order, outline and abstract are those of release 1.1 (the
-LEF is the same file). A layer whose user has no complete CHANNEL since
-reset now reports -10.0 dB; every other stream gives release 1.1's results.
-Release 1.2 (layout R18-3) made the same change with a flag that a cut
-CHANNEL also cleared, which changed a result that release 1.1 defined. It is
-superseded and must not be integrated.
+Release 1.4 hands off a top laid out afresh from the frozen RTL with spare
+cells (layout R21), with the channel flags of the interface document added
+in metal only (layout R22), and a tile laid out afresh with spare cells
+(R20). Ports, pin order, outline and abstract are those of release 1.1
+and 1.3 (the top's LEF gives the same pins). A layer whose user has no
+complete CHANNEL since reset reports -10.0 dB; every other stream gives
+release 1.1's results. Release 1.3 (layout R19-5) made the same change by
+adding cells; release 1.2 (R18-3) is superseded and must not be integrated.
+
+Both levels carry spare cells for later metal-only fixes: 980 in the top
+and 176 in each tile instance, with their ties. Every spare with its place
+and region is listed in ``runs/spares_sinr_top.rst`` and
+``runs/spares_sinr_tile.rst``, and ``runs/spares_sinr_top_eco1.rst`` gives
+those that ECO 1 took, with their uses. A fix of the tile lands in all
+eight instances at once. Spare gates and ties are dont_touch in the
+databases; spare flops are scan flops on the chains.
 
 Views
 -----
@@ -25,7 +33,7 @@ file in ``MANIFEST`` with its size, checksum, make target, run and commit.
 ============================================  ==========================================
 File                                          Contents
 ============================================  ==========================================
-``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R19-5) and the tile (R16)
+``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R22) and the tile (R20)
 ``sinr_top.lef``, ``sinr_tile.lef``           Abstracts
 ``sinr_top.v``, ``sinr_tile.v``               Routed netlists
 ``sinr_top.spef``, ``sinr_tile.spef``         Extracted parasitics
@@ -93,14 +101,13 @@ power and drop figures are kept in this one table.
 ===================================  =========================  =====
 Figure                               Value                      Run
 ===================================  =========================  =====
-Tile power at TT, full issue rate    16.34 mW                   C9
-Tile static drop, 0.5% share         0.23% VDD, 0.29% VSS       C9
-Top power at TT, macros included     302.8 mW, estimate         C9
-Top static drop, 2.5% share          2.00% VDD, 2.23% VSS,      C9
-                                     estimate
+Tile power at TT, full issue rate    16.61 mW                   C10
+Tile static drop, 0.5% share         0.29% worst rail           C10
+Top power at TT, macros included     305.5 mW, estimate         C10b
+Top static drop, 2.5% share          2.26% worst rail, estimate  C10b
 ===================================  =========================  =====
 
-The worst rails of the two levels drop 2.52% together, within the 3%.
+The worst rails of the two levels drop 2.55% together, within the 3%.
 The top's figures count each tile at the power of its own run and each
 SRAM at 1.2 mW, the specification's figure, because the kit's SRAM views
 hold no power.
@@ -110,26 +117,27 @@ Clock
 
 ``clk`` is the only clock, at 1474.56 MHz (678.168 ps) in function and
 100 MHz (10 ns) in scan shift. Its insertion delay below was measured
-with OpenSTA on the handed-off top of release 1.3 (R19-5), with propagated
+with OpenSTA on the handed-off top of release 1.4 (R22), with propagated
 clocks, the parasitics of its SPEF and the hand-off func SDC, one corner a
-session (``scripts/handoff_clock.tcl``). Each of the 21,450 register clock
-pins (21,418 flops and the 32 clock pins of the SRAMs and tiles) counts
+session (``scripts/handoff_clock.tcl``). Each of the 21,583 register clock
+pins (21,551 flops, spare flops included, and the 32 clock pins of the
+SRAMs and tiles) counts
 midway between its early and late arrival, and clock gates are left out. The figures count from the input of the tree's first buffer, 2 um
 from the pin, so the BUFx2_ASAP7_75t_L that the SDC puts in front of
 ``clk`` (8.9 ps at FF to 17.9 ps at SS) is not included.
-Sign-off C9 reported a mean latency of 364.2 ps at SS, 277.2 ps at TT and
-229.8 ps at FF by its own measure, which counts from the port (release 1.1,
-R17: 364.0 ps at SS; release 1.0: 447 ps).
+Sign-off C10b reported a mean latency of 379.7 ps at SS, 292.6 ps at TT and
+244.9 ps at FF by its own measure, which counts from the port (release 1.3,
+R19-5: 364.2 ps at SS; release 1.1, R17: 364.0 ps).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R19-5
+.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R22
 
    ======================================  =====  =====  =====
    Figure                                  SS     TT     FF
    ======================================  =====  =====  =====
-   Mean over the registers                 341.2  260.0  216.1
-   Earliest register, early derate         166.8  126.4  104.9
-   Latest register, late derate            386.4  297.4  250.3
-   Slew at ``clk`` from BUFx2_ASAP7_75t_L  43.2   28.6   20.8
+   Mean over the registers                 357.6  276.5  232.2
+   Earliest register, early derate         174.8  136.8  116.3
+   Latest register, late derate            429.4  326.2  269.1
+   Slew at ``clk`` from BUFx2_ASAP7_75t_L  47.2   31.2   22.7
    ======================================  =====  =====  =====
 
 The port budgets count from the mean arrival at the registers, so the SoC
@@ -161,19 +169,19 @@ under the hand-off SDC is given in brackets. It is lower on the inputs
 because it also counts the BUFx2 drive and derates the outside launch by
 the block's 5% OCV.
 
-.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R19-5
+.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R22
 
    =======================================  ===============  ===============  ===============
    Figure                                   SS               TT               FF
    =======================================  ===============  ===============  ===============
-   ``ingest_*`` setup arc, worst            -150.3           -126.2           -112.6
-   ``ingest_*`` hold arc, worst             298.2            226.8            192.6
-   ``result_*`` clock to output, latest     574.1            427.2            344.4
-   ``result_*`` clock to output, earliest   421.1            316.6            258.3
-   Margin on the 305 ps input delay         +162.3 (+112.1)  +219.3 (+181.5)  +249.7 (+222.2)
-   Margin on the 0 ps minimum input delay   +35.0 (+34.8)    +25.2 (+21.6)    +15.5 (+11.7)
-   Margin on the 240 ps output delay        +185.3 (+175.4)  +251.0 (+243.5)  +289.9 (+283.1)
-   Margin on the 0 ps minimum output delay  +71.9 (+71.9)    +48.6 (+49.2)    +34.2 (+35.5)
+   ``ingest_*`` setup arc, worst            -138.9           -128.0           -122.0
+   ``ingest_*`` hold arc, worst             308.7            241.4            207.9
+   ``result_*`` clock to output, latest     597.7            444.0            358.4
+   ``result_*`` clock to output, earliest   454.0            344.5            283.1
+   Margin on the 305 ps input delay         +134.4 (+94.6)   +204.6 (+175.4)  +243.0 (+219.6)
+   Margin on the 0 ps minimum input delay   +40.9 (+31.9)    +27.1 (+19.2)    +16.3 (+11.3)
+   Margin on the 240 ps output delay        +178.1 (+156.2)  +250.7 (+235.9)  +292.0 (+281.3)
+   Margin on the 0 ps minimum output delay  +88.4 (+93.4)    +60.0 (+62.9)    +42.9 (+45.5)
    =======================================  ===============  ===============  ===============
 
 The smallest margin is hold on the ingest inputs at FF, +11.7 ps flat
@@ -204,16 +212,14 @@ Scan
 There are 16 chains. Chain 2t+k enters at ``scan_in[2t+k]``, passes
 through top flops and through chain k of tile t, and leaves at
 ``scan_out[2t+k]``. Counted in the routed netlists of the handed-off top
-(R19-5, release 1.3) and the tile (R16), every chain holds 2,190 flops, 855
-of them in the tile, except chain 6 with 2,181 and the five chains that took
-the channel flags' 67 flops in the ECO: chain 4 with 2,193, chain 8 with
-2,191, chain 11 with 2,196, chain 12 with 2,213 and chain 13 with 2,224.
-Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a full load takes
-2,224 cycles (22.24 us). The flops invert their data along the chains.
-Chains 1, 4, 7 and 12 pass an odd number of inversions, so they return the
-complement of what was shifted in, and the others return it as it went in
-(release 1.1's chain 8 inverted and its chains 4 and 12 did not). The layout
-decides this, so it can change with each layout.
+(R22, release 1.4) and the tile (R20), the chains hold 2,201 to 2,257
+flops, 871 of them in the tile, spare flops included (chain 12 is the
+longest). Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a
+full load takes 2,257 cycles (22.57 us). The flops invert their data along
+the chains. Chains 2, 3, 5, 7, 10 and 15 pass an odd number of inversions,
+so they return the complement of what was shifted in, and the others
+return it as it went in. The layout decides this, so it can change with
+each layout.
 
 ``scan_en`` must be held low throughout function. Sign-off times function
 with it at a constant 0, and its equivalence checks compare the netlists
@@ -231,15 +237,16 @@ Estimates and partial checks
   through none.
 - The top's power and static drop are estimates, because each SRAM counts
   at 1.2 mW.
-- DRC ran on 287 of the ECO top's 1,431 windows of 10 um and on 36 of the
-  tile's 40 (C9). The other windows are unchecked.
-- Sign-off's rtl check leaves 12 of the ECO top's 71,849 compare points
-  (the post-processor's scaling stage) and 885 of the tile's 5,236 (the
-  power unit's products) to 20,000 random cycles (C9). The project's own
-  proofs of the tile and of the ECO netlist against the patched RTL pass.
+- DRC ran on a sample of the 10 um windows of each level (C10, C10b), as
+  in earlier releases. The other windows are unchecked.
+- Sign-off's rtl check leaves some compare points of the post-processor's
+  scaling stage and of the tile's power unit to 20,000 random cycles
+  (C10, C10b). The project's own proofs of the tile, the spare top and the
+  ECO netlist against their RTL pass; the ECO's proof pairs the taken spare
+  flops with the RTL registers through the ECO stage's register map.
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
-  black boxes at their LEF pins (C9).
+  black boxes at their LEF pins (C10, C10b).
 - One result that release 1.1 defined changes. After a CHANNEL cut short
   as the first for its user since reset, the subbands that the cut wrote
   whole read -10.0 dB (interface, section Channel flags). The change is
@@ -247,6 +254,6 @@ Estimates and partial checks
   complete channel vector since reset reports the minimum, -10.0 dB.
   Software that relied on release 1.1's value there must send a complete
   CHANNEL first.
-- The ECO top gives away up to 0.9 ps of release 1.1's port margins
-  (``result_tready`` hold at FF +5.5 ps against +6.3); every port check
-  passes (C9).
+- The ECO top gives away up to 1.0 ps of the spare top's port margins
+  (``ingest_tready`` setup +150.5 ps against +151.5); every port check
+  passes (C10b).

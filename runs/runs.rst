@@ -513,3 +513,9 @@ this table explain the runs that changed the design or the flow.
    * - S21
      - ``signoff run --only slack,electrical,clocks`` on R21-6 and R22-6
      - PASS both; base hold at FF +1.9 ps (a feeder's channel word), the ingest inputs above +3 ps
+   * - C10
+     - release 1.4: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone of 4016799 with the lock beside it; 2 h 6 min 55 s
+     - SIGNOFF PASS tile R20 and spare top R21; SIGNOFF FAIL ECO top (goal cells_removed: 24 ties whose nets the ECO stage removed); own equivalence proofs of the tile and the ECO top gave no proof (``clean_build.rst``)
+   * - C10b
+     - in C10's clone at 8572c5a: the ECO stage again, whole ``signoff run signoff/sinr_top_eco1.toml --record``, own checks of ``make signoff`` on both tops, ``make handoff``, ``make loop-report``, ``make path-excerpts``, ``make images``, ``make spare-lists``
+     - SIGNOFF PASS ECO top R22 (31 passed; 0 cells added, removed, moved or resized, base layers kept, 437 nets rerouted); lock passed; own scripts pass on both tops; setup +59.4, hold +1.5 (FF), latency 379.7 ps, 305.5 mW (``clean_build.rst``, ``spares.rst``)
