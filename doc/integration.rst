@@ -98,14 +98,14 @@ writes from the built grid.
 The 3% static drop is split as 2.5% in the top and 0.5% in each tile. The
 power and drop figures are kept in this one table.
 
-===================================  =========================  =====
-Figure                               Value                      Run
-===================================  =========================  =====
-Tile power at TT, full issue rate    16.61 mW                   C10
-Tile static drop, 0.5% share         0.29% worst rail           C10
-Top power at TT, macros included     305.5 mW, estimate         C10b
-Top static drop, 2.5% share          2.26% worst rail, estimate  C10b
-===================================  =========================  =====
+===================================  ===========================  =====
+Figure                               Value                        Run
+===================================  ===========================  =====
+Tile power at TT, full issue rate    16.61 mW                     C10
+Tile static drop, 0.5% share         0.29% worst rail             C10
+Top power at TT, macros included     305.5 mW, estimate           C10b
+Top static drop, 2.5% share          2.26% worst rail, estimate   C10b
+===================================  ===========================  =====
 
 The worst rails of the two levels drop 2.55% together, within the 3%.
 The top's figures count each tile at the power of its own run and each
