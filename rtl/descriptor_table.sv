@@ -4,7 +4,8 @@
 // group's tag. Slots are handed to the read sequencer in the order their
 // GROUP packets were accepted. A slot counts as reading until the sequencer
 // issues its last read, and it is freed when its last result value enters
-// the result FIFO.
+// the result FIFO. Each slot also keeps the channel flags as they stood when
+// its GROUP was accepted, for the post-processor.
 
 module descriptor_table
   import sinr_pkg::*;
@@ -17,6 +18,7 @@ module descriptor_table
   input  logic [7:0]   accept_group,
   input  logic [2:0]   accept_last_layer,
   input  logic [191:0] accept_layers,
+  input  logic [15:0]  accept_written,
   output logic         slot_available,
   output logic         table_empty,
   output logic         channel_busy,
@@ -38,6 +40,7 @@ module descriptor_table
   output logic [15:0]  desc_offset,
   output logic [7:0]   desc_group,
   output logic [2:0]   desc_last_layer,
+  output logic [47:0]  desc_written,
   input  logic         slot_done_valid,
   input  logic [1:0]   slot_done
 );
@@ -93,6 +96,7 @@ module descriptor_table
     logic [7:0]   slot_group;
     logic [2:0]   slot_last_layer;
     logic [191:0] slot_layers;
+    logic [15:0]  slot_written;
 
     clock_gate u_slot_gate (
       .clk(clk),
@@ -105,11 +109,13 @@ module descriptor_table
       slot_group <= accept_group;
       slot_last_layer <= accept_last_layer;
       slot_layers <= accept_layers;
+      slot_written <= accept_written;
     end
 
     assign group[slot] = slot_group;
     assign last_layer[slot] = slot_last_layer;
     assign layers[slot] = slot_layers;
+    assign desc_written[16 * slot +: 16] = slot_written;
   end
 
   // Reads with a two-bit slot index see zeros past the last slot, so that

@@ -6,6 +6,8 @@
 // to tlast. CHANNEL beats leave as two 128-bit writes on consecutive cycles,
 // PRECODER beats as one 256-bit write. After every reset it drops beats
 // through the first tlast, so a source cut off in mid-packet resynchronizes.
+// A flag per user tells whether a complete CHANNEL for that user has been
+// taken since reset.
 
 module packet_decoder
   import sinr_pkg::*;
@@ -35,7 +37,8 @@ module packet_decoder
   output logic [7:0]   wr_addr,
   output logic [255:0] wr_data,
 
-  output logic [255:0] cqi_snr_db
+  output logic [255:0] cqi_snr_db,
+  output logic [15:0]  channel_written
 );
 
   typedef enum logic [2:0] {
@@ -263,6 +266,18 @@ module packet_decoder
       end else begin
         cqi_snr_db[16 * entry +: 16] <= beat_data[16 * entry +: 16];
       end
+    end
+  end
+
+  // Channel flags
+  // A flag is set with the upper half of the 64th beat and cleared only by
+  // reset. A cut CHANNEL leaves it as it was, because release 1.1 defined
+  // the mix of old and new words that such a cut leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_written <= 16'd0;
+    end else if (state == CHANNEL_HIGH && channel_end) begin
+      channel_written[user] <= 1'b1;
     end
   end
 

@@ -3,6 +3,8 @@
 // 23-stage pipeline forms the noise from the channel norm and the layer's CQI, adds
 // the leakage and scales the log ratio of signal to that sum. Fields that stay the
 // same for a whole layer-end event wait in a small event store beside the pipeline.
+// A layer whose channel flag was clear when its group was accepted reports the
+// minimum, as a zero channel does.
 
 module post_processor (
   input logic clk,
@@ -19,6 +21,7 @@ module post_processor (
   input logic [15:0] desc_offset,
   input logic [7:0] desc_group,
   input logic [2:0] desc_last_layer,
+  input logic [47:0] desc_written,
   input logic [255:0] cqi_snr_db,
   output logic out_valid,
   output logic [63:0] out_data,
@@ -269,6 +272,32 @@ module post_processor (
     db_s22 <= 17'(scaled_s21) + 17'(event_offset[pointer_s21]);
   end
 
+  // Channel flags of the event store entries
+  // A slot's copy of the flags holds until the slot is freed, after the
+  // group's last value, so each entry's flag is looked up from its slot and
+  // user in every cycle and is ready long before its event reaches stage 21.
+  logic event_written [EVENT_ENTRIES];
+  logic written_s22;
+
+  for (genvar entry = 0; entry < EVENT_ENTRIES; entry++) begin : g_event_flag
+    logic [15:0] slot_flags;
+
+    always_comb begin
+      slot_flags = 16'd0;
+      if (event_slot[entry] != 2'd3) begin
+        slot_flags = desc_written[16 * event_slot[entry] +: 16];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      event_written[entry] <= slot_flags[event_user[entry]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_s22 <= event_written[pointer_s21];
+  end
+
   // Clamp and result beat
   //
   // A clamped value fits 15 bits with its sign, so one register serves bits 14 and 15.
@@ -281,7 +310,7 @@ module post_processor (
   logic event_done;
 
   always_comb begin
-    if (signal_zero_s22) begin
+    if (signal_zero_s22 || !written_s22) begin
       sinr = SINR_MIN;
     end else if (interference_zero_s22) begin
       sinr = SINR_MAX;

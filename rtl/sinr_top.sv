@@ -88,6 +88,7 @@ module sinr_top
   logic [7:0]   wr_addr;
   logic [255:0] wr_data;
   logic [255:0] cqi_snr_db;
+  logic [15:0]  channel_written;
 
   packet_decoder u_packet_decoder (
     .clk(clk),
@@ -111,7 +112,8 @@ module sinr_top
     .wr_bank(wr_bank),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
-    .cqi_snr_db(cqi_snr_db)
+    .cqi_snr_db(cqi_snr_db),
+    .channel_written(channel_written)
   );
 
   // Descriptors
@@ -130,6 +132,7 @@ module sinr_top
   logic [15:0] desc_offset;
   logic [7:0]  desc_group;
   logic [2:0]  desc_last_layer;
+  logic [47:0] desc_written;
   logic        slot_done_valid;
   logic [1:0]  slot_done;
 
@@ -141,6 +144,7 @@ module sinr_top
     .accept_group(group_number),
     .accept_last_layer(group_last_layer),
     .accept_layers(group_layers),
+    .accept_written(channel_written),
     .slot_available(slot_available),
     .table_empty(table_empty),
     .channel_busy(channel_busy),
@@ -160,6 +164,7 @@ module sinr_top
     .desc_offset(desc_offset),
     .desc_group(desc_group),
     .desc_last_layer(desc_last_layer),
+    .desc_written(desc_written),
     .slot_done_valid(slot_done_valid),
     .slot_done(slot_done)
   );
@@ -751,6 +756,7 @@ module sinr_top
     .desc_offset(desc_offset),
     .desc_group(desc_group),
     .desc_last_layer(desc_last_layer),
+    .desc_written(desc_written),
     .cqi_snr_db(cqi_snr_db),
     .out_valid(out_valid),
     .out_data(out_data),
