@@ -691,6 +691,166 @@ westmost) is preceded by ``result_tdata[2n]`` and ``result_tdata[2n+1]``, so
 ``scan_en`` and the scan ports form one group after lane 15, placed so that
 ``clk`` sits at the middle of the edge, and lanes 16 to 31 follow.
 
+Power
+-----
+
+The top's power at TT on the sustained workload (``test=workload``, the
+activity of the whole simulation) is sign-off's ``power_mw`` of
+``sinr_top``, with each tile at its own workload power and 1.2 mW added for
+each SRAM. Release 1.4's spare top (layout R21, run C10) drew 305.6 mW, split
+as follows (``make power-groups``).
+
+.. list-table:: Power of release 1.4's spare top at TT, R21 in C10 (mW)
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - Group
+     - Cells
+     - Power
+   * - Tiles, eight at the tile's workload power
+     - 8
+     - 132.85
+   * - Precoder SRAMs, 1.2 mW each included
+     - 16
+     - 85.33
+   * - Channel SRAMs, 1.2 mW each included
+     - 8
+     - 43.93
+   * - Top registers
+     - 21,551
+     - 23.70
+   * - Top combinational cells
+     - 29,801
+     - 9.80
+   * - Top clock network
+     - 1,241
+     - 9.78
+   * - Hold cells
+     - 2,752
+     - 0.21
+   * - Total
+     -
+     - 305.61
+
+The SRAMs' share is mostly clock. The macros' only Liberty view charges
+1.345 pJ on each edge of ``clk`` whether or not ``ce_in`` is high, so each
+SRAM draws 3.97 mW of internal power at 1474.56 MHz however often it is
+used, against 0.02 to 0.19 mW of switching and 0.13 mW of leakage. In R21
+every SRAM clock pin comes straight from the tree through its branch buffer.
+The workload simulation of that run gives each SRAM's enabled cycles as the
+duty of ``ce_in`` over its 9,969 cycles (six groups after the channel and
+precoder loads).
+
+.. list-table:: SRAM enables on the workload, R21 in C10
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - SRAM
+     - ``ce_in`` high
+     - ``we_in`` high
+     - Reads a group (K = 4)
+   * - Channel, each of 8
+     - 71.9%
+     - 2.6%
+     - 1,152, one a chunk
+   * - Precoder bank A or B, each of 16
+     - 32.7%
+     - 1.9%
+     - 1,024 in the bank being read, each word twice
+
+Every channel and precoder SRAM shows the same duty, because every feeder
+runs the same schedule. The precoder bank being read is enabled for 1,024
+of a group's 1,152 cycles and the other bank only for its 64 writes, so a
+bank averages about a third.
+
+Changes
+~~~~~~~
+
+Two changes are made in the feeder and the read sequencer, and the RTL
+stays correct at K = 4 and K = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Change
+     - Expected saving
+     - Cost
+   * - A ``clock_gate`` in front of each SRAM's clock, enabled by the
+       SRAM's own ``ce`` (read or write), SE from ``scan_en``
+     - SRAM clock energy follows ``ce_in``: 63.5 mW of precoder internal
+       power falls to 20.8 mW and 31.7 mW of channel power to 22.8 mW,
+       about 51.6 mW in all
+     - 24 ICGs, one at each SRAM's clock pin. The branch delay grows by
+       the gate's, which the clock plan measures and takes into account.
+   * - Each precoder word is read once, on the first chunk that uses it.
+       The following chunks of the word take it from the precoder word
+       register, which holds because its clock gate opens only on a read.
+     - Precoder reads halve at K = 4 (a quarter remain at K = 2), so the
+       gated precoder banks fall from 32.7% to about 17.3% enabled, a
+       further 9.8 mW, and the 256-bit word registers load half as often
+     - One term in the read enable. No new register.
+
+The expected total is about 244 mW. The target is at most 280 mW, and the
+tile is not changed.
+
+Candidates not taken:
+
+- Keeping each layer's channel words across its nine products would cut
+  channel reads to a ninth, at most 19.5 mW more. It needs 1,024 flops a
+  feeder (8,192 in the top, about 10,000 cells with their multiplexers,
+  against the top's 44,252 synthesized cells and the ceiling of 64,000),
+  their clock power, and a holding path that design review finding 8
+  removed for its stall hazard. The two changes above reach the target
+  without it.
+- Reading each channel word once at K = 2, where it holds two chunks, saves
+  nothing at K = 4, the built lane count.
+- A clock gate for the spare flops: see the end of this section.
+
+Operation and hazards
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM gate's enable is the same signal as ``ce_in``, the OR of the
+feeder's read and write registers. The gate's latch takes it while ``clk``
+is low, so the SRAM sees a rising edge in exactly the cycles in which
+``ce_in`` is high, and it behaves as in release 1.4, where it ignored
+every other edge. While its clock is stopped, ``rd_out`` keeps the last
+word read, as it does when ``ce_in`` is low. Only the word registers read
+``rd_out``, and they load in the cycle after a read only.
+
+The gate sits on the SRAM's clock branch. The plan still aims the SRAM's
+clock pin 90 ps (SS) and 60 ps (FF) ahead of the registers around it, with
+the gate's delay counted in the branch. The gate's enable then has the
+lead less than a cycle for setup, about 450 ps at SS, and its hold gains
+the lead. The SRAM inputs' 50 ps hold is unchanged.
+
+In scan shift SE is high and the SRAMs are clocked in every cycle, as in
+release 1.4. The SRAMs are not on the chains, and their contents are
+undefined after the reset that follows a shift.
+
+A precoder word register holds from the read of a word's first chunk until
+the next read of its bank, and no read of that bank comes between the
+chunks of one word.
+
+- Stall: a stall is a cycle without a read, so the word register holds
+  across it, and the next chunk of the word still finds it.
+- Bank switch at a group boundary: the next group's first chunk is the
+  first of a word in the other bank, so it reads.
+- NORM product: it reads no precoder word, as before, and the next
+  product's first chunk reads.
+- Reset in mid-group: the read sequencer starts over at the first chunk of
+  a product, which reads, so no chunk uses a word register loaded before
+  the reset.
+- K = 2: a word holds four chunks, and only the first of them reads.
+- Writes: a PRECODER packet never writes the bank that a group reads, so
+  no write lands between the chunks of one word.
+
+Spare flops keep the ungated clock. A gate held off in functional mode
+(enable tied low, SE from ``scan_en``) would save 0.38 mW at TT, but the
+timing's constant propagation then stops their clock in the functional
+mode, and about 200 registers with no clock in that mode would have to be
+excepted from sign-off's constraint checks.
+
 Power grid and IR drop
 ----------------------
 
