@@ -15,11 +15,8 @@ include $(wildcard flow/*/config.mk)
 include scripts/checks.mk
 include flow/backend.mk
 include tools/equiv.mk
-include eco/eco1.mk
 
-# The top that is handed off: the ECO 1 top (build/sinr_top gives its base
-# layout without the change)
-HANDOFF_TOP ?= $(ECO1_DIR)
+HANDOFF_TOP := build/sinr_top
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -75,12 +72,10 @@ check-slack-bad:
 	  echo "slack check passed an unlisted hold miss"; exit 1; \
 	fi
 
-# The README's pictures, reduced from the routed levels' pictures: the
-# handed-off top, the tile, and the region that ECO 1 changed
-images: $(HANDOFF_TOP)/final.png build/sinr_tile/final.png $(ECO1_DIR)/eco1_region.png
+# The README's pictures, reduced from the routed levels' pictures
+images: $(HANDOFF_TOP)/final.png build/sinr_tile/final.png
 	convert $(HANDOFF_TOP)/final.png -resize 800x -strip -colors 64 doc/images/sinr_top.png
 	convert build/sinr_tile/final.png -resize 500x -strip -colors 64 doc/images/sinr_tile.png
-	convert $(ECO1_DIR)/eco1_region.png -resize 300x -strip -colors 64 doc/images/eco1_region.png
 
 # Test vectors from the model
 vectors:
@@ -93,7 +88,7 @@ HANDOFF_DIR_sinr_top = $(HANDOFF_TOP)
 HANDOFF_DIR_sinr_tile = build/sinr_tile
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_RUN_sinr_top ?= R22
+HANDOFF_RUN_sinr_top ?= R21
 HANDOFF_RUN_sinr_tile ?= R20
 CORNERS := SS TT FF
 
@@ -185,22 +180,19 @@ FINAL_CHECKS = CHECK_STAGE=final SLACK_STAGE=final CLOCK_TREE=1 \
 	FLAT_TOP_SPEF=$(call level_build,sinr_top)/final.spef FLAT_TILE_SPEF=build/sinr_tile/final.spef
 # SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv instead of comparing with it
 SIGNOFF_ARGS ?=
-# ECO 1 follows on the spare top, with its own sign-off and checks.
-SIGNOFF_CONFIGS := $(LEVELS) sinr_top_eco1
-signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/final.gds \
-    $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v $(ECO1_SRC)/done
+signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/final.gds
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report check-floorplan equiv || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) $(FINAL_CHECKS) check-slack checks check-reset-x-netlist clock-report check-floorplan hold-cells equiv \
+	  || status=1; \
 	exit $$status
 
-# The three worst setup paths at SS and hold paths at FF of each configuration's whole sign-off run
+# The three worst setup paths at SS and hold paths at FF of each level's whole sign-off run
 path-excerpts: scripts/path_excerpt.py
 	mkdir -p $(CHECKS_DIR)
-	for level in $(SIGNOFF_CONFIGS); do \
+	for level in $(LEVELS); do \
 	  python3 scripts/path_excerpt.py --report $(SIGNOFF_OUT)/$$level/timing/func/SS/setup.rpt \
 	    --title "$$level, setup at SS, mode func" && echo && \
 	  python3 scripts/path_excerpt.py --report $(SIGNOFF_OUT)/$$level/timing/func/FF/hold.rpt \
@@ -214,16 +206,12 @@ ci:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
-	$(MAKE) $(ECO1_SRC)/done
-	python3 -m pytest -q $(ECO1_SRC)/tests/test_model.py
-	signoff run signoff/sinr_top_eco1.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/sinr_top_eco1.bench
-	$(MAKE) eco1-flag-reset-bad spare-list-bad
+	$(MAKE) spare-list-bad
 	$(MAKE) tile top
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report clock-report-bad loop-report-bad equiv equiv-bad \
 	  check-port-registers-bad check-clock-gating-bad check-port-slack-bad hold-cells hold-cells-bad
-	$(MAKE) $(ECO1_DIR)/final.def eco1-hold-cells equiv-sinr_top_eco1 equiv-sinr_top_eco1-bad
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

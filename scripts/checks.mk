@@ -2,10 +2,10 @@
 
 include tools/checks.mk
 
-.PHONY: power-groups hold-tables hold-cells hold-cells-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: power-groups hold-tables hold-cells hold-cells-bad spare-lists spare-list-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR ?= build/checks
-# Build folder of each level's layout; BUILD_DIR_sinr_top points the checks at an ECO's top
+# Build folder of each level's layout, which BUILD_DIR_<level> can move
 level_build = $(or $(BUILD_DIR_$(1)),build/$(1))
 # Layout stage that the checks read, the last one built
 CHECK_STAGE ?= 6_placed
@@ -66,7 +66,7 @@ check-vt-bad: scripts/vt_share.py
 check-reset-x: scripts/reset_four_state.py
 	status=0; \
 	$(foreach level,$(LEVELS),python3 scripts/reset_four_state.py --level $(level) \
-	  --design $(or $(DESIGN_$(level)),$(level)) --out $(CHECKS_DIR)/reset_x/$(level) || status=1; ) \
+	  --out $(CHECKS_DIR)/reset_x/$(level) || status=1; ) \
 	exit $$status
 
 # A unit whose reset is taken out must leave its control outputs unknown
@@ -86,13 +86,13 @@ check-reset-x-bad: scripts/reset_four_state.py
 # The same run on the top's netlist, through the tile's own netlist
 RESET_NETLIST_SOURCES = scripts/reset_four_state.py scripts/scan_shift.py scripts/netlist.py
 check-reset-x-netlist: $(TILE_NETLIST) $(TOP_NETLIST) $(RESET_NETLIST_SOURCES)
-	python3 scripts/reset_four_state.py --level sinr_top --design $(or $(DESIGN_sinr_top),sinr_top) \
+	python3 scripts/reset_four_state.py --level sinr_top \
 	  --netlist $(TOP_NETLIST) --block $(TILE_NETLIST) --out $(CHECKS_DIR)/reset_x/sinr_top_netlist
 
 # A top copy whose reset pin register takes a constant 1 never resets a unit
 check-reset-x-netlist-bad: $(TILE_NETLIST) $(TOP_NETLIST) $(RESET_NETLIST_SOURCES)
 	mkdir -p $(CHECKS_DIR)/reset_x
-	if python3 scripts/reset_four_state.py --level sinr_top --design $(or $(DESIGN_sinr_top),sinr_top) \
+	if python3 scripts/reset_four_state.py --level sinr_top \
 	    --netlist $(TOP_NETLIST) --block $(TILE_NETLIST) --tie-pin-register 1 \
 	    --out $(CHECKS_DIR)/reset_x/tied_pin_register > $(CHECKS_DIR)/reset_x/tied_pin_register.txt; then \
 	  echo "reset check passed a top whose reset pin register ignores rst_n"; exit 1; \
@@ -126,7 +126,7 @@ flat-timing: $(TILE_NETLIST) $(TOP_NETLIST) scripts/flat_timing.tcl
 
 # The accumulator-loop report of the routed levels, kept in runs/ under the name of its run
 LOOP_RUN ?= top layout $(HANDOFF_RUN_sinr_top), tile layout $(HANDOFF_RUN_sinr_tile)
-# It times the handed-off top, the ECO's since release 1.2, in a folder beside it.
+# It times the handed-off top in a folder beside it.
 LOOP_CHECKS_DIR = $(HANDOFF_TOP)/checks
 loop-report:
 	rm -f $(LOOP_CHECKS_DIR)/flat_timing/accumulator_loops_SS.txt
@@ -307,3 +307,22 @@ power-groups: scripts/power_groups.py
 	python3 scripts/power_groups.py $(SIGNOFF_OUT)/sinr_top/power/instances.tsv \
 	  --report $(SIGNOFF_OUT)/sinr_top/report.json --tile-report $(SIGNOFF_OUT)/sinr_tile/report.json \
 	  --run "$(POWER_RUN)"
+
+# Spare lists of both routed levels into the run records. Each names the
+# layout run that made its DEF.
+SPARE_RUN_sinr_tile ?= $(HANDOFF_RUN_sinr_tile)
+SPARE_RUN_sinr_top ?= $(HANDOFF_RUN_sinr_top)
+spare-lists: scripts/spare_list.py
+	python3 scripts/spare_list.py --def build/sinr_tile/final.def --lef $(CELL_LEFS) --level sinr_tile \
+	  --run $(SPARE_RUN_sinr_tile) --out runs/spares_sinr_tile.rst
+	python3 scripts/spare_list.py --def build/sinr_top/final.def --lef $(CELL_LEFS) --level sinr_top \
+	  --run $(SPARE_RUN_sinr_top) --out runs/spares_sinr_top.rst
+
+# The list must refuse a spare whose inputs are only partly taken off its tie
+spare-list-bad: scripts/spare_list.py tests/cases/spare_partly_tied.def
+	mkdir -p $(CHECKS_DIR)
+	if python3 scripts/spare_list.py --def tests/cases/spare_partly_tied.def --lef $(CELL_LEFS) --level bad \
+	    --run none --out $(CHECKS_DIR)/spare_partly_tied.rst > $(CHECKS_DIR)/spare_partly_tied.txt; then \
+	  echo "the spare list passed a partly tied spare"; exit 1; \
+	fi
+	grep "^FAIL  spare_bad_0_NAND2x1_0: inputs B still tied" $(CHECKS_DIR)/spare_partly_tied.txt

@@ -1,4 +1,4 @@
-# Modes, macros, port figures and scan of the top, for release 1.1 and its ECOs
+# Modes, macros, port figures and scan of the top
 
 [[mode]]
 name = "func"

@@ -1,1 +1,0 @@
-sinr_top.flow.sdc
