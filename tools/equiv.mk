@@ -8,10 +8,9 @@ EQUIV_CONSTANTS := scan_en=0
 EQUIV_STAGES := 1_floorplan 2_scan 3_pdn 4_global 5_stitched 6_placed 7_cts 8_route
 
 # The last netlist of a level is the newest of final.v, the stage databases
-# and synth.v, unless EQUIV_SOURCE_<level> names one. It is looked up when
-# the proof starts, after any layout run in the same make call. A database
-# is proved through a netlist written from it.
-equiv_candidates = $(or $(EQUIV_SOURCE_$(1)),$(foreach file,final.v $(addsuffix .odb,$(EQUIV_STAGES)) synth.v,build/$(1)/$(file)))
+# and synth.v. It is looked up when the proof starts, after any layout run in
+# the same make call. A database is proved through a netlist written from it.
+equiv_candidates = $(foreach file,final.v $(addsuffix .odb,$(EQUIV_STAGES)) synth.v,build/$(1)/$(file))
 
 # Macros keep their Liberty and are compared at their pins. A hardened
 # level below is a black box with a proof of its own, so its views stay out.
@@ -23,8 +22,7 @@ equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 	@for level in $(filter-out $(EQUIV_LEVELS),$(LEVELS)); do echo "$$level: no netlist yet, not proved"; done
 	@test -n "$(EQUIV_LEVELS)" || { echo "no level has a netlist"; exit 1; }
 
-# One proof: level, working folder, extra options of the job. A level may
-# add options of its own in EQUIV_OPTIONS_<level>.
+# One proof: level, working folder, extra options of the job.
 # The checker refuses symbolic links and inputs in its own folder, so it
 # runs under the physical path with its inputs in in/. A proof never
 # starts the layout again, so the source is no prerequisite.
@@ -47,7 +45,7 @@ equiv_run = \
 	python3 tools/equiv_job.py --design designs/$(1).json --netlist $$netlist --dir $(2) \
 	  $(addprefix --lib ,$(call equiv_libs,$(1))) $(addprefix --remove-port ,$(EQUIV_SCAN_OUT)) \
 	  $(addprefix --constant ,$(EQUIV_CONSTANTS)) $(foreach box,$(SYNTH_BLACKBOXES_$(1)),--cut-box-pin $(box):scan_in) \
-	  --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(EQUIV_OPTIONS_$(1)) $(3) || exit 1; \
+	  --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(3) || exit 1; \
 	start=$$(date +%s); \
 	( cd $(2) && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ); status=$$?; \
 	grep -h "Verdict:" $(2)/eqcheck.out | sed 's/.*Verdict:/Verdict:/' || tail -5 $(2)/eqcheck.out; \

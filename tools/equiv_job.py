@@ -23,7 +23,6 @@ def parse_arguments():
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
     parser.add_argument("--cut-box-pin", action="append", default=[], help="BOX:PIN, left open in both designs")
     parser.add_argument("--mutate", default="", help="CELL:PIN:PIN, swap two inputs of the first such cell")
-    parser.add_argument("--rename", help="file of 'RTL register, instance' lines: instances renamed for the pairing")
     return parser.parse_args()
 
 
@@ -149,27 +148,6 @@ def drop_free_spare_flops(text):
     return "".join(pieces), count
 
 
-def rename_instances(text, path):
-    """Give each listed instance the RTL register's name, so that the proof
-    pairs them by name; returns the text and the count."""
-    count = 0
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 2:
-                fail(f"{path}: a line must name an RTL register and an instance: {line.strip()}")
-            register, instance = words
-            escaped = "\\" + register.replace("\\", "") + " "
-            pattern = re.compile(r"^(\s*\w+\s+)\\?%s(\s*\()" % re.escape(instance), re.M)
-            text, found = pattern.subn(lambda m: m.group(1) + escaped + m.group(2).lstrip(), text)
-            if found != 1:
-                fail(f"{path}: instance {instance} found {found} times in the netlist")
-            count += 1
-    return text, count
-
-
 def findings(path):
     kinds = {}
     with open(path) as handle:
@@ -209,9 +187,6 @@ def main():
     with open(arguments.netlist) as handle:
         netlist = handle.read()
     netlist = remove_ports(netlist, top, arguments.remove_port)
-    if arguments.rename:
-        netlist, renamed = rename_instances(netlist, arguments.rename)
-        print(f"equiv_job: {renamed} instances renamed after the RTL registers they implement")
     netlist, spare_count = drop_free_spare_flops(netlist)
     if spare_count:
         print(f"equiv_job: {spare_count} free spare flops held at 0 on their scan outputs")

@@ -42,12 +42,11 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF ROUTED_REPAIR_TCL
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 design_top = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' designs/$(1).json)
 
-# Synthesis: design, netlist, and the name under which a target may give
-# its own dont-use list (SYNTH_DONT_USE_<name>)
+# Synthesis: design, netlist
 define synthesize
 mkdir -p $(dir $(2))
 SYNTH_TOP=$(call design_top,$(1)) SYNTH_NETLIST=$(2).tmp SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-SYNTH_LIBS="$(LIBS_SS) $(SYNTH_EXTRA_LIBS_$(1))" SYNTH_DONT_USE="$(or $(SYNTH_DONT_USE_$(3)),$(SYNTH_DONT_USE))" \
+SYNTH_LIBS="$(LIBS_SS) $(SYNTH_EXTRA_LIBS_$(1))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 SYNTH_FILES="$(call design_files,$(1))" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
 SYNTH_SDC=constraints/$(1).flow.sdc SYNTH_STAGES="$(SYNTH_STAGES)" \
 $(GATESYN) --run-record $(dir $(2))synth.record.json tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
@@ -57,7 +56,7 @@ endef
 
 .SECONDEXPANSION:
 build/%/synth.v: tools/synth.tcl designs/%.json constraints/%.flow.sdc $$(call design_files,$$*) $$(SYNTH_EXTRA_INPUTS_$$*)
-	$(call synthesize,$*,$@,$*)
+	$(call synthesize,$*,$@)
 
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
 
