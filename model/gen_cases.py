@@ -420,6 +420,289 @@ TOP_CASES = {
 }
 
 
+# Channel flags
+class FlagStream(Stream):
+    """A stream that also keeps the last vector sent for each user, which the SRAM holds whatever the flag says."""
+
+    def __init__(self, held=None):
+        super().__init__()
+        self.held = dict(held or {})
+
+    def channel(self, user, vectors, payload=64):
+        """CHANNEL with tlast after `payload` beats: 0 is a header alone, and beats past the 64th are random."""
+        if payload == 64:
+            super().channel(user, vectors)
+        else:
+            self.beats += relast(model.channel_packet(user, vectors), payload + 1)
+        if payload:
+            self.held[user] = vectors
+
+    def matched(self, rng, users, ahead=None):
+        """A precoder per user, matched to what the SRAM holds for it, or to `ahead` for vectors sent later."""
+        held = {**self.held, **(ahead or {})}
+        return [matched_precoders(rng, held, [(user, 0, 0)], 100)[0] if user in held else random_channel(rng)
+                for user in users]
+
+    def flag_group(self, rng, group, users):
+        """PRECODER and GROUP, each precoder matched to what the SRAM holds for the layer's user.
+
+        A layer whose flag is clear then gives a high SINR where the flag is
+        ignored. CQI 8 and above keeps the other layers well above -10 dB.
+        """
+        layers = flag_layers(rng, users)
+        self.precoder(group, self.matched(rng, users))
+        self.group(group, layers)
+
+
+def flag_layers(rng, users):
+    return [(user, rng.between(8, 15), rng.between(0, 512)) for user in users]
+
+
+def prefill_channels():
+    # User 15 is never written, so its SRAM words stay undefined
+    rng = Random(301)
+    return {user: random_channel(rng) for user in range(model.USERS - 1)}
+
+
+def case_flags_prefill():
+    """Channels that the bench leaves in the SRAMs before it resets the block."""
+    rng = Random(302)
+    stream = FlagStream()
+    for user, vectors in prefill_channels().items():
+        stream.channel(user, vectors)
+    stream.flag_group(rng, 0, [0, 5, 10, 14])
+    return stream.beats
+
+
+def case_unwritten_user():
+    """After the prefill and a reset. User 5 was written before the reset only, user 15 never."""
+    rng = Random(303)
+    stream = FlagStream(prefill_channels())
+    stream.channel(2, random_channel(rng))
+    stream.channel(9, random_channel(rng))
+    stream.flag_group(rng, 0, [2, 5, 9, 15, 5])
+    stream.channel(5, random_channel(rng), 0)
+    stream.channel(5, random_channel(rng), 30)
+    stream.flag_group(rng, 1, [5, 9])
+    stream.channel(5, random_channel(rng))
+    stream.flag_group(rng, 2, [9, 5, 15])
+    return stream.beats
+
+
+def case_cut_channel():
+    rng = Random(304)
+    stream = FlagStream()
+    for user in (1, 4, 7, 12):
+        stream.channel(user, random_channel(rng))
+    stream.flag_group(rng, 0, [1, 4, 7, 12])
+
+    # Cuts after complete packets keep the flags, so the layers take the mix
+    # of old and new words. A cut as the first CHANNEL 10 leaves its flag clear.
+    stream.channel(1, random_channel(rng), 37)
+    stream.channel(4, random_channel(rng), 63)
+    stream.channel(12, random_channel(rng), 1)
+    stream.channel(10, random_channel(rng), 45)
+    stream.channel(11, random_channel(rng), 63)
+
+    # Header-only packets keep a set and a clear flag
+    stream.channel(7, random_channel(rng), 0)
+    stream.channel(12, random_channel(rng), 0)
+
+    # No tlast on the 64th beat
+    stream.channel(3, random_channel(rng), 66)
+    stream.flag_group(rng, 1, [1, 7, 4, 3, 12, 10, 11])
+
+    # Group 3 of one layer takes a second slot while group 2 of eight
+    # computes, and ends last. The first layer of group 4, after the first
+    # complete CHANNEL 13, comes right after group 3's last layer, whose slot
+    # keeps a copy with user 13's flag clear.
+    stream.precoder(2, stream.matched(rng, [1, 4, 7, 12, 1, 4, 7, 12]))
+    stream.precoder(3, stream.matched(rng, [4]))
+    stream.group(2, flag_layers(rng, [1, 4, 7, 12, 1, 4, 7, 12]))
+    stream.group(3, flag_layers(rng, [4]))
+    stream.channel(13, random_channel(rng))
+    stream.flag_group(rng, 4, [13, 1])
+    return stream.beats
+
+
+def case_complete_after_cut():
+    rng = Random(305)
+    stream = FlagStream()
+    stream.channel(6, random_channel(rng))
+    stream.channel(8, random_channel(rng))
+    stream.flag_group(rng, 0, [6, 8])
+    stream.channel(6, random_channel(rng), 20)
+    stream.channel(2, random_channel(rng), 33)
+    stream.flag_group(rng, 1, [8, 6, 2])
+    stream.channel(6, random_channel(rng))
+    stream.channel(2, random_channel(rng))
+    stream.flag_group(rng, 2, [6, 8, 2])
+    stream.channel(6, random_channel(rng), 50)
+    stream.channel(6, random_channel(rng), 65)
+    stream.flag_group(rng, 3, [6, 8, 6])
+    return stream.beats
+
+
+def reset_in_channel_streams():
+    """The bench resets the block in the middle of the last CHANNEL of the first stream."""
+    rng = Random(306)
+    first = FlagStream()
+    for user in (4, 10, 13):
+        first.channel(user, random_channel(rng))
+    first.flag_group(rng, 0, [4, 10, 13])
+    first.channel(10, random_channel(rng))
+    first.channel(4, random_channel(rng))
+
+    second = FlagStream(first.held)
+    second.channel(13, random_channel(rng))
+    second.flag_group(rng, 1, [4, 13, 10])
+    second.channel(4, random_channel(rng))
+    second.flag_group(rng, 2, [13, 4])
+    return first.beats, second.beats
+
+
+def case_reset_in_channel_s0():
+    return reset_in_channel_streams()[0]
+
+
+def case_reset_in_channel_s1():
+    return reset_in_channel_streams()[1]
+
+
+def case_same_user_in_flight():
+    """After the prefill and a reset. Groups 0, 2, 4 and 6 are each followed by a CHANNEL 3."""
+    rng = Random(308)
+    stream = FlagStream(prefill_channels())
+    stream.channel(1, random_channel(rng))
+    stream.channel(2, random_channel(rng))
+    stream.flag_group(rng, 0, [3, 1, 3])
+    stream.channel(3, random_channel(rng))
+    stream.flag_group(rng, 1, [3, 2])
+    stream.flag_group(rng, 2, [2, 3])
+    stream.channel(3, random_channel(rng))
+    stream.flag_group(rng, 3, [3, 1])
+    stream.flag_group(rng, 4, [3, 1, 3])
+
+    # A one-beat CHANNEL lets group 6, on the precoders of group 4, be
+    # accepted while group 4 still drains
+    stream.channel(3, random_channel(rng), 1)
+    stream.group(6, flag_layers(rng, [3, 1, 3]))
+    stream.channel(3, random_channel(rng))
+    stream.flag_group(rng, 7, [3])
+    return stream.beats
+
+
+def back_to_back_streams():
+    """Two streams with a reset between them. In each, the bench holds result_tready low from the
+    first of four GROUP packets in a row until the fourth waits for a slot with the CHANNEL 6
+    behind it in the port.
+    """
+    rng = Random(309)
+    first = FlagStream()
+
+    # A GROUP right behind the complete CHANNEL 6 that sets the flag, with a cut user 11
+    first.channel(11, random_channel(rng))
+    first.channel(11, random_channel(rng), 30)
+    first.channel(2, random_channel(rng))
+    vectors = random_channel(rng)
+    layers = flag_layers(rng, [6, 11, 2])
+    first.precoder(0, first.matched(rng, [6, 11, 2], {6: vectors}))
+    first.channel(6, vectors)
+    first.group(0, layers)
+
+    # The CONFIG waits for group 0 to leave, so the first three groups below
+    # find every slot free. Bank 1 is matched to the next CHANNEL 6 in advance.
+    first.config(list(model.SNR_DB_RESET))
+    update = random_channel(rng)
+    first.precoder(2, first.matched(rng, [2, 6, 11, 2, 6, 11, 2, 6]))
+    first.precoder(3, first.matched(rng, [6, 2], {6: update}))
+    for group, users in ((2, [2, 6, 11, 2, 6, 11, 2, 6]), (4, [2, 6, 11]), (6, [2, 6]), (8, [2, 6])):
+        first.group(group, flag_layers(rng, users))
+    first.channel(6, update)
+    first.group(3, flag_layers(rng, [6, 2]))
+
+    # After the reset the flag of user 6 is clear up to the new CHANNEL 6
+    second = FlagStream(first.held)
+    second.channel(2, random_channel(rng))
+    update = random_channel(rng)
+    second.precoder(2, second.matched(rng, [6, 2, 6, 2, 6, 2, 6, 2]))
+    second.precoder(3, second.matched(rng, [2, 6], {6: update}))
+    for group, users in ((2, [6, 2, 6, 2, 6, 2, 6, 2]), (4, [6, 2, 6]), (6, [6, 2]), (8, [6, 2])):
+        second.group(group, flag_layers(rng, users))
+    second.channel(6, update)
+    second.group(3, flag_layers(rng, [2, 6]))
+    return first.beats, second.beats
+
+
+def case_back_to_back_s0():
+    return back_to_back_streams()[0]
+
+
+def case_back_to_back_s1():
+    return back_to_back_streams()[1]
+
+
+def reset_at_channel_end_streams():
+    """The bench resets the block around the end of the CHANNEL 9 that ends the first stream.
+
+    That CHANNEL is the first complete one for user 9, so its flag is set only
+    when the decoder takes the 64th beat before the reset reaches it.
+    """
+    rng = Random(310)
+    first = FlagStream()
+    first.channel(13, random_channel(rng))
+    first.channel(9, random_channel(rng), 50)
+    first.flag_group(rng, 0, [9, 13])
+    first.channel(9, random_channel(rng))
+
+    second = FlagStream(first.held)
+    second.channel(13, random_channel(rng))
+    second.flag_group(rng, 1, [13, 9, 13])
+    second.channel(9, random_channel(rng))
+    second.flag_group(rng, 2, [9, 13])
+    return first.beats, second.beats
+
+
+def case_reset_at_channel_end_s0():
+    return reset_at_channel_end_streams()[0]
+
+
+def case_reset_at_channel_end_s1():
+    return reset_at_channel_end_streams()[1]
+
+
+def case_short_bank():
+    """A PRECODER of two layers over one of eight in the same bank, then a group of four on it."""
+    rng = Random(311)
+    stream = FlagStream()
+    for user in (1, 5, 8):
+        stream.channel(user, random_channel(rng))
+    stream.channel(12, random_channel(rng), 41)
+
+    # Groups 6, 2 and 4 all use bank 0. Layers 0 and 1 take the second packet's words.
+    layers = flag_layers(rng, [5, 1, 12, 8])
+    stream.precoder(6, random_precoders(rng, 2) + stream.matched(rng, [12, 8]) + random_precoders(rng, 4))
+    stream.precoder(2, stream.matched(rng, [5, 1]))
+    stream.group(4, layers)
+    return stream.beats
+
+
+FLAG_CASES = {
+    "flags_prefill": case_flags_prefill,
+    "unwritten_user": case_unwritten_user,
+    "cut_channel": case_cut_channel,
+    "complete_after_cut": case_complete_after_cut,
+    "reset_in_channel_s0": case_reset_in_channel_s0,
+    "reset_in_channel_s1": case_reset_in_channel_s1,
+    "same_user_in_flight": case_same_user_in_flight,
+    "back_to_back_s0": case_back_to_back_s0,
+    "back_to_back_s1": case_back_to_back_s1,
+    "reset_at_channel_end_s0": case_reset_at_channel_end_s0,
+    "reset_at_channel_end_s1": case_reset_at_channel_end_s1,
+    "short_bank": case_short_bank,
+}
+
+
 # Tile cases
 class TileLayer:
     def __init__(self, tag, h, products):
@@ -642,7 +925,7 @@ def tile_result_line(result):
 def build(lanes):
     """Every case file as {name: text}."""
     files = {"lanes.hex": text([f"{lanes:x}"])}
-    for name, maker in TOP_CASES.items():
+    for name, maker in (TOP_CASES | FLAG_CASES).items():
         beats = maker()
         results = model.run(beats, lanes)
         files[f"{name}.in.hex"] = text([ingest_line(data, last) for data, last in beats])
@@ -671,9 +954,9 @@ def main():
             print(f"removed {stale.name}")
     for name, content in files.items():
         (arguments.output / name).write_text(content)
-    for name in list(TOP_CASES) + list(TILE_CASES):
+    for name in list(TOP_CASES) + list(FLAG_CASES) + list(TILE_CASES):
         inputs, outputs = (int(value, 16) for value in files[f"{name}.len.hex"].split("\n")[1:3])
-        print(f"{name:16s} {inputs:6d} in {outputs:6d} out")
+        print(f"{name:23s} {inputs:6d} in {outputs:6d} out")
     print(f"K = {arguments.lanes}, {len(files)} files in {arguments.output}")
 
 

@@ -328,6 +328,7 @@ class Predictor:
             raise ValueError(f"K = {self.lanes} is out of range")
         self.snr_db = list(SNR_DB_RESET)
         self.channel = {}
+        self.channel_written = [False] * USERS
         self.precoder = {}
         self.accepted = 0
         self.discarding = True
@@ -362,11 +363,14 @@ class Predictor:
             for beat, data in enumerate(packet[1:65]):
                 subband, quarter = divmod(beat, 4)
                 self.write(self.channel, (user, subband), quarter, data)
+            # Only the 64th payload beat changes a flag, so a cut CHANNEL leaves it as it was
+            if len(packet) > 64:
+                self.channel_written[user] = True
         elif kind == PACKET_PRECODER:
             for beat, data in enumerate(packet[1:1 + 64 * count]):
                 self.write(self.precoder, (group % 2, beat // 64, (beat // 4) % 16), beat % 4, data)
         elif kind == PACKET_GROUP:
-            self.run_group(head, group, count)
+            self.run_group(head, group, count, list(self.channel_written))
 
     @staticmethod
     def write(memory, key, quarter, data):
@@ -380,7 +384,7 @@ class Predictor:
             raise ValueError(f"{what} is read before it is written")
         return vector
 
-    def run_group(self, head, group, count):
+    def run_group(self, head, group, count, written):
         layers = []
         for layer in range(count):
             field = head >> (64 + 24 * layer)
@@ -396,8 +400,13 @@ class Predictor:
             for sub in range(2):
                 subband = 2 * tile + sub
                 for layer, (user, _, _) in enumerate(layers):
-                    what = f"group {group}: channel of user {user} on subband {subband}"
-                    operands[tile, sub, "h", layer] = chunks(self.read(self.channel, (user, subband), what), self.lanes)
+                    # A zero vector gives the -10 dB of a clear flag, whatever the SRAM holds
+                    if written[user]:
+                        what = f"group {group}: channel of user {user} on subband {subband}"
+                        vector = self.read(self.channel, (user, subband), what)
+                    else:
+                        vector = [(0, 0)] * ELEMENTS
+                    operands[tile, sub, "h", layer] = chunks(vector, self.lanes)
                 for product in range(count):
                     what = f"group {group}: precoder {product} of bank {bank} on subband {subband}"
                     operands[tile, sub, "w", product] = chunks(self.read(self.precoder, (bank, product, subband), what), self.lanes)

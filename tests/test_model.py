@@ -186,9 +186,9 @@ def test_discard_through_first_tlast_after_reset():
     assert model.run(body[-1:] + body) == reference
     assert model.run(body[-1:]) == []
 
-    # Without the NOP the first CHANNEL is lost, so its user is never written
-    with pytest.raises(ValueError, match="user 3"):
-        model.run(body)
+    # Without the NOP the first CHANNEL is lost, so the layer of its user reports -10 dB
+    lost = [model.decode_result(data) for data, _ in model.run(body)]
+    assert [result.sinr for result in lost if result.user == 3] == [model.SINR_MIN] * 16
 
 
 def test_early_tlast_and_overlong_packets():
@@ -213,10 +213,10 @@ def test_early_tlast_and_overlong_packets():
     assert predictor.results == []
 
 
-def test_unwritten_memory_is_refused():
-    beats = model.nop_packet() + small_stream()[65:]
-    with pytest.raises(ValueError):
-        model.run(beats)
+def test_unwritten_precoder_is_refused():
+    body = small_stream()
+    with pytest.raises(ValueError, match="precoder 0"):
+        model.run(model.nop_packet() + body[:195] + body[388:])
 
 
 # Result stream
@@ -241,6 +241,274 @@ def test_results_follow_stream_order():
     rng = gen_cases.Random(11)
     later = model.precoder_packet(6, gen_cases.random_precoders(rng, 3)) + model.config_packet([0] * 16)
     assert model.run(model.nop_packet() + body + later)[:48] == reference
+
+
+# Channel flags
+STREAM_LAYERS = [(3, 2, 0), (9, 3, 100), (12, 4, 200)]
+
+
+def channel(user, seed, payload=64):
+    """CHANNEL of a random vector with tlast after `payload` beats, and the vector."""
+    vectors = gen_cases.random_channel(gen_cases.Random(seed))
+    return gen_cases.relast(model.channel_packet(user, vectors), payload + 1), vectors
+
+
+def feed(predictor, beats):
+    for data, last in beats:
+        predictor.feed(data, last)
+    return predictor
+
+
+def layer_values(results, group, layer):
+    return [result.sinr for result in map(model.decode_result, (data for data, _ in results))
+            if result.group == group and result.layer == layer]
+
+
+def computed_values(vectors, precoders, layer, snr_db, offset):
+    """The layer's SINR on subbands 0 to 15, worked out from the vectors without the predictor."""
+    values = []
+    for subband in range(model.SUBBANDS):
+        h = vectors[subband]
+        powers = [model.product_power(h, precoder[subband]) for precoder in precoders]
+        leakage = sum(powers) - powers[layer]
+        values.append(model.sinr(powers[layer], leakage, model.product_power(h, h), snr_db, offset))
+    return values
+
+
+def stream_precoders():
+    """The precoders of small_stream(), in the order of its PRECODER packet."""
+    rng = gen_cases.Random(7)
+    for _ in range(3):
+        gen_cases.random_channel(rng)
+    return gen_cases.random_precoders(rng, 3)
+
+
+def subband_order(values):
+    """Values in subband order put into the result order of one layer, even subbands first."""
+    return values[0::2] + values[1::2]
+
+
+@pytest.mark.parametrize("payload, written", [(0, None), (1, None), (37, None), (63, None), (64, True), (66, True)])
+def test_channel_flag_rules(payload, written):
+    # Fewer than 64 payload beats keep the flag (None), 64 or more set it
+    for before in (False, True):
+        predictor = feed(model.Predictor(), model.nop_packet())
+        if before:
+            feed(predictor, channel(5, 1)[0])
+        feed(predictor, channel(5, 2, payload)[0])
+        expected = before if written is None else written
+        assert predictor.channel_written == [user == 5 and expected for user in range(model.USERS)]
+
+
+def test_flags_after_reset():
+    assert model.Predictor().channel_written == [False] * model.USERS
+
+    # Reset clears the flags but not the SRAMs
+    body = small_stream()
+    before = feed(model.Predictor(), model.nop_packet() + body[:195])
+    after = model.Predictor()
+    after.channel = before.channel
+    results = feed(after, model.nop_packet() + body[195:]).results
+    assert after.channel_written == [False] * model.USERS
+    assert all(model.decode_result(data).sinr == model.SINR_MIN for data, _ in results)
+
+
+def test_clear_flag_changes_its_layer_alone():
+    # No CHANNEL 9 before the group, so layer 1 reports -10 dB with its fields intact
+    body = small_stream()
+    reference = model.run(model.nop_packet() + body)
+    results = model.run(model.nop_packet() + body[:65] + body[130:])
+    assert [last for _, last in results] == [last for _, last in reference]
+    for (data, _), (expected, _) in zip(results, reference):
+        result = model.decode_result(data)
+        if result.layer == 1:
+            assert result == model.decode_result(expected)._replace(sinr=model.SINR_MIN)
+        else:
+            assert data == expected
+    assert set(layer_values(reference, 0x5A, 1)) != {model.SINR_MIN}
+
+
+def test_complete_channel_before_group():
+    precoders = stream_precoders()
+    results = model.run(model.nop_packet() + small_stream())
+    vectors = gen_cases.random_channel(gen_cases.Random(7))
+    expected = computed_values(vectors, precoders, 0, model.SNR_DB_RESET[2], 0)
+    assert layer_values(results, 0x5A, 0) == subband_order(expected)
+
+
+@pytest.mark.parametrize("payload", [0, 20, 64])
+def test_group_then_channel(payload):
+    # The group keeps the vector and flag it saw, whatever CHANNEL 3 follows it
+    body = small_stream()
+    for prefix in (body, body[65:]):
+        reference = model.run(model.nop_packet() + prefix)
+        assert model.run(model.nop_packet() + prefix + channel(3, 4, payload)[0]) == reference
+
+
+def test_cut_channel_then_group():
+    # After a complete CHANNEL 3 the layer takes the mix: subbands 0 to 4 from
+    # the cut packet's 20 beats, the rest from the complete one
+    body = small_stream()
+    cut, new = channel(3, 4, 20)
+    old = gen_cases.random_channel(gen_cases.Random(7))
+    mixed = new[:5] + old[5:]
+    results = model.run(model.nop_packet() + body[:195] + cut + body[195:])
+    expected = computed_values(mixed, stream_precoders(), 0, model.SNR_DB_RESET[2], 0)
+    assert layer_values(results, 0x5A, 0) == subband_order(expected)
+    assert layer_values(results, 0x5A, 1) == layer_values(model.run(model.nop_packet() + body), 0x5A, 1)
+
+    # As the first CHANNEL 3 since reset, the cut leaves the flag clear
+    results = model.run(model.nop_packet() + body[65:195] + cut + body[195:])
+    assert layer_values(results, 0x5A, 0) == [model.SINR_MIN] * 16
+
+
+def test_cut_keeps_release_values():
+    # A Predictor that ignores its flags computes as release 1.1 did. Each
+    # layer with a set flag must give the same value in every case.
+    # Users with unwritten words read zeros, and their layers are all in FLAG_CLEAR_LAYERS
+    class Unflagged(model.Predictor):
+        def run_group(self, head, group, count, written):
+            whole = [all(None not in self.channel.get((user, subband), [None]) for subband in range(model.SUBBANDS))
+                     for user in range(model.USERS)]
+            super().run_group(head, group, count, whole)
+
+    for name, maker in gen_cases.FLAG_CASES.items():
+        beats = maker()
+        clear = FLAG_CLEAR_LAYERS[name]
+        flagged = model.run(beats)
+        unflagged = feed(Unflagged(), beats).results
+        flagged_set = [data for data, _ in flagged if layer_key(data) not in clear]
+        unflagged_set = [data for data, _ in unflagged if layer_key(data) not in clear]
+        assert flagged_set == unflagged_set, name
+
+
+def test_cut_complete_then_group():
+    body = small_stream()
+    cut, _ = channel(3, 4, 50)
+    complete, vectors = channel(3, 5)
+    results = model.run(model.nop_packet() + body[:195] + cut + complete + body[195:])
+    expected = computed_values(vectors, stream_precoders(), 0, model.SNR_DB_RESET[2], 0)
+    assert layer_values(results, 0x5A, 0) == subband_order(expected)
+
+
+@pytest.mark.parametrize("finish", [True, False])
+def test_reset_during_channel(finish):
+    # The source either finishes the cut packet, which is discarded, or starts afresh with a NOP
+    body = small_stream()
+    cut, _ = channel(3, 4)
+    before = feed(model.Predictor(), model.nop_packet() + body[:195] + cut[:30])
+    after = model.Predictor()
+    after.channel = before.channel
+    resync = cut[30:] if finish else model.nop_packet()
+    results = feed(after, resync + body[65:]).results
+    assert layer_values(results, 0x5A, 0) == [model.SINR_MIN] * 16
+    assert set(layer_values(results, 0x5A, 1)) != {model.SINR_MIN}
+
+
+def test_channel_between_two_groups():
+    # The first group uses the old vector or no flag, the second the new vector
+    body = small_stream()
+    precoders = stream_precoders()
+    update, vectors = channel(3, 6)
+    second = model.group_packet(0x5C, STREAM_LAYERS)
+    expected = subband_order(computed_values(vectors, precoders, 0, model.SNR_DB_RESET[2], 0))
+    for prefix in (body, body[65:]):
+        alone = model.run(model.nop_packet() + prefix)
+        results = model.run(model.nop_packet() + prefix + update + second)
+        assert results[:48] == alone
+        assert layer_values(results, 0x5C, 0) == expected
+
+
+def test_flags_do_not_cover_precoders():
+    # A group of three layers on a bank written with two
+    body = small_stream()
+    rng = gen_cases.Random(9)
+    short = model.precoder_packet(0x5A, gen_cases.random_precoders(rng, 2))
+    with pytest.raises(ValueError, match="precoder 2"):
+        model.run(model.nop_packet() + body[:195] + short + body[388:])
+
+
+def test_second_precoder_keeps_other_layers():
+    # Eight precoders, then two on the same bank: layers 2 to 7 keep the words of the first packet
+    rng = gen_cases.Random(13)
+    eight = gen_cases.random_precoders(rng, 8)
+    two = gen_cases.random_precoders(rng, 2)
+    channels = model.nop_packet() + small_stream()[:195]
+    group = model.group_packet(4, STREAM_LAYERS + [(9, 5, 300)])
+    mixed = model.run(channels + model.precoder_packet(6, eight) + model.precoder_packet(2, two) + group)
+    assert mixed == model.run(channels + model.precoder_packet(4, two + eight[2:4]) + group)
+
+
+def test_same_user_on_two_layers():
+    body = small_stream()
+    group = model.group_packet(0x5A, [(3, 2, 0), (9, 3, 100), (3, 4, 200)])
+    written = model.run(model.nop_packet() + body[:388] + group)
+    unwritten = model.run(model.nop_packet() + body[65:388] + group)
+    assert layer_values(unwritten, 0x5A, 0) == layer_values(unwritten, 0x5A, 2) == [model.SINR_MIN] * 16
+    assert layer_values(unwritten, 0x5A, 1) == layer_values(written, 0x5A, 1)
+    vectors = gen_cases.random_channel(gen_cases.Random(7))
+    for layer, (_, cqi, offset) in ((0, (3, 2, 0)), (2, (3, 4, 200))):
+        expected = computed_values(vectors, stream_precoders(), layer, model.SNR_DB_RESET[cqi], offset)
+        assert layer_values(written, 0x5A, layer) == subband_order(expected)
+
+
+# Layers at -10 dB in the cases of the channel flags, as (group, layer)
+FLAG_CLEAR_LAYERS = {
+    "flags_prefill": set(),
+    "unwritten_user": {(0, 1), (0, 3), (0, 4), (1, 0), (2, 2)},
+    "cut_channel": {(1, 5), (1, 6)},
+    "complete_after_cut": {(1, 2)},
+    "reset_in_channel_s0": set(),
+    "reset_in_channel_s1": {(1, 0), (1, 2)},
+    "same_user_in_flight": {(0, 0), (0, 2)},
+    "back_to_back_s0": set(),
+    "back_to_back_s1": {(2, 0), (2, 2), (2, 4), (2, 6), (4, 0), (4, 2), (6, 0), (8, 0)},
+    "reset_at_channel_end_s0": {(0, 0)},
+    "reset_at_channel_end_s1": {(1, 1)},
+    "short_bank": {(4, 2)},
+}
+
+
+def layer_key(data):
+    result = model.decode_result(data)
+    return result.group, result.layer
+
+
+def test_flag_cases():
+    files = gen_cases.build(model.LANES)
+    names = list(gen_cases.FLAG_CASES)
+    assert all(f"{name}.{kind}.hex" in files for name in names for kind in ("in", "len", "out"))
+    assert sorted(FLAG_CLEAR_LAYERS) == sorted(names)
+
+    for name, maker in gen_cases.FLAG_CASES.items():
+        beats = maker()
+        assert beats[0] == (model.header(model.PACKET_NOP), 1), name
+        values = {}
+        for data, _ in model.run(beats):
+            result = model.decode_result(data)
+            values.setdefault((result.group, result.layer), []).append(result.sinr)
+        clear = {key for key, sinr in values.items() if set(sinr) == {model.SINR_MIN}}
+        assert clear == FLAG_CLEAR_LAYERS[name], name
+
+    # Cuts after 37, 63, 1, 45 and 63 beats, two header-only packets, one past the 64th beat and a complete CHANNEL 13
+    shapes = [((packet[0] >> 20) & 0xF, len(packet)) for packet in packets(gen_cases.case_cut_channel())
+              if packet[0] & 0xF == model.PACKET_CHANNEL]
+    assert shapes[4:] == [(1, 38), (4, 64), (12, 2), (10, 46), (11, 64), (7, 1), (12, 1), (3, 67), (13, 65)]
+
+    # The bench holds the result stream at four GROUP packets in a row with the CHANNEL 6 behind them
+    for beats in gen_cases.back_to_back_streams():
+        heads = [packet[0] for packet in packets(beats)]
+        runs = [index for index in range(len(heads) - 4) if heads[index + 4] & 0xF == model.PACKET_CHANNEL
+                and all(head & 0xF == model.PACKET_GROUP for head in heads[index:index + 4])]
+        assert len(runs) == 1 and (heads[runs[0] + 4] >> 20) & 0xF == 6
+
+    # and resets the block at the end of the complete CHANNEL that ends the first reset stream
+    last = packets(gen_cases.case_reset_at_channel_end_s0())[-1]
+    assert (last[0] & 0xF, (last[0] >> 20) & 0xF, len(last)) == (model.PACKET_CHANNEL, 9, 65)
+    # and which is the stream's only complete CHANNEL 9
+    complete = [packet for packet in packets(gen_cases.case_reset_at_channel_end_s0())
+                if packet[0] & 0xF == model.PACKET_CHANNEL and (packet[0] >> 20) & 0xF == 9 and len(packet) >= 65]
+    assert complete == [last]
 
 
 # Generated vectors
