@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: power-groups hold-tables hold-cells hold-cells-bad spare-lists spare-list-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: power-groups hold-tables hold-cells hold-cells-bad spare-lists spare-list-bad flag-reset-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR ?= build/checks
 # Build folder of each level's layout, which BUILD_DIR_<level> can move
@@ -326,3 +326,23 @@ spare-list-bad: scripts/spare_list.py tests/cases/spare_partly_tied.def
 	  echo "the spare list passed a partly tied spare"; exit 1; \
 	fi
 	grep "^FAIL  spare_bad_0_NAND2x1_0: inputs B still tied" $(CHECKS_DIR)/spare_partly_tied.txt
+
+# test=reset_at_channel_end must pass on the RTL and fail on a copy whose
+# channel flags reset never clears. The simulator exits 0 either way, so
+# the verdict is read from the last line of each log.
+FLAG_FAULT_DIR := $(CHECKS_DIR)/flag_reset_fault
+flag_bench = command=$$(echo "$$CHECK_SIM_RTL" | sed -e 's|{filelist}|$(1)|' -e 's|{top}|sinr_top_flags_tb|'); \
+	$$command +test=reset_at_channel_end > $(2) 2>&1 || true
+
+flag-reset-bad: tests/cases/flag_reset_fault.patch tb/sinr_top_flags_tb.sv tb/sinr_top_tb.f
+	rm -rf $(FLAG_FAULT_DIR)
+	mkdir -p $(FLAG_FAULT_DIR)
+	cp -r rtl $(FLAG_FAULT_DIR)/
+	patch -p1 -s -d $(FLAG_FAULT_DIR) < tests/cases/flag_reset_fault.patch
+	sed 's|^tb/sinr_top_tb.sv|tb/sinr_top_flags_tb.sv|' tb/sinr_top_tb.f > $(FLAG_FAULT_DIR)/clean.f
+	sed 's|^rtl/|$(FLAG_FAULT_DIR)/rtl/|' $(FLAG_FAULT_DIR)/clean.f > $(FLAG_FAULT_DIR)/fault.f
+	$(call flag_bench,$(FLAG_FAULT_DIR)/clean.f,$(FLAG_FAULT_DIR)/clean.log)
+	tail -1 $(FLAG_FAULT_DIR)/clean.log | grep -q "^BENCH PASS" || { tail -5 $(FLAG_FAULT_DIR)/clean.log; exit 1; }
+	$(call flag_bench,$(FLAG_FAULT_DIR)/fault.f,$(FLAG_FAULT_DIR)/fault.log)
+	grep -m 3 "BENCH FAIL cycle .* result beat .* expected" $(FLAG_FAULT_DIR)/fault.log
+	tail -1 $(FLAG_FAULT_DIR)/fault.log | grep -q "^BENCH FAIL"
