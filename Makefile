@@ -185,8 +185,8 @@ signoff: build/sinr_tile/final.gds build/sinr_tile/views/done build/sinr_top/fin
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) $(FINAL_CHECKS) check-slack checks check-reset-x-netlist clock-report check-floorplan hold-cells equiv \
-	  || status=1; \
+	$(MAKE) $(FINAL_CHECKS) check-slack checks check-reset-x-netlist clock-report check-floorplan check-spares \
+	  hold-cells equiv || status=1; \
 	exit $$status
 
 # The three worst setup paths at SS and hold paths at FF of each level's whole sign-off run
@@ -206,12 +206,12 @@ ci:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
-	$(MAKE) flag-reset-bad spare-list-bad
+	$(MAKE) flag-reset-bad spare-list-bad spare-clusters-bad
 	$(MAKE) tile top
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds
 	$(MAKE) $(FINAL_CHECKS) check-slack checks clock-report clock-report-bad loop-report-bad equiv equiv-bad \
-	  check-port-registers-bad check-clock-gating-bad check-port-slack-bad hold-cells hold-cells-bad
+	  check-port-registers-bad check-clock-gating-bad check-port-slack-bad hold-cells hold-cells-bad check-spares
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -178,3 +178,44 @@ changed and the ECO top rebuilt and signed off again (C10b).
 The rerouting trace (``make eco1-route-changes``) shows wiring changed on
 V1 and M2 to M7; M1 and the base layers are unchanged, as sign-off's frozen
 check confirms.
+
+Clusters beside their units
+---------------------------
+
+Finding 55 of the design review noted that nothing checked that each feeder
+has a spare cluster beside it. ``scripts/spare_list.py`` now reads the
+level's spare plan and takes each unit of each planned region (the instance
+below the level, such as ``u_feeder3``). A unit has a cluster beside it when
+the centre of one of its region's clusters lies within the plan's reach,
+100 um in x and y together, of the centre of the unit's cells. The list
+also fails when a region has fewer or more clusters than the plan gives.
+``make spare-clusters-bad`` shows the failure on a small top whose feeder
+clusters sit by seven feeders, two of them by feeder 5.
+
+Run on the layouts of release 1.4, every unit passes (``make spare-lists``,
+tile R20, spare top R21):
+
+.. code-block:: text
+
+   sinr_top u_ingest_router: cluster ingest 3 at 82.8 um
+   sinr_top u_feeder0: cluster feeder 0 at 51.0 um
+   sinr_top u_feeder2: cluster feeder 6 at 30.5 um
+   sinr_top u_feeder3: cluster feeder 6 at 32.0 um
+   sinr_top u_feeder6: cluster feeder 5 at 40.8 um
+   sinr_top u_feeder7: cluster feeder 5 at 14.8 um
+
+============= ========================= ====================== =============
+Level         Units                     Largest distance (um)  Unit
+============= ========================= ====================== =============
+sinr_top      5 regions and 8 feeders   82.8                   ingest router
+sinr_top      8 feeders                 51.0                   ``u_feeder0``
+sinr_tile     6 units of 3 regions      19.5                   ``u_results``
+============= ========================= ====================== =============
+
+The seeding in x order still shows. Feeders 2 and 3 share cluster 6 as
+their nearest, and feeders 6 and 7 share cluster 5. Cluster 4 is within
+52.6 um of feeder 6, but cluster 7 sits at (485.9, 134.8) um, 160.4 um from
+the nearest feeder's centre, out of reach of every feeder. The check passes
+this, because each feeder has a cluster within reach. It measures from a
+unit's centre, so it says nothing of the far cells of a wide unit: the
+ingest router's cells spread over most of the south band.

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: power-groups hold-tables hold-cells hold-cells-bad spare-lists spare-list-bad flag-reset-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: power-groups hold-tables hold-cells hold-cells-bad spare-lists spare-list-bad check-spares spare-clusters-bad flag-reset-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR ?= build/checks
 # Build folder of each level's layout, which BUILD_DIR_<level> can move
@@ -308,15 +308,27 @@ power-groups: scripts/power_groups.py
 	  --report $(SIGNOFF_OUT)/sinr_top/report.json --tile-report $(SIGNOFF_OUT)/sinr_tile/report.json \
 	  --run "$(POWER_RUN)"
 
+# Spare list of a level against its plan: level, DEF, layout run, output,
+# and a plan other than the level's own
+spare_list = python3 scripts/spare_list.py --def $(2) --lef $(CELL_LEFS) --level $(1) \
+	--plan $(or $(5),flow/$(1)/spares.tcl) --run "$(3)" --out $(4)
+
 # Spare lists of both routed levels into the run records. Each names the
 # layout run that made its DEF.
 SPARE_RUN_sinr_tile ?= $(HANDOFF_RUN_sinr_tile)
 SPARE_RUN_sinr_top ?= $(HANDOFF_RUN_sinr_top)
 spare-lists: scripts/spare_list.py
-	python3 scripts/spare_list.py --def build/sinr_tile/final.def --lef $(CELL_LEFS) --level sinr_tile \
-	  --run $(SPARE_RUN_sinr_tile) --out runs/spares_sinr_tile.rst
-	python3 scripts/spare_list.py --def build/sinr_top/final.def --lef $(CELL_LEFS) --level sinr_top \
-	  --run $(SPARE_RUN_sinr_top) --out runs/spares_sinr_top.rst
+	$(call spare_list,sinr_tile,build/sinr_tile/final.def,$(SPARE_RUN_sinr_tile),runs/spares_sinr_tile.rst)
+	$(call spare_list,sinr_top,build/sinr_top/final.def,$(SPARE_RUN_sinr_top),runs/spares_sinr_top.rst)
+
+# The same lists of the stage that the checks read, 6_spares or later, into the checks folder
+check-spares: scripts/spare_list.py
+	mkdir -p $(CHECKS_DIR)/spares
+	status=0; \
+	$(foreach level,$(LEVELS),\
+	  $(call spare_list,$(level),$(call level_build,$(level))/$(CHECK_STAGE).def,$(CHECK_STAGE),$(CHECKS_DIR)/spares/$(level).rst) \
+	  || status=1; ) \
+	exit $$status
 
 # The list must refuse a spare whose inputs are only partly taken off its tie
 spare-list-bad: scripts/spare_list.py tests/cases/spare_partly_tied.def
@@ -326,6 +338,19 @@ spare-list-bad: scripts/spare_list.py tests/cases/spare_partly_tied.def
 	  echo "the spare list passed a partly tied spare"; exit 1; \
 	fi
 	grep "^FAIL  spare_bad_0_NAND2x1_0: inputs B still tied" $(CHECKS_DIR)/spare_partly_tied.txt
+
+# A top whose feeder clusters all sit by seven feeders, two in feeder 5, must
+# fail on feeder 6 alone
+spare-clusters-bad: scripts/spare_list.py tests/cases/spare_feeder_without_cluster.def flow/sinr_top/spares.tcl
+	mkdir -p $(CHECKS_DIR)
+	if $(call spare_list,bad,tests/cases/spare_feeder_without_cluster.def,none,\
+	    $(CHECKS_DIR)/spare_feeder_without_cluster.rst,flow/sinr_top/spares.tcl) \
+	    > $(CHECKS_DIR)/spare_feeder_without_cluster.txt; then \
+	  echo "the spare list passed a feeder without a cluster"; exit 1; \
+	fi
+	grep "^FAIL" $(CHECKS_DIR)/spare_feeder_without_cluster.txt
+	test "$$(grep -c "^FAIL" $(CHECKS_DIR)/spare_feeder_without_cluster.txt)" -eq 1
+	grep -q "^FAIL  u_feeder6 has no feeder cluster within 100 um" $(CHECKS_DIR)/spare_feeder_without_cluster.txt
 
 # test=reset_at_channel_end must pass on the RTL and fail on a copy whose
 # channel flags reset never clears. The simulator exits 0 either way, so

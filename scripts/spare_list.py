@@ -2,6 +2,7 @@
 """Spare cells of a routed level, by type and region, from its DEF."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -37,6 +38,83 @@ def read_lefs(paths):
                     elif words[1] == name:
                         name = None
     return masters
+
+
+def tcl_words(text):
+    """Words of a Tcl command, with braces stripped one level and line continuations joined."""
+    words = []
+    position = 0
+    text = text.replace("\\\n", " ")
+    while position < len(text):
+        if text[position].isspace():
+            position += 1
+        elif text[position] == "{":
+            depth = 0
+            for end in range(position, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            words.append(text[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[position:end])
+            position = end
+    return words
+
+
+def read_plan(path):
+    """Regions of a level's spare plan as (region, cell patterns, clusters)."""
+    text = open(path).read()
+    match = re.search(r"^set spare_regions \[list(.*?)\]\s*$", text, re.M | re.S)
+    if not match:
+        sys.exit("spare_list: no spare_regions in %s" % path)
+    words = tcl_words(match.group(1))
+    if len(words) % 4:
+        sys.exit("spare_list: %s gives spare_regions in groups other than four" % path)
+    return [(words[index], words[index + 1].split(), int(words[index + 2])) for index in range(0, len(words), 4)]
+
+
+def clusters_beside(plan, components, masters, reach):
+    """Each unit of each planned region (the instance below the level, such as
+    u_feeder3) with the nearest of its region's clusters, centre to centre in
+    x and y together. Returns rows and problems."""
+    def centre(master, x, y):
+        width, height = masters.get(master, {"size": (0.0, 0.0)})["size"]
+        return x + width / 2, y + height / 2
+
+    places = defaultdict(list)
+    for name, (master, x, y) in components.items():
+        match = SPARE.match(name)
+        if match and x is not None:
+            places[match.group(1), int(match.group(2))].append(centre(master, x, y))
+    rows = []
+    problems = []
+    for region, patterns, count in plan:
+        centres = {cluster: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                   for (name, cluster), points in places.items() if name == region}
+        if len(centres) != count:
+            problems.append("region %s has %d clusters, the plan gives %d" % (region, len(centres), count))
+        units = defaultdict(list)
+        for name, (master, x, y) in components.items():
+            if x is not None and not name.startswith("spare_") and \
+                    any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns):
+                units[name.split(".")[0]].append(centre(master, x, y))
+        if not units:
+            problems.append("region %s: no cell matches %s" % (region, " ".join(patterns)))
+        for unit, points in sorted(units.items()):
+            unit_x = sum(x for x, _ in points) / len(points)
+            unit_y = sum(y for _, y in points) / len(points)
+            distance, cluster = min(((abs(x - unit_x) + abs(y - unit_y), cluster) for cluster, (x, y) in centres.items()),
+                                    default=(None, None))
+            rows.append((unit, region, len(points), cluster, distance))
+            if distance is None or distance > reach:
+                nearest = "no cluster" if distance is None else "the nearest cluster, %s %d, is %.1f um away" % (
+                    region, cluster, distance)
+                problems.append("%s has no %s cluster within %.0f um: %s" % (unit, region, reach, nearest))
+    return rows, problems
 
 
 def read_def(path):
@@ -80,7 +158,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--run", required=True, help="layout run that made the DEF")
-    parser.add_argument("--eco-log", help="log of a metal-only change, for the uses and distances")
+    parser.add_argument("--plan", help="the level's spare plan; each unit of its regions must have a cluster beside it")
+    parser.add_argument("--reach", type=float, default=100.0,
+                        help="largest distance in x and y together from a unit's centre to a cluster's, um")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cluster-span", type=float, default=40.0,
                         help="largest width plus height of a cluster's places, um")
@@ -92,14 +172,6 @@ def main():
              if entry[0] in masters and not entry[0].startswith(("FILLER", "TAPCELL", "DECAP"))]
     if not logic:
         sys.exit("spare_list: no cells in %s" % args.def_path)
-
-    uses = {}
-    if args.eco_log:
-        with open(args.eco_log) as log:
-            for line in log:
-                if line.startswith("eco1 spare: "):
-                    name, _, use, distance = line.split()[2:6]
-                    uses[name] = (use, distance)
 
     spares = []
     problems = []
@@ -122,8 +194,6 @@ def main():
             problems.append("%s: inputs %s still tied" % (name, ", ".join(sorted(on_tie))))
         if x is None:
             problems.append("%s is not placed" % name)
-        if state == "used" and args.eco_log and name not in uses:
-            problems.append("%s is used but the change's log does not list it" % name)
         spares.append((name, master, x, y, region, cluster, state))
     # A cluster must stay compact, or its spares no longer serve one place
     extents = {}
@@ -136,9 +206,6 @@ def main():
     if widest[0] > args.cluster_span:
         problems.append("cluster %s %d spans %.1f um, more than %.1f um" % (widest[1][0], widest[1][1], widest[0],
                                                                              args.cluster_span))
-    for name in uses:
-        if name not in components:
-            problems.append("the change's log lists %s, which the DEF lacks" % name)
     ties = [name for name, entry in components.items() if name.startswith("spare_") and entry[0].startswith("TIE")]
     if not spares:
         problems.append("no spare cell in %s" % args.def_path)
@@ -167,8 +234,6 @@ def main():
     used = len([spare for spare in spares if spare[6] == "used"])
     lines.append("%d clusters; the widest spans %.1f um in x and y together (cluster %s %s)." % (
         len(extents), widest[0], *(widest[1] or ("none", ""))))
-    if args.eco_log:
-        lines.append("%d spares are used by the change, %d are free." % (used, len(spares) - used))
     lines.append("")
 
     header = ["Type"] + regions + ["All", "Free"]
@@ -181,24 +246,30 @@ def main():
             row.append("%d" % total if free == total else "%d/%d" % (free, total))
         rows.append(row + ["%d" % by_type[master], "%d" % free_by_type[master]])
     lines += table(header, rows)
-    if args.eco_log:
-        lines.append("Where a region's count reads free/all, the change used the difference.")
+
+    beside = []
+    if args.plan:
+        beside, beside_problems = clusters_beside(read_plan(args.plan), components, masters, args.reach)
+        problems += beside_problems
+        lines += ["Clusters beside the plan's units", "--------------------------------", ""]
+        lines.append("Distance from the centre of each unit's cells to the centre of the nearest cluster of its "
+                     "region, in x and y together; the plan's reach is %.0f um." % args.reach)
         lines.append("")
+        rows = [[unit, region, "%d" % cells, "" if cluster is None else "%d" % cluster,
+                 "" if distance is None else "%.1f" % distance] for unit, region, cells, cluster, distance in beside]
+        lines += table(["Unit", "Region", "Cells", "Cluster", "Distance (um)"], rows)
 
     lines += ["List", "----", ""]
     header = ["Name", "Type", "x (um)", "y (um)", "Region", "State"]
-    if args.eco_log:
-        header += ["Use", "Distance (um)"]
-    rows = []
-    for name, master, x, y, region, cluster, state in spares:
-        row = [name, master.replace("_ASAP7_75t_L", ""), "%.3f" % x, "%.3f" % y, region, state]
-        if args.eco_log:
-            row += list(uses.get(name, ("", "")))
-        rows.append(row)
+    rows = [[name, master.replace("_ASAP7_75t_L", ""), "%.3f" % x, "%.3f" % y, region, state]
+            for name, master, x, y, region, cluster, state in spares]
     lines += table(header, rows)
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
+    for unit, region, cells, cluster, distance in beside:
+        if distance is not None:
+            print("%s %s: cluster %s %d at %.1f um" % (args.level, unit, region, cluster, distance))
     for problem in problems:
         print("FAIL  %s" % problem)
     print("%s: %d spares (%d used), %d ties, %.2f%% of cells, %.2f%% of cell area, widest cluster %.1f um" % (
