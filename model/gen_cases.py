@@ -458,6 +458,11 @@ def flag_layers(rng, users):
     return [(user, rng.between(8, 15), rng.between(0, 512)) for user in users]
 
 
+def stream_pair(streams):
+    """Makers of the two streams that the bench sends with a reset between them."""
+    return (lambda: streams()[0]), (lambda: streams()[1])
+
+
 def prefill_channels():
     # User 15 is never written, so its SRAM words stay undefined
     rng = Random(301)
@@ -561,12 +566,7 @@ def reset_in_channel_streams():
     return first.beats, second.beats
 
 
-def case_reset_in_channel_s0():
-    return reset_in_channel_streams()[0]
-
-
-def case_reset_in_channel_s1():
-    return reset_in_channel_streams()[1]
+case_reset_in_channel_s0, case_reset_in_channel_s1 = stream_pair(reset_in_channel_streams)
 
 
 def case_same_user_in_flight():
@@ -634,12 +634,7 @@ def back_to_back_streams():
     return first.beats, second.beats
 
 
-def case_back_to_back_s0():
-    return back_to_back_streams()[0]
-
-
-def case_back_to_back_s1():
-    return back_to_back_streams()[1]
+case_back_to_back_s0, case_back_to_back_s1 = stream_pair(back_to_back_streams)
 
 
 def reset_at_channel_end_streams():
@@ -663,12 +658,7 @@ def reset_at_channel_end_streams():
     return first.beats, second.beats
 
 
-def case_reset_at_channel_end_s0():
-    return reset_at_channel_end_streams()[0]
-
-
-def case_reset_at_channel_end_s1():
-    return reset_at_channel_end_streams()[1]
+case_reset_at_channel_end_s0, case_reset_at_channel_end_s1 = stream_pair(reset_at_channel_end_streams)
 
 
 def case_short_bank():

@@ -71,68 +71,68 @@ module sinr_top_flags_tb;
   logic [67:0] out_beats1 [MAX_OUT_BEATS];
   logic [31:0] length_words [2];
   logic [31:0] lanes_words [1];
-  int unsigned in_length [2];
-  int unsigned out_length [2];
-  string case_name [2];
+  int unsigned in_length [2] = '{1, 1};
+  int unsigned out_length [2] = '{1, 1};
+  string case_name [2] = '{"none", "none"};
 
   // Bench state
-  int unsigned errors;
-  int unsigned reported;
-  longint unsigned cycle;
+  int unsigned errors = 0;
+  int unsigned reported = 0;
+  longint unsigned cycle = 0;
   string test_name;
-  bit checks_on;
-  bit finish_request;
-  bit finished;
+  bit checks_on = 1'b0;
+  bit finish_request = 1'b0;
+  bit finished = 1'b0;
 
   // Reset sequencing
-  bit reset_request;
-  int unsigned reset_low_cycles;
-  int unsigned resets_done;
-  int unsigned effect_cycles;
-  int unsigned open_cycles;
-  bit cut_armed;
-  int unsigned cut_index;
-  int unsigned post_slot;
-  bit post_finish_packet;
-  bit cut_on_accept;
-  bit late_armed;
-  int unsigned late_wait;
-  int unsigned fresh_starts;
+  bit reset_request = 1'b0;
+  int unsigned reset_low_cycles = 0;
+  int unsigned resets_done = 0;
+  int unsigned effect_cycles = RESET_MIN_CYCLES;
+  int unsigned open_cycles = '1;
+  bit cut_armed = 1'b0;
+  int unsigned cut_index = 0;
+  int unsigned post_slot = 0;
+  bit post_finish_packet = 1'b0;
+  bit cut_on_accept = 1'b0;
+  bit late_armed = 1'b0;
+  int unsigned late_wait = 0;
+  int unsigned fresh_starts = 0;
 
   // Ingest source
-  int unsigned in_slot;
-  int unsigned in_index;
-  int unsigned in_total;
-  bit in_active;
-  bit ingest_ready_seen;
-  bit at_header;
-  bit finish_packet;
-  longint unsigned last_accept_cycle;
-  int unsigned beats_accepted;
-  logic [3:0] packet_type;
-  bit after_channel;
-  longint unsigned previous_beat_cycle;
-  bit pair_check_on;
-  int unsigned channel_group_pairs;
+  int unsigned in_slot = 0;
+  int unsigned in_index = 0;
+  int unsigned in_total = 0;
+  bit in_active = 1'b0;
+  bit ingest_ready_seen = 1'b0;
+  bit at_header = 1'b1;
+  bit finish_packet = 1'b0;
+  longint unsigned last_accept_cycle = 0;
+  int unsigned beats_accepted = 0;
+  logic [3:0] packet_type = PACKET_NOP;
+  bit after_channel = 1'b0;
+  longint unsigned previous_beat_cycle = 0;
+  bit pair_check_on = 1'b0;
+  int unsigned channel_group_pairs = 0;
 
   // Result sink
-  int unsigned out_slot;
-  int unsigned out_index;
-  int unsigned out_total;
-  bit out_armed;
-  bit hold_armed;
-  bit hold_on;
-  int unsigned hold_slot;
-  int unsigned hold_start;
-  int unsigned hold_stop;
-  int unsigned holds_done;
-  bit result_valid_seen;
-  bit result_quiet;
-  bit result_ready_seen;
-  logic [63:0] result_data_seen;
-  logic result_last_seen;
-  int unsigned beats_received;
-  longint unsigned progress_cycle;
+  int unsigned out_slot = 0;
+  int unsigned out_index = 0;
+  int unsigned out_total = 0;
+  bit out_armed = 1'b0;
+  bit hold_armed = 1'b0;
+  bit hold_on = 1'b0;
+  int unsigned hold_slot = 0;
+  int unsigned hold_start = 0;
+  int unsigned hold_stop = 0;
+  int unsigned holds_done = 0;
+  bit result_valid_seen = 1'b0;
+  bit result_quiet = 1'b0;
+  bit result_ready_seen = 1'b0;
+  logic [63:0] result_data_seen = '0;
+  logic result_last_seen = 1'b0;
+  int unsigned beats_received = 0;
+  longint unsigned progress_cycle = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -264,6 +264,26 @@ module sinr_top_flags_tb;
 
   task automatic wait_reset_done();
     while (reset_request || !rst_n) @(posedge clk);
+  endtask
+
+  // A slot's stream after the run's first reset, or after a reset of its own
+  task automatic stream_after_reset(input int unsigned slot, input bit first);
+    if (first) begin
+      first_stream(slot);
+    end
+    else begin
+      request_reset(slot);
+      wait_reset_done();
+    end
+  endtask
+
+  // After a cut reset in s0 its results must all be out, then s1 runs
+  task automatic finish_after_cut();
+    if (out_index != out_length[0]) begin
+      fail($sformatf("%0d of %0d result beats of %s before the reset", out_index, out_length[0], case_name[0]));
+    end
+    wait_reset_done();
+    wait_stream_done();
   endtask
 
   // Run end, requested by the main sequence and carried out by the cycle step
@@ -550,60 +570,6 @@ module sinr_top_flags_tb;
     logic [259:0] header;
     int unsigned lanes;
 
-    errors = 0;
-    reported = 0;
-    cycle = 0;
-    checks_on = 1'b0;
-    finish_request = 1'b0;
-    finished = 1'b0;
-    reset_request = 1'b0;
-    reset_low_cycles = 0;
-    resets_done = 0;
-    effect_cycles = RESET_MIN_CYCLES;
-    open_cycles = '1;
-    cut_armed = 1'b0;
-    cut_index = 0;
-    post_slot = 0;
-    post_finish_packet = 1'b0;
-    cut_on_accept = 1'b0;
-    late_armed = 1'b0;
-    late_wait = 0;
-    fresh_starts = 0;
-    in_slot = 0;
-    in_index = 0;
-    in_total = 0;
-    in_active = 1'b0;
-    ingest_ready_seen = 1'b0;
-    at_header = 1'b1;
-    finish_packet = 1'b0;
-    last_accept_cycle = 0;
-    beats_accepted = 0;
-    packet_type = PACKET_NOP;
-    after_channel = 1'b0;
-    previous_beat_cycle = 0;
-    pair_check_on = 1'b0;
-    channel_group_pairs = 0;
-    out_slot = 0;
-    out_index = 0;
-    out_total = 0;
-    out_armed = 1'b0;
-    hold_armed = 1'b0;
-    hold_on = 1'b0;
-    hold_slot = 0;
-    hold_start = 0;
-    hold_stop = 0;
-    holds_done = 0;
-    result_valid_seen = 1'b0;
-    result_quiet = 1'b0;
-    result_ready_seen = 1'b0;
-    result_data_seen = '0;
-    result_last_seen = 1'b0;
-    beats_received = 0;
-    progress_cycle = 0;
-    in_length = '{1, 1};
-    out_length = '{1, 1};
-    case_name = '{"none", "none"};
-
     rst_n = 1'b0;
     ingest_tvalid = 1'b0;
     ingest_tdata = '0;
@@ -638,8 +604,7 @@ module sinr_top_flags_tb;
         load_case(1, test_name);
         first_stream(0);
         wait_stream_done();
-        request_reset(1);
-        wait_reset_done();
+        stream_after_reset(1, 1'b0);
         wait_stream_done();
       end
 
@@ -660,24 +625,14 @@ module sinr_top_flags_tb;
           finish_run();
         end
         for (int finish = 1; finish >= 0; finish--) begin
-          if (finish == 1) begin
-            first_stream(0);
-          end
-          else begin
-            request_reset(0);
-            wait_reset_done();
-          end
+          stream_after_reset(0, finish == 1);
           post_slot = 1;
           post_finish_packet = (finish == 1);
           cut_index = middle;
           cut_armed = 1'b1;
           while (cut_armed) @(posedge clk);
           $display("reset in reset_in_channel_s0 at ingest beat %0d, result beat %0d", in_index, out_index);
-          if (out_index != out_length[0]) begin
-            fail($sformatf("%0d of %0d result beats of reset_in_channel_s0 before the reset", out_index, out_length[0]));
-          end
-          wait_reset_done();
-          wait_stream_done();
+          finish_after_cut();
         end
       end
 
@@ -697,13 +652,7 @@ module sinr_top_flags_tb;
             finish_run();
           end
           hold_armed = 1'b1;
-          if (slot == 0) begin
-            first_stream(0);
-          end
-          else begin
-            request_reset(1);
-            wait_reset_done();
-          end
+          stream_after_reset(slot, slot == 0);
           wait_stream_done();
           if (holds_done != slot + 1) begin
             fail($sformatf("result_tready was not held in %s", case_name[slot]));
@@ -729,41 +678,24 @@ module sinr_top_flags_tb;
         end
         cut_on_accept = 1'b1;
         for (int unsigned early = 4; early > 0; early--) begin
-          if (early == 4) begin
-            first_stream(0);
-          end
-          else begin
-            request_reset(0);
-            wait_reset_done();
-          end
+          stream_after_reset(0, early == 4);
           post_slot = 1;
           post_finish_packet = 1'b1;
           cut_index = in_length[0] - early;
           cut_armed = 1'b1;
           while (cut_armed) @(posedge clk);
           $display("reset in the cycle that accepts payload beat %0d of the last CHANNEL", 65 - early);
-          if (out_index != out_length[0]) begin
-            fail($sformatf("%0d of %0d result beats of reset_at_channel_end_s0 before the reset", out_index,
-                           out_length[0]));
-          end
-          wait_reset_done();
-          wait_stream_done();
+          finish_after_cut();
         end
         for (int unsigned late = 1; late <= 8; late++) begin
-          request_reset(0);
-          wait_reset_done();
+          stream_after_reset(0, 1'b0);
           post_slot = 1;
           post_finish_packet = 1'b1;
           late_wait = late - 1;
           late_armed = 1'b1;
           while (late_armed) @(posedge clk);
           $display("reset %0d cycles after the cycle that accepts payload beat 64 of the last CHANNEL", late);
-          if (out_index != out_length[0]) begin
-            fail($sformatf("%0d of %0d result beats of reset_at_channel_end_s0 before the reset", out_index,
-                           out_length[0]));
-          end
-          wait_reset_done();
-          wait_stream_done();
+          finish_after_cut();
         end
         if (fresh_starts != 11) begin
           fail($sformatf("the source started afresh after %0d resets, 11 expected", fresh_starts));
