@@ -555,8 +555,10 @@ run records and the sign-off report, not here.
    * - 50
      - A tie whose spares were all taken was left driving an empty net.
      - Medium
-     - The net is removed and the tie's output stays open.
-     - Sign-off's structure check on the ECO top.
+     - The net was removed at first, but sign-off's frozen check then
+       counted each such tie as a removed cell (24 in run C10). Since run
+       C10b the tie keeps its empty net.
+     - Sign-off's structure and frozen checks on the ECO top (C10b).
    * - 51
      - Equivalence with unused spare flops and with taken spares that keep
        spare names was not shown.
@@ -588,8 +590,11 @@ run records and the sign-off report, not here.
      - k-means is seeded in x order only, and nothing checks that each
        feeder has a cluster beside it.
      - Low
-     - Open. The clusters are listed with their places in the spare list.
-     - The spare list of the top.
+     - Fixed by a check. The spare list fails when a feeder, or any other
+       unit of a planned region, has no cluster of its region within 100 um
+       of its centre. Both levels of release 1.4 pass, though two pairs of
+       feeders share their nearest cluster (``runs/spares.rst``).
+     - ``make check-spares`` and ``make spare-clusters-bad``.
    * - 56
      - The clock power and tree cost of the spare flops were not measured.
      - Low

@@ -7,22 +7,25 @@ know about the block and provide to it. Port behaviour and packet formats
 are in the interface document, and the runs named here (R for layout, S for
 sign-off, C for a whole sign-off of a clean build) are in ``runs/runs.rst``.
 
-Release 1.4 hands off a top laid out afresh from the frozen RTL with spare
-cells (layout R21), with the channel flags of the interface document added
-in metal only (layout R22), and a tile laid out afresh with spare cells
-(R20). Ports, pin order, outline and abstract are those of release 1.1
-and 1.3 (the top's LEF gives the same pins). A layer whose user has no
-complete CHANNEL since reset reports -10.0 dB; every other stream gives
-release 1.1's results. Release 1.3 (layout R19-5) made the same change by
-adding cells; release 1.2 (R18-3) is superseded and must not be integrated.
+The channel flags of the interface document are part of the RTL, so
+release 1.5 lays out the top from that RTL in one piece, with its spare
+cells, on a new mask set. A layer whose user has no complete CHANNEL since
+reset reports -10.0 dB, and every other stream gives release 1.1's results.
+Ports, pin order, outline and abstract are those of release 1.1 (the top's
+LEF gives the same pins). Releases 1.3 and 1.4 carried the same flags as an
+engineering change, the last in metal only on the spare top (layouts R21
+and R22). Release 1.2 (R18-3) is superseded and must not be integrated.
+
+The figures in these notes come from release 1.4's handed-off top (layout
+R22), whose logic is that of the RTL, and its tile (R20), until the layout
+of release 1.5 is signed off and measured.
 
 Both levels carry spare cells for later metal-only fixes: 980 in the top
 and 176 in each tile instance, with their ties. Every spare with its place
 and region is listed in ``runs/spares_sinr_top.rst`` and
-``runs/spares_sinr_tile.rst``, and ``runs/spares_sinr_top_eco1.rst`` gives
-those that ECO 1 took, with their uses. A fix of the tile lands in all
-eight instances at once. Spare gates and ties are dont_touch in the
-databases; spare flops are scan flops on the chains.
+``runs/spares_sinr_tile.rst``. A fix of the tile lands in all eight
+instances at once. Spare gates and ties are dont_touch in the databases,
+and spare flops are scan flops on the chains.
 
 Views
 -----
@@ -33,7 +36,7 @@ file in ``MANIFEST`` with its size, checksum, make target, run and commit.
 ============================================  ==========================================
 File                                          Contents
 ============================================  ==========================================
-``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top (R22) and the tile (R20)
+``sinr_top.gds``, ``sinr_tile.gds``           Layout of the top and the tile
 ``sinr_top.lef``, ``sinr_tile.lef``           Abstracts
 ``sinr_top.v``, ``sinr_tile.v``               Routed netlists
 ``sinr_top.spef``, ``sinr_tile.spef``         Extracted parasitics
@@ -241,19 +244,15 @@ Estimates and partial checks
   in earlier releases. The other windows are unchecked.
 - Sign-off's rtl check leaves some compare points of the post-processor's
   scaling stage and of the tile's power unit to 20,000 random cycles
-  (C10, C10b). The project's own proofs of the tile, the spare top and the
-  ECO netlist against their RTL pass; the ECO's proof pairs the taken spare
-  flops with the RTL registers through the ECO stage's register map.
+  (C10, C10b). The project's own equivalence proofs of the tile and of
+  both release 1.4 tops against their RTL pass.
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
   black boxes at their LEF pins (C10, C10b).
 - One result that release 1.1 defined changes. After a CHANNEL cut short
   as the first for its user since reset, the subbands that the cut wrote
   whole read -10.0 dB (interface, section Channel flags). The change is
-  accepted as part of ECO 1's rule, whose purpose is that a layer without a
-  complete channel vector since reset reports the minimum, -10.0 dB.
+  accepted as part of the flag rule, whose purpose is that a layer without
+  a complete channel vector since reset reports the minimum, -10.0 dB.
   Software that relied on release 1.1's value there must send a complete
   CHANNEL first.
-- The ECO top gives away up to 1.0 ps of the spare top's port margins
-  (``ingest_tready`` setup +150.5 ps against +151.5); every port check
-  passes (C10b).

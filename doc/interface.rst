@@ -487,15 +487,14 @@ CHANNEL since reset. Every other stream gives release 1.1's results bit for
 bit, and the locked vectors of release 1.1 pass unchanged. The table lists
 each changed outcome with what release 1.1 said of it. Of the results,
 release 1.1 left all open but one, the subbands that a cut CHANNEL wrote
-whole. The scan chains, which the layout decides, change as they would with
-any new flops.
+whole. The scan chains, which the layout decides, change with every layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
 
    * - Stream between the last reset and the GROUP
-     - Release 1.3
+     - With the flags (release 1.3 on)
      - Release 1.1
    * - No CHANNEL u, or only CHANNEL u packets that end with their header
        (whatever came before the reset)
@@ -511,14 +510,14 @@ any new flops.
        which the cut wrote whole, were defined by the framing table: beats
        already accepted stay written (none for b = 1 to 3). These subbands
        are the one result that the flags change from a defined value. The
-       change is accepted as part of ECO 1's rule, whose purpose is that a
+       change is accepted as part of the flag rule, whose purpose is that a
        layer without a complete channel vector since reset reports the
        minimum, -10.0 dB. Keeping those subbands would also take a count of
        whole subbands for each user and a copy in each slot, about 320
        flops, beyond the change's budget of 500 cells.
    * - Scan chains (test mode)
-     - The flags' 67 flops lengthen five chains and change the polarity of
-       three (section Scan)
+     - Set by the layout, with the flags' 67 flops and the spare flops on
+       the chains (section Scan)
      - 16 chains of 2,190 flops, chain 6 of 2,181. Chains 1, 7 and 8
        inverted.
 
@@ -626,7 +625,7 @@ its flag still reads it. For layer l of group G, served to user u:
    * - CHANNEL u cut by ``ingest_tlast`` with no complete CHANNEL u since
        reset, then G
      - -10.0 dB on every subband. Release 1.1 defined the subbands that the
-       cut wrote whole, and the change is accepted as part of ECO 1's rule
+       cut wrote whole, and the change is accepted as part of the flag rule
        (section Outcomes changed from release 1.1).
    * - Cut CHANNEL u, complete CHANNEL u, then G
      - Computed from the complete vector.
@@ -744,12 +743,13 @@ top's flops and through chain k of tile t (k = 0, 1), and leaves at
 scan shift back to functional mode must be followed by a reset.
 
 The tile has two chains of 871 flops, 16 of them spare flops. Each of the
-top's 16 chains passes through one tile chain of 871. In the handed-off top
-(release 1.4, layout R22) the chains hold 2,201 to 2,257 flops, spare flops
-included, so a full load takes 2,257 cycles. Chains 2, 3, 5, 7, 10 and 15
-return the complement of what was shifted in, and the others return it
-unchanged. Release 1.3's chains 1, 4, 7 and 12 inverted; the layout decides
-which chains invert.
+top's 16 chains passes through one tile chain of 871. In release 1.4's
+handed-off top (layout R22), which has the logic of the mainline RTL, the
+chains hold 2,201 to 2,257 flops, spare flops included, so a full load takes
+2,257 cycles. Chains 2, 3, 5, 7, 10 and 15 return the complement of what was
+shifted in, and the others return it unchanged. Release 1.3's chains 1, 4, 7
+and 12 inverted. The layout decides the lengths and which chains invert, so
+release 1.5's layout gives its own.
 
 Tile ports
 ----------

@@ -1133,35 +1133,19 @@ Changes after the freeze:
   applies to a copy under ``build/``, so ``rtl/`` still builds release 1.1
   byte for byte.
 
-Engineering change 1
---------------------
+Channel flags
+-------------
 
-Release 1.4 makes the change in metal only, on a top laid out afresh with
-spare cells (section Spare cells). The script (``flow/sinr_top/eco1.tcl``)
-builds the same logic as in release 1.3, gate for gate and with the same
-types, but every gate and flop is a spare taken off its tie and wired in,
-every hold repair is a spare delay cell, and no cell is added, moved, sized
-or removed, fill included. The metal and via layers from V1 up change; M1
-and the base layers do not. The rest of this section tells how release 1.3
-made the change by adding cells, which release 1.4 keeps where it still
-applies: the registers, the lookup and the rules for clock leaves.
-
-Release 1.3 is release 1.1's routed top with the channel flags added by a
-script, which adds cells and rewires pins but
-moves, sizes or removes no released cell. Release 1.2 made the same kind of
-change with a flag that a cut CHANNEL also cleared. It is superseded, and
-release 1.3 is made afresh from release 1.1's routed top, not on top of
-release 1.2. The tile and its views are
-unchanged. The logic follows the patched RTL register for register, so
-each new flop carries the name that synthesis gives the patched RTL, and
-the ECO netlist is proved equal to that RTL.
-
-The flags change one result that release 1.1 defined. After a CHANNEL cut
-short as the first for its user since reset, the subbands that the cut wrote
-whole read -10.0 dB (interface document, section Outcomes changed from
-release 1.1). The change is accepted as part of ECO 1's rule, whose purpose
-is that a layer without a complete channel vector since reset reports the
-minimum, -10.0 dB.
+The packet decoder keeps one flag for each user, which says that a
+complete CHANNEL has been taken for that user since reset (interface
+document, section Channel flags). Each GROUP takes a copy of the flags into
+its descriptor slot, and the post-processor reports -10.0 dB for a layer
+whose user's flag is clear in that copy. The flags change one result that
+release 1.1 defined. After a CHANNEL cut short as the first for its user
+since reset, the subbands that the cut wrote whole read -10.0 dB
+(interface document, section Outcomes changed from release 1.1). This is
+accepted as part of the flag rule, whose purpose is that a layer without a
+complete channel vector since reset reports the minimum, -10.0 dB.
 
 .. list-table::
    :header-rows: 1
@@ -1174,7 +1158,7 @@ minimum, -10.0 dB.
      - 16
      - Set in CHANNEL_HIGH on beat 63 for the user in the decoder's
        ``user`` register, cleared only by the decoder's reset. On the
-       ungated clock, beside the decoder.
+       ungated clock.
    * - ``slot_written`` (each descriptor slot)
      - 48
      - Copy of the 16 flags, on the slot's gated clock, whose gate opens
@@ -1189,33 +1173,16 @@ minimum, -10.0 dB.
 
 Each entry's flag is registered because the lookup, a three-way slot
 select and a sixteen-way user select, did not fit beside the clamp in the
-output stage. In the first trial it was read there and missed setup by
-213 ps (``runs/eco1.rst``). The slot's copy does not change while the group is
-in flight, and an event store entry is written at least 21 cycles before its
-value reaches stage 21, so the registered flag is always the one that the
-output stage needs.
+output stage. In the change's first layout (R18-1) it was read there and
+missed setup at SS by 213 ps (``runs/eco1.rst``). The slot's copy does not change
+while the group is in flight, and an event store entry is written at least
+21 cycles before its value reaches stage 21, so the registered flag is
+always the one that the output stage needs.
 
-The script finds every released object by name or by its connections: the
-decoder's ``state``, ``user`` and ``beat_count`` registers, the decoder's
-reset leaf, the slots' registers and their clock gates, the event store and
-the zero-signal register at stage 22. The decoder's registers and the
-event store's fields are read through inverters placed at the registers, so
-each released output gains one short load. New gates go into the nearest
-free sites, taking the place of fillers. Each new flop takes the clock leaf
-and the scan enable of a released scan flop on the right clock (the
-ungated clock, or the slot's gate) and follows that flop in its scan
-chain, with at most four new flops on one leaf: sixteen on one leaf delayed
-the slot registers' clock and cost a released path 11 ps (release 1.2's
-trials, in the run record of ECO 1). The neighbour is chosen among the 60
-nearest so that the new flop finds a site within 8 um that no released
-signal wire on M1, V1 or M2 crosses, because the scan flop has pins and
-blockages on M2 and the router moves the released wires off it. A leaf
-takes new flops only if every sink on it holds by 8 ps or more at FF, so
-that the extra load cannot pull a released register under the routed
-repair's margin. The router then routes the nets that changed, and the
-routed repair runs last, with the released top's hold margin (4.3 ps) and a
-setup margin of 60 ps, so that the new paths stay above the released top's
-worst path, since the script may not size released cells.
+Releases 1.2 to 1.4 carried the flags as an engineering change on routed
+tops, the last in metal only on the spare top (release 1.4, layout R22).
+How each was made is kept in the run records (``runs/eco1.rst`` and
+``runs/spares.rst``).
 
 Spare cells
 -----------
@@ -1352,15 +1319,15 @@ three by the accumulators and layer sums, three by the lane products and
 two by the operand, result and power logic. A tile fix lands in all eight
 tile instances at once, so the tile's pool is kept small and general.
 
-Synthesis of the patched RTL with every cell but the spare types barred
-gives the mapping that a later change would most likely arrive in
-(``make eco1-patch-mix``). It maps ECO 1 to 67 flops and 254 gates, 34 of
+Synthesis of the RTL with the flags, with every cell but the spare types
+barred, gives the mapping that a later change would most likely arrive in
+(release 1.4). It maps ECO 1 to 67 flops and 254 gates, 34 of
 which it shares with existing logic, and it uses AND2x2, AO21x1, OA21x2,
 OAI21x1 and far more INVx1 in the event store lookup where the hand patch
 uses OA222x2 and AO22x1. The pool does not cover that mapping within reach:
 AO21x1 and OAI21x1 are in no kit, and AND2x2, OA21x2 and INVx1 fall short
 beside the event store. A change in that form must first be mapped by hand
-to the kit's types, as ECO 1 is.
+to the kit's types, as ECO 1 was.
 
 Spares in the layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -1371,10 +1338,20 @@ cluster centres come from a few rounds of k-means over the region's
 registers, and every spare takes the free site nearest its cluster's
 centre, so a cluster stays compact and the placed cells do not move.
 
+Each unit of a region, that is each instance below the level that the
+region's patterns reach (each of the feeders ``u_feeder0`` to
+``u_feeder7``, for example), must have a cluster of its region beside it.
+Beside means within the reach of a taken spare, 100 um in x and y together,
+measured from the centre of the unit's cells to the centre of the cluster's
+spares. The centre stands for the whole unit, so a wide unit can have cells
+farther than the reach from every cluster (the ingest router does).
+
 Every spare input but a flop's clock and scan pins goes to a TIELOx1 cell
 of its own cluster, with at most 16 inputs on a tie, so a taken spare
-changes no other cluster. A tie that a change leaves with no input has its
-net removed, and its output stays open like a spare's. Spare gates and ties
+changes no other cluster. A tie that a change leaves with no input keeps its
+net, now empty. Removing the net made sign-off's frozen check count the tie
+as a removed cell (24 ties in run C10), so since run C10b the change keeps
+it. Spare gates and ties
 are dont_touch, so that repair neither sizes nor removes them and the
 removal of unloaded cells passes them by.
 
@@ -1394,5 +1371,8 @@ A metal-only change repairs hold with spares alone. An endpoint under the
 routed hold margin (4.3 ps) at FF gets the nearest free HB2xp67 or BUFx2 in
 front of its pin, in up to three rounds, and the stage stops if setup or
 hold is still negative. The list of every spare (name, type, place, region,
-free or used, and for a change its use and distance) is generated from the
-routed layouts by ``scripts/spare_list.py`` into the run records.
+free or used), with the distance from each unit to the nearest cluster of
+its region, is generated from the routed layouts by ``scripts/spare_list.py``
+into the run records. It fails when a cluster spans more than 40 um, when a
+region has other than its planned number of clusters, or when a unit has no
+cluster beside it.
