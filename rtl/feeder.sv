@@ -119,6 +119,7 @@ module feeder
 
   sram_channel u_channel (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(read_ch || write_ch),
     .we(write_ch),
     .addr(write_ch ? write_ch_addr : read_ch_addr),
@@ -128,6 +129,7 @@ module feeder
 
   sram_precoder u_precoder_a (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(read_pc[0] || write_pc[0]),
     .we(write_pc[0]),
     .addr(write_pc[0] ? write_pc_addr : read_pc_addr),
@@ -137,6 +139,7 @@ module feeder
 
   sram_precoder u_precoder_b (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(read_pc[1] || write_pc[1]),
     .we(write_pc[1]),
     .addr(write_pc[1] ? write_pc_addr : read_pc_addr),
