@@ -213,13 +213,15 @@ module read_sequencer
   // The precoder word is registered once at its SRAM and the channel word
   // twice (its SRAMs sit at the die's ends), so the precoder read trails the
   // channel read by one cycle to meet it at the operand registers.
+  // A precoder word is read on its first chunk only. The feeder's word
+  // register loads only after a read, so it holds the word for the rest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pc_valid <= 1'b0;
       pc_bank <= 1'b0;
       pc_addr <= 6'd0;
     end else begin
-      pc_valid <= issue_valid && !issue_norm;
+      pc_valid <= issue_valid && !issue_norm && issue_pc_slice == 2'd0;
       pc_bank <= issue_bank;
       pc_addr <= issue_pc_addr;
     end
