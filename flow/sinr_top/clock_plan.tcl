@@ -12,9 +12,9 @@ set sram_branch_reach 100
 # 116 ps.
 set sram_clock_lead {SS 90 FF 60}
 
-# Branch delay assumed for the first choice of tap (ps); the second choice
-# uses each branch's measured delay
-set macro_branch_delay {SS 50 FF 32}
+# Branch delay assumed for the first choice of tap, gate and buffer (ps);
+# the second choice uses each branch's measured delay
+set macro_branch_delay {SS 75 FF 48}
 
 proc sram_instances {} {
     set found {}
@@ -77,23 +77,57 @@ proc neighbour_arrival {x y corner} {
 
 # SRAM clock branch
 # The tree builder would put the 24 SRAMs on one macro tree with the tiles,
-# well ahead of the registers around them. We take their clock pins off
-# before the tree and hang each on the register tree afterwards, through a
-# buffer of its own, at the tap whose arrivals at SS and FF put the macro
-# sram_clock_lead ahead of the registers within sram_neighbour_radius. The
-# tiles stay on the tree, which drives their clock pins early by the
-# insertion delay that their views give.
+# well ahead of the registers around them. We take their clock gates off
+# before the tree and hang each on the register tree afterwards, at the tap
+# whose arrivals at SS and FF put the macro sram_clock_lead ahead of the
+# registers within sram_neighbour_radius. The tiles stay on the tree, which
+# drives their clock pins early by the insertion delay that their views give.
+#
+# Each SRAM is clocked through the gate in its wrapper, enabled by its own
+# ce. The wrapper's ICGx1 would give the 25 fF macro pin an edge of about
+# 180 ps at TT, so a buffer of its own goes between gate and macro, and
+# both sit at the macro's clock pin.
+proc sram_gate {inst} {
+    set net [[$inst findITerm clk] getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName] has no clock"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$inst getName] is not clocked through a clock gate"
+}
+
 proc detach_sram_clocks {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::sram_clock_buffer]
     set count 0
     foreach inst [sram_instances] {
-        set iterm [$inst findITerm clk]
-        if {[$iterm getNet] eq "NULL"} {
-            error "[$inst getName] has no clock"
-        }
-        $iterm disconnect
+        set gate [sram_gate $inst]
+        set gated [[$inst findITerm clk] getNet]
+        [$gate findITerm CLK] disconnect
+        $gated setSigType CLOCK
+
+        set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
+        set branch [odb::dbNet_create $block sram_clock_$count]
+        $branch setSigType CLOCK
+        [$inst findITerm clk] disconnect
+        [$inst findITerm clk] connect $branch
+        [$buffer findITerm Y] connect $branch
+        [$buffer findITerm A] connect $gated
+
+        lassign [pin_xy [$inst findITerm clk]] x y
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        $gate setLocation [expr {$x - [$master getWidth] / 2 - [[$gate getMaster] getWidth]}] $y
+        $gate setPlacementStatus PLACED
+        set_dont_touch [get_cells [$buffer getName]]
+        lappend ::sram_gates [$inst getName] [$gate getName]
         incr count
     }
-    puts "clock plan: $count SRAM clock pins taken off the clock for the tree"
+    puts "clock plan: $count SRAM clock gates taken off the clock for the tree"
     if {$count != 24} {
         error "clock plan expects 24 SRAMs, found $count"
     }
@@ -122,16 +156,15 @@ proc ungated_tree_inputs {} {
     return $inputs
 }
 
-# Clock branches of macros: each macro clock pin gets a buffer of its own,
-# fed from the tree buffer whose arrivals at SS and FF, with the branch's
-# delay, come closest to the leads asked of it over the registers within
-# radius. A net feeds at most two branches, so that no upper net gets long
-# stubs. The first choice assumes macro_branch_delay; the second uses each
-# branch's measured delay.
-proc attach_macro_clocks {label macros buffer_master radius reach} {
+# Clock branches of macros: each macro's branch input (the clock pin of the
+# gate in front of it) is fed from the tree buffer whose arrivals at SS and
+# FF, with the branch's delay, come closest to the leads asked of it over the
+# registers within radius. A net feeds at most two branches, so that no
+# upper net gets long stubs. The first choice assumes macro_branch_delay; the
+# second uses each branch's measured delay.
+proc attach_macro_clocks {label macros radius reach} {
     set block [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $buffer_master]
     set corners {SS FF}
     set saved $::sram_neighbour_radius
     set ::sram_neighbour_radius $radius
@@ -148,7 +181,7 @@ proc attach_macro_clocks {label macros buffer_master radius reach} {
     # Arrivals each macro clock pin should have
     set targets {}
     foreach entry $macros {
-        lassign $entry inst pin leads
+        lassign $entry inst pin leads feed
         lassign [pin_xy [$inst findITerm $pin]] x y
         set goal {}
         set neighbours {}
@@ -157,19 +190,17 @@ proc attach_macro_clocks {label macros buffer_master radius reach} {
             lappend neighbours $arrival
             lappend goal [expr {$arrival - [dict get $leads $corner]}]
         }
-        lappend targets [list $inst $pin $x $y $goal $neighbours $leads]
+        lappend targets [list $inst $pin $x $y $goal $neighbours $leads $feed]
     }
 
     set delays [dict create]
     foreach entry $targets {
         dict set delays [[lindex $entry 0] getName] [lmap corner $corners {dict get $::macro_branch_delay $corner}]
     }
-    set index 0
-    set buffers [dict create]
     for {set pass 0} {$pass < 2} {incr pass} {
         set branches [dict create]
         foreach entry $targets {
-            lassign $entry inst pin x y goal
+            lassign $entry inst pin x y goal neighbours leads feed
             set name [$inst getName]
             set best ""
             set best_cost 1e9
@@ -192,31 +223,18 @@ proc attach_macro_clocks {label macros buffer_master radius reach} {
                 error "no tree buffer within $reach um of $name"
             }
             dict incr branches $best
-            if {![dict exists $buffers $name]} {
-                set buffer [odb::dbInst_create $block $master ${label}_clock_buffer_$index]
-                set branch [odb::dbNet_create $block ${label}_clock_$index]
-                $branch setSigType CLOCK
-                [$buffer findITerm Y] connect $branch
-                [$inst findITerm $pin] connect $branch
-                $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-                $buffer setPlacementStatus PLACED
-                dict set buffers $name [$buffer getName]
-                incr index
-            } else {
-                set buffer [$block findInst [dict get $buffers $name]]
-                unset_dont_touch [get_cells [$buffer getName]]
-                [$buffer findITerm A] disconnect
+            set iterm [[$block findInst [lindex $feed 0]] findITerm [lindex $feed 1]]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
             }
-            [$buffer findITerm A] connect $best
-            set_dont_touch [get_cells [$buffer getName]]
+            $iterm connect $best
         }
         detailed_placement
         estimate_parasitics -placement
         foreach entry $targets {
-            lassign $entry inst pin
+            lassign $entry inst pin x y goal neighbours leads feed
             set name [$inst getName]
-            set buffer [dict get $buffers $name]
-            dict set delays $name [lmap corner $corners {expr {[clock_arrival $name/$pin $corner] - [clock_arrival $buffer/A $corner]}}]
+            dict set delays $name [lmap corner $corners {expr {[clock_arrival $name/$pin $corner] - [clock_arrival [join $feed /] $corner]}}]
         }
     }
 
@@ -226,10 +244,10 @@ proc attach_macro_clocks {label macros buffer_master radius reach} {
     set least [dict create SS 1e9 FF 1e9]
     set most [dict create SS -1e9 FF -1e9]
     foreach entry $targets {
-        lassign $entry inst pin x y goal neighbours
+        lassign $entry inst pin x y goal neighbours leads feed
         set name [$inst getName]
-        set buffer [$block findInst [dict get $buffers $name]]
-        set line [format "%-30s %-26s" $name [[[$buffer findITerm A] getNet] getName]]
+        set iterm [[$block findInst [lindex $feed 0]] findITerm [lindex $feed 1]]
+        set line [format "%-30s %-26s" $name [[$iterm getNet] getName]]
         foreach corner $corners arrival $neighbours {
             set at [clock_arrival $name/$pin $corner]
             set lead [expr {$arrival - $at}]
@@ -245,8 +263,9 @@ proc attach_macro_clocks {label macros buffer_master radius reach} {
 }
 
 proc attach_sram_clocks {} {
-    set macros [lmap inst [sram_instances] {list $inst clk $::sram_clock_lead}]
-    attach_macro_clocks sram $macros $::sram_clock_buffer $::sram_neighbour_radius $::sram_branch_reach
+    set macros [lmap {name gate} $::sram_gates {list [[ord::get_db_block] findInst $name] clk $::sram_clock_lead [list $gate CLK]}]
+    attach_macro_clocks sram $macros $::sram_neighbour_radius $::sram_branch_reach
+    set_dont_touch [get_cells [dict values $::sram_gates]]
 }
 
 # Tiles: how far each clock pin leads the registers in front of it
