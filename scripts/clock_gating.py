@@ -60,12 +60,14 @@ def main():
 
     # Macros on a gated clock, and gates behind gates
     macros_gated = []
+    macro_gates = set()
     for name, (cell, connected) in connections.instances.items():
         if cells[cell]["kind"] != "logic" or "clk" not in connected:
             continue
         root = clock_root(connections, cells, connected["clk"])
         if root and root[0] in gates:
             macros_gated.append(name)
+            macro_gates.add(root[0])
     gate_in_gate = []
     for name in gates:
         root = clock_root(connections, cells, connections.instances[name][1].get("CLK"))
@@ -88,15 +90,15 @@ def main():
     if not gates:
         failures.append("no clock gate")
     for name, count in sorted(gates.items()):
-        if count == 0:
-            failures.append(f"clock gate {name} drives no register")
+        if count == 0 and name not in macro_gates:
+            failures.append(f"clock gate {name} drives no register and no macro")
     for root, names in other_roots.items():
         failures.append(f"{len(names)} registers clocked from {root}, e.g. {names[0]}")
     for failure in failures:
         print(f"FAIL {args.level}: {failure}")
     if failures:
         return 1
-    print(f"PASS {args.level}: every clock gate drives registers")
+    print(f"PASS {args.level}: every clock gate drives registers or a macro")
     return 0
 
 
