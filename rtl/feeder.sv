@@ -173,6 +173,14 @@ module feeder
     end
   end
 
+  // A precoder word is read for the first chunk that uses it and for no
+  // other. The read data of a chunk arrive with that chunk's control.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      precoder_read_on_first_chunk: assert (!(|precoder_out) || rd_op_pc_slice == 2'd0);
+    end
+  end
+
   // SRAM output registers
   logic [127:0] channel_word;
   logic [127:0] channel_band_word;
