@@ -571,7 +571,9 @@ then met without delay cells at FF, the read data still meet hold at SS, and
 the read path gains the lead (see Sizes and margins). The write path loses
 it and has room to spare. Each branch is a BUFx8 fed from the tree buffer
 whose arrivals at both corners, with the branch's measured delay, come
-closest to the two leads. A tree net feeds at most two branches.
+closest to the two leads. A tree net feeds at most two branches. From
+release 1.5 the branch is the SRAM's clock gate (section Power), which
+takes the tap, followed by the BUFx8.
 
 Each tile's clock pin is driven early by the tile's insertion delay at
 each corner, so the tile's registers and the feeder registers in front of
@@ -781,8 +783,8 @@ stays correct at K = 4 and K = 2.
      - SRAM clock energy follows ``ce_in``: 63.5 mW of precoder internal
        power falls to 20.8 mW and 31.7 mW of channel power to 22.8 mW,
        about 51.6 mW in all
-     - 24 ICGs, one at each SRAM's clock pin. The branch delay grows by
-       the gate's, which the clock plan measures and takes into account.
+     - 24 ICGs. The branch delay grows by the gate's, which the clock
+       plan measures and takes into account.
    * - Each precoder word is read once, on the first chunk that uses it.
        The following chunks of the word take it from the precoder word
        register, which holds because its clock gate opens only on a read.
@@ -818,11 +820,18 @@ every other edge. While its clock is stopped, ``rd_out`` keeps the last
 word read, as it does when ``ce_in`` is low. Only the word registers read
 ``rd_out``, and they load in the cycle after a read only.
 
-The gate sits on the SRAM's clock branch. The plan still aims the SRAM's
-clock pin 90 ps (SS) and 60 ps (FF) ahead of the registers around it, with
-the gate's delay counted in the branch. The gate's enable then has the
-lead less than a cycle for setup, about 450 ps at SS, and its hold gains
-the lead. The SRAM inputs' 50 ps hold is unchanged.
+The gate is the SRAM's clock branch. It takes the tap of the register
+tree, and a BUFx8 of its own drives the macro pin, because the wrapper's
+ICGx1 would give the 25 fF pin an edge of about 180 ps at TT against the
+60 ps limit on clock pins. Gate and buffer sit at the macro's clock pin.
+The plan still aims the macro pin 90 ps (SS) and 60 ps (FF) ahead of the
+registers around it and measures the lead at the macro pin, with the
+gate's and the buffer's delays in the branch. The gate's clock pin then
+leads the registers by the lead plus the branch delay, about 160 ps at SS,
+so the enable has about 500 ps less its own path for setup, and its hold
+gains the same. The SRAM inputs' 50 ps hold is unchanged, but a tap one
+branch delay earlier leaves a longer unshared clock path, whose 5% derate
+costs the SRAM inputs and the read data some hold margin.
 
 In scan shift SE is high and the SRAMs are clocked in every cycle, as in
 release 1.4. The SRAMs are not on the chains, and their contents are

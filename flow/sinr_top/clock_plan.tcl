@@ -3,7 +3,12 @@
 set sram_masters {fakeram_256x128 fakeram7_64x256}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_neighbour_radius 40
-set sram_branch_reach 100
+
+# Farthest tap of an SRAM branch (um). With the gate and buffer in each
+# branch, no tap within 100 um of the channel SRAMs at the die's ends came
+# early enough: four of them led their registers by 11 to 39 ps at SS and 277
+# SRAM inputs missed hold before repair. Taps up to 200 um away left 30.
+set sram_branch_reach 200
 
 # Lead of an SRAM clock over the registers around it (ps). At FF it meets the
 # macro's 50 ps input hold. At SS the read data's hold binds instead: the
