@@ -206,7 +206,7 @@ ci:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
-	$(MAKE) flag-reset-bad spare-list-bad spare-clusters-bad
+	$(MAKE) flag-reset-bad precoder-read-bad spare-list-bad spare-clusters-bad
 	$(MAKE) tile top
 	$(MAKE) early check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) build/sinr_tile/final.gds build/sinr_top/final.gds

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: power-groups hold-tables hold-cells hold-cells-bad spare-lists spare-list-bad check-spares spare-clusters-bad flag-reset-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
+.PHONY: power-groups hold-tables hold-cells hold-cells-bad spare-lists spare-list-bad check-spares spare-clusters-bad flag-reset-bad precoder-read-bad clock-report-bad check-port-registers check-port-registers-bad check-clock-gating check-clock-gating-bad check-port-slack check-port-slack-bad check-always check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-netlist check-reset-x-netlist-bad check-vt check-vt-bad flat-timing loop-report loop-report-bad clock-report checks
 
 CHECKS_DIR ?= build/checks
 # Build folder of each level's layout, which BUILD_DIR_<level> can move
@@ -371,3 +371,24 @@ flag-reset-bad: tests/cases/flag_reset_fault.patch tb/sinr_top_flags_tb.sv tb/si
 	$(call flag_bench,$(FLAG_FAULT_DIR)/fault.f,$(FLAG_FAULT_DIR)/fault.log)
 	grep -m 3 "BENCH FAIL cycle .* result beat .* expected" $(FLAG_FAULT_DIR)/fault.log
 	tail -1 $(FLAG_FAULT_DIR)/fault.log | grep -q "^BENCH FAIL"
+
+# The precoder read-once rule leaves every result unchanged, so the workload
+# passes on a copy that reads every chunk, and only the feeder's assertion
+# can see it. The simulator then ends with an error, where the RTL passes.
+PRECODER_FAULT_DIR := $(CHECKS_DIR)/precoder_read_fault
+workload_bench = command=$$(echo "$$CHECK_SIM_RTL" | sed -e 's|{filelist}|$(1)|' -e 's|{top}|sinr_top_tb|'); \
+	$$command +test=workload +period_ns=0.678168 > $(2) 2>&1; echo "exit $$?" >> $(2)
+
+precoder-read-bad: tests/cases/precoder_read_fault.patch tb/sinr_top_tb.f
+	rm -rf $(PRECODER_FAULT_DIR)
+	mkdir -p $(PRECODER_FAULT_DIR)
+	cp -r rtl $(PRECODER_FAULT_DIR)/
+	patch -p1 -s -d $(PRECODER_FAULT_DIR) < tests/cases/precoder_read_fault.patch
+	sed 's|^rtl/|$(PRECODER_FAULT_DIR)/rtl/|' tb/sinr_top_tb.f > $(PRECODER_FAULT_DIR)/fault.f
+	$(call workload_bench,tb/sinr_top_tb.f,$(PRECODER_FAULT_DIR)/clean.log)
+	grep -q "^BENCH PASS" $(PRECODER_FAULT_DIR)/clean.log && grep -q "^exit 0$$" $(PRECODER_FAULT_DIR)/clean.log \
+	  || { tail -5 $(PRECODER_FAULT_DIR)/clean.log; exit 1; }
+	$(call workload_bench,$(PRECODER_FAULT_DIR)/fault.f,$(PRECODER_FAULT_DIR)/fault.log)
+	grep -q "^BENCH PASS" $(PRECODER_FAULT_DIR)/fault.log || { tail -5 $(PRECODER_FAULT_DIR)/fault.log; exit 1; }
+	! grep -q "^exit 0$$" $(PRECODER_FAULT_DIR)/fault.log
+	grep -c "feeder.sv" $(PRECODER_FAULT_DIR)/fault.log
