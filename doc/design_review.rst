@@ -96,6 +96,17 @@ cone larger than the pool within reach. The first trials it read were
 R21-1 and R22-1 in the run records. Each finding changed the scripts or the
 plan, or is listed as open below.
 
+Findings 58 to 66 come from a review of the power plan of release 1.5
+(the specification's section Power) before its RTL was written, by a
+separate helper session that read the requirements, that section with the
+sections on memories, units, scan and clock gating and the clock tree, the
+RTL of release 1.4 that the plan changes, the clock plan script and the
+macros' Liberty views, and ran nothing. It worked the gate's enable timing
+at SS and FF, the gated branches against their registers, the read data
+while a clock is stopped, scan shift, a bank switch at a group boundary, a
+NORM product, a stall while result credits are short, a reset in mid-group,
+K = 2 and writes to either bank. The last six cases showed no fault.
+
 The last column names the testbench run (``test=NAME``) or the record in
 ``runs/`` that covers the finding. Whether that run passes is recorded in the
 run records and the sign-off report, not here.
@@ -606,6 +617,83 @@ run records and the sign-off report, not here.
      - Low
      - Recorded, with no bound set.
      - Sign-off's frozen check (``nets_rerouted``) and the rerouting trace.
+   * - 58
+     - The SRAM's gate, ICGx1, would drive the 25 fF macro clock pin with
+       an edge of about 187 ps at TT and 291 ps at SS, against 60 ps on
+       clock pins at TT and the macro's own 227 ps.
+     - High
+     - The gate takes the tree's tap and drives only a BUFx8 of its own,
+       which drives the macro. Both sit at the macro's clock pin.
+     - Sign-off's clocks and electrical checks of the top (clock-pin slew
+       at TT).
+   * - 59
+     - With the gate in the branch, the plan's taps could not give both
+       leads within 100 um of the channel SRAMs at the die's ends, and the
+       first choice of tap assumed the old branch delay.
+     - High
+     - The branch delay of gate and buffer is measured and used for the
+       second choice, the assumed delay is raised to 75 ps at SS and 48 ps
+       at FF, and taps may lie up to 200 um away. Four channel SRAMs still
+       lead their registers by less than the aim.
+     - The clock stage's lead table and SRAM hold report, and sign-off's
+       hold at SS and FF.
+   * - 60
+     - As first written, the clock plan took the macro's clock pin off the
+       gate and hung the macro on the tree, so the gates lost their loads
+       and the layout would remove them.
+     - High
+     - The plan takes each gate's clock pin off for the tree and leaves the
+       macro behind its gate, and finds the gate from the macro's clock net.
+       The lead is measured at the macro pin.
+     - The equivalence check of the routed top, the clock-gating check (24
+       gates drive a macro) and the SRAM clock activity in sign-off's power
+       report.
+   * - 61
+     - The project's clock-gating check failed any gate that drives no
+       register, so it would fail on the 24 SRAM gates.
+     - Medium
+     - A gate that drives a macro's clock passes, and a gate that drives
+       neither a register nor a macro still fails.
+     - ``make check-clock-gating`` and ``make check-clock-gating-bad``.
+   * - 62
+     - A tap earlier by the branch delay lengthens the unshared clock path,
+       so the 5% derate takes some hold margin from the SRAM inputs at FF
+       and from the read data at SS.
+     - Medium
+     - Measured, not changed. The hold repair pads the SRAM inputs that
+       miss.
+     - Sign-off's hold at SS and FF, and the hold-cell count.
+   * - 63
+     - The expected saving holds only if sign-off charges the macro's clock
+       pin at its simulated rate and not at the clock's.
+     - Medium
+     - Shown on the first layout with the gates: sign-off's activity gives
+       the channel SRAM clocks 71.9% and the precoder SRAM clocks 17.3% of
+       the clock's toggles, and the SRAMs' own power fell from 100.5 to
+       39.2 mW.
+     - Sign-off's power check of the top.
+   * - 64
+     - The enable timing in the plan left out the gate's and buffer's delay,
+       by which the gate's clock pin leads the registers more than the
+       macro does.
+     - Low
+     - The section gives the larger lead. The enable still has most of a
+       cycle for setup.
+     - Sign-off's gating setup and hold at SS and FF.
+   * - 65
+     - Neither change shows in any result, so a mutant that reads every
+       precoder chunk, or one that holds a gate open, passes every bench.
+     - Low
+     - The feeder asserts that a precoder word is read only for its first
+       chunk, and the assertion fails the workload on a copy that reads
+       every chunk. A gate held open still shows only in the power report.
+     - ``make precoder-read-bad``, sign-off's mutants and its power check.
+   * - 66
+     - The SRAM gates drive macros that scan treats as black boxes, so an
+       enable stuck at 0 is not caught by scan patterns.
+     - Low
+     - Accepted. The SRAMs are not on the chains either.
+     - None.
 
 The review also raised smaller points that the plan left to the designers.
 Each is settled in the specification: saturation of a rounded value of
