@@ -1136,11 +1136,18 @@ Changes after the freeze:
   no channel vector; see the interface document, section Channel flags).
   Release 1.2 cleared a flag when a CHANNEL was cut, which changed an
   outcome that release 1.1 had defined and failed the locked framing run.
-  Release 1.3 clears the flags only by reset. This change is made as an
-  engineering change on release 1.1's routed top, described in the next
-  section. The RTL change is a patch (``eco/rtl.patch``) that the Makefile
-  applies to a copy under ``build/``, so ``rtl/`` still builds release 1.1
-  byte for byte.
+  Release 1.3 clears the flags only by reset. Releases 1.2 to 1.4 made the
+  change as an engineering change on a routed top, from a patch that the
+  Makefile applied to a copy of the RTL. Release 1.5 makes a new mask set,
+  so the same patch is now part of ``rtl/``, and the change's runs are the
+  top's extra testbench.
+- SRAM clock gates and precoder words read once, release 1.5 (reason: the
+  power report of release 1.4's top R21, in which the 24 SRAMs drew 3.97 mW
+  each of clock power whether enabled or not; see section Power). Each SRAM
+  wrapper gates its macro's clock with the SRAM's own ``ce``, and the read
+  sequencer reads a precoder word only for its first chunk. Every result is
+  unchanged. The feeder asserts that no precoder word is read for a later
+  chunk, and the assertion fires on a copy that reads every chunk.
 
 Channel flags
 -------------
