@@ -24,12 +24,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Early input arrival that the flow times against
-# The flow reads these budgets with both corners loaded, and at FF it read
-# the input ports' hold up to 9 ps better than sign-off, which takes the
-# mean arrival at each corner alone: in R21-5, ingest_tdata[70] held by
-# 7.2 ps in the flow and missed by 1.5 ps at sign-off. The flow therefore
-# takes inputs 10 ps early, so that hold repair pads them by that much more.
-set input_hold_margin 10
+# The stages read this SDC again once their wires have parasitics, so that
+# the reference register is picked on them, as sign-off picks it. What is
+# left is the drift of the ports' hold from the routed repair's extraction
+# to sign-off's, up to 6.9 ps on R21 against the repair's 4.3 ps margin, so
+# the inputs are taken 2 ps early. Read before the wires existed, the SDC
+# needed 10 ps here, which cost 470 hold cells.
+set input_hold_margin 2
 
 # Ingest stream and reset
 set_input_delay {*}$outside -max 305 [get_ports {ingest_tdata* ingest_tvalid ingest_tlast rst_n}]

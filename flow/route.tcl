@@ -18,6 +18,11 @@ global_route -congestion_report_file $stage.congestion.rpt -verbose
 # Repair on global-route parasitics, each followed by legalization and an
 # incremental route of the nets that moved
 estimate_parasitics -global_routing
+
+# A level may pick its port budgets' reference register again on these wires
+if {[info exists sdc_on_global_route] && $sdc_on_global_route} {
+    read_sdc $::env(FLOW_SDC)
+}
 repair_design
 global_route -start_incremental
 detailed_placement

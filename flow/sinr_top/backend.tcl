@@ -40,6 +40,14 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set clock_layers M4-M7
 set route_layer_adjustment 0.25
 
+# Port budgets count from the register nearest the mean arrival, which the
+# SDC picks when it is read. Read at the start of the stage, before any wire
+# had parasitics, it picked one that sat 7 ps after the mean at FF once the
+# wires were in (R21), and the inputs' hold read 6 ps better than at
+# sign-off. The SDC is read again once the global-route parasitics are in,
+# and the routed repair reads it again on its own extraction.
+set sdc_on_global_route 1
+
 # Detailed routing starts only from a global route within these slacks (ps)
 set route_least_setup -5
 set route_least_hold 0
