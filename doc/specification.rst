@@ -1111,6 +1111,16 @@ are left to the routed repair, and a margin of 12.6 ps before routing would
 pad every endpoint between 3.1 and 12.6 ps at global route, while the
 median drift of the endpoints within 16 ps is -0.1 ps.
 
+Release 1.5 repairs hold before routing only where the estimate misses it
+(margin 0 after the tree and at global route) and keeps the routed
+repair's 4.3 ps. On the trial layouts of release 1.5 the placement and
+global-route estimates read sign-off's hold at FF within about 13 ps
+either way, with a median of 0 ps, so padding to 3.1 ps before routing
+added cells on endpoints that pass at sign-off, and the routed repair
+pads again whatever the extracted wires leave short. On the same placement
+and tree the routed top carried 2,070 hold cells with 3.1 ps and 1,861 with
+0, and its hold at FF was +0.1 and +1.5 ps at sign-off.
+
 RTL freeze
 ----------
 

@@ -18,13 +18,15 @@ source flow/sinr_top/clock_plan.tcl
 source flow/scan_restitch.tcl
 
 # Repair after the tree, at SS for setup and at SS and FF for hold
-# The hold margin covers the largest drop in hold slack at FF, from the
-# global-route estimate to extracted sign-off, seen on the endpoints within
-# 16 ps of failing (3.1 ps, see Sizes and margins). The repair pads no
-# endpoint that meets it. In R12 it padded those too, and most hold cells
-# ended on paths with 40 ps or more of hold slack at sign-off.
+# Hold is repaired before routing only where the estimate misses it. The
+# placement and global-route estimates read sign-off's hold at FF within
+# about 13 ps either way, with a median of 0, so a margin here pads
+# endpoints that pass at sign-off, and the routed repair, on extracted wires
+# and with its own margin, has the last word. With 3.1 ps here the routed
+# top carried 2,070 hold cells, with 0 it carried 1,861 and held by 1.5 ps
+# at FF (see Sizes and margins).
 set setup_margin 10
-set hold_margin 3.1
+set hold_margin 0
 
 # Scan shift paths between neighbours on different gated branches miss hold
 # by up to 45 ps before repair, and there are about 3,500 of them at FF. The
