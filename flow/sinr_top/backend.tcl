@@ -50,9 +50,10 @@ set route_layer_adjustment 0.25
 # and the routed repair reads it again on its own extraction.
 set sdc_on_global_route 1
 
-# Detailed routing starts only from a global route within these slacks (ps)
+# Detailed routing starts only from a global route within these slacks (ps).
+# Hold repair there aims at 0, and the routed repair mends the rest.
 set route_least_setup -5
-set route_least_hold 0
+set route_least_hold -3
 
 # Hold on extracted wires
 # Global-route estimates left three scan hops 0.6 ps short of hold at FF in
