@@ -88,7 +88,7 @@ HANDOFF_DIR_sinr_top = $(HANDOFF_TOP)
 HANDOFF_DIR_sinr_tile = build/sinr_tile
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_RUN_sinr_top ?= R21
+HANDOFF_RUN_sinr_top ?= R23
 HANDOFF_RUN_sinr_tile ?= R20
 CORNERS := SS TT FF
 

@@ -856,9 +856,14 @@ chunks of one word.
 
 Spare flops keep the ungated clock. A gate held off in functional mode
 (enable tied low, SE from ``scan_en``) would save 0.38 mW at TT, but the
-timing's constant propagation then stops their clock in the functional
-mode, and about 200 registers with no clock in that mode would have to be
-excepted from sign-off's constraint checks.
+timing's constant propagation holds such a gate's output at 0 whenever its
+enable is 0, in both modes, since the test enable does not open it there.
+On R21 with one gate for each spare cluster, the 200 spare flops were then
+clocked in neither mode, the scan inputs that they drive became 200
+unconstrained endpoints, which sign-off's constraint check fails, and the
+shift paths through them were timed nowhere. The same trial made the mean
+insertion 4 ps later, and without the spare flops the tree builder made the
+mean 8 ps later, so they do not lengthen the tree.
 
 Power grid and IR drop
 ----------------------
