@@ -399,6 +399,46 @@ this table explain the runs that changed the design or the flow.
      - 0
      - n/a
      - inputs taken 10 ps early in the flow; slot copies by the lookup; drive repair with spare buffers (20 nets); 2,752 hold cells; release 1.4's layouts R21 and R22 (S21)
+   * - R23-1
+     - top
+     - routed
+     - +24.6 (global route)
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 74,674 [1]_
+     - SRAM clock gates, precoder words read once, channel flags in the RTL; sign-off (S22): setup +57.0, hold +1.1; 242.7 mW; 2,564 hold cells
+   * - R23-2
+     - top
+     - routed
+     - +26.4 (global route)
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - n/a
+     - SRAM branch taps up to 200 um; SRAM inputs missing hold before repair 277 to 30; 2,297 hold cells
+   * - R23-3
+     - top
+     - routed
+     - +28.8 (global route)
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 74,580 [1]_
+     - SDC read again on the wires, inputs 2 ps early; sign-off (S23): setup +46.2, hold +0.1; 2,070 hold cells
+   * - R23-4
+     - top
+     - routed
+     - +34.4 (global route)
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 74,571 [1]_
+     - hold margin 0 before routing; sign-off (S24): setup +60.2, hold +1.5, latency 378.3 ps; 1,861 hold cells; the release build R23
 
 .. [1] design area including the SRAM and tile macros
 
@@ -519,3 +559,15 @@ this table explain the runs that changed the design or the flow.
    * - C10b
      - in C10's clone at 8572c5a: the ECO stage again, whole ``signoff run signoff/sinr_top_eco1.toml --record``, own checks of ``make signoff`` on both tops, ``make handoff``, ``make loop-report``, ``make path-excerpts``, ``make images``, ``make spare-lists``
      - SIGNOFF PASS ECO top R22 (31 passed; 0 cells added, removed, moved or resized, base layers kept, 437 nets rerouted); lock passed; own scripts pass on both tops; setup +59.4, hold +1.5 (FF), latency 379.7 ps, 305.5 mW (``clean_build.rst``, ``spares.rst``)
+   * - S22
+     - ``signoff run --only slack,electrical,clocks`` and ``--only power`` on R23-1
+     - PASS: setup +57.0, hold +1.1 (FF), latency 378.2 ps, skew 59.0 ps; SRAMs 39.2 mW of their own, top 242.7 mW with the tiles at C10's figure
+   * - S23
+     - ``signoff run --only slack,electrical,clocks`` on R23-3
+     - PASS: setup +46.2, hold +0.1 (FF, the decoder's write words into the router), latency 379.8 ps, skew 59.7 ps
+   * - S24
+     - ``signoff run --only slack,electrical,clocks`` on R23-4
+     - PASS: setup +60.2, hold +1.5 (FF), +10.3 (SS), latency 378.3 ps, skew 52.0 ps, clock slew 34.0 ps at TT
+   * - T1
+     - the clock-tree stage alone on R23's placement with cluster diameters 45 to 100 um and clusters of 100 and 128 (``power.rst``)
+     - no setting earlier than 80 um by more than 3.8 ps at the tree; 80 um kept
