@@ -861,9 +861,13 @@ enable is 0, in both modes, since the test enable does not open it there.
 On R21 with one gate for each spare cluster, the 200 spare flops were then
 clocked in neither mode, the scan inputs that they drive became 200
 unconstrained endpoints, which sign-off's constraint check fails, and the
-shift paths through them were timed nowhere. The same trial made the mean
-insertion 4 ps later, and without the spare flops the tree builder made the
-mean 8 ps later, so they do not lengthen the tree.
+shift paths through them were timed nowhere. Wired the other way round,
+with ``scan_en`` on the enable and the test enable tied low, the gate is
+timed as meant, stopped in functional mode and open in shift. But one gate
+per cluster made the mean insertion 4 ps later in the same trial, and
+without the spare flops the tree builder made the mean 8 ps later, so they
+do not lengthen the tree, and 0.38 mW is 0.15% of the top's power. The
+spare flops therefore keep the ungated clock.
 
 Power grid and IR drop
 ----------------------

@@ -202,8 +202,20 @@ both modes, so the 200 spare flops were clocked in neither. Their clock
 pins then count as tied, but the scan inputs that they drive became 200
 unconstrained endpoints in both modes, which sign-off's constraint check
 fails, and the shift paths through them were timed nowhere. The router's
-own timer clocked them. Spare flops therefore stay on the ungated clock
-(0.38 mW at TT).
+own timer clocked them. With ``scan_en`` on the enable and the test enable
+tied low instead, the flops were unclocked in functional mode and clocked
+and timed in shift, with no unconstrained endpoint. Neither wiring made
+the tree earlier, so the spare flops stay on the ungated clock (0.38 mW at
+TT).
+
+The input-hold fix was also tried on R21 itself: rebuilt from its
+placement with the SDC read on the wires and a 2 ps input margin, and timed
+as sign-off times it, it carried 2,215 hold cells instead of 2,752, with
+hold at FF +0.8 ps and setup at SS +74.5 ps. Of the flow's optimism on the
+inputs, 5.8 ps came from the reference picked before the wires existed,
+1.7 ps from the router's timer against OpenSTA on the same parasitics, and
+-4.7 to +5.2 ps, port by port, from the router's extraction against
+sign-off's.
 
 What was not checked
 --------------------
