@@ -123,8 +123,77 @@ instead of 144, the total fell by 209, and sign-off's hold at FF rose to
 Clock insertion
 ---------------
 
-On R21 the tree builder made 9 to 12 stages of about 33 ps, where R17 had 8
-to 9 of 40 to 55 ps. No group of sinks stands out: every register lies 9
+The trace ran on R21 as sign-off exported it, with sign-off's extraction
+and libraries, and reproduced sign-off's mean (379.461 ps) and skew
+(72.368 ps) to the femtosecond. A register's latency is the midpoint of its
+early and late arrival, as sign-off takes it.
+
+.. list-table:: Clock sinks of R21 by group, SS (ps)
+   :header-rows: 1
+
+   * - Group
+     - Count
+     - Mean
+     - Range
+     - Stages
+   * - ungated registers
+     - 3,462
+     - 382.7
+     - 359.6 to 422.4
+     - 9 to 11
+   * - feeder precoder write words (``u_write_pc_gate``)
+     - 2,096
+     - 383.7
+     - 362.9 to 421.3
+     - 9 to 11
+   * - feeder precoder words A and B
+     - 4,096
+     - 374.2, 380.7
+     - 364.2 to 423.9
+     - 9 to 11
+   * - feeder operand registers
+     - 2,048
+     - 373.8
+     - 360.7 to 391.9
+     - 9 to 11
+   * - result return stages
+     - 1,596
+     - 382.5
+     - 354.4 to 401.2
+     - 9 to 11
+   * - result port entries
+     - 1,152
+     - 383.0
+     - 369.1 to 393.6
+     - 10 to 12
+   * - feeder channel write words
+     - 1,088
+     - 377.9
+     - 351.6 to 404.8
+     - 9 to 11
+   * - spare flops (ungated)
+     - 200
+     - 377.1
+     - 361.0 to 391.3
+     - 9 to 11
+   * - SRAM clock pins
+     - 24
+     - 299.4
+     - 271.3 to 351.8
+     - 6 to 8
+   * - tile clock pins, with the tile's own 181.8 ps
+     - 8
+     - 400.2
+     - 391.9 to 412.5
+     - 5 to 6
+
+Gated registers, 17,889 of 21,551, reach their gate after 7.7 buffers on
+average, at 297.8 ps, and the gate and the 1.6 buffers below it add 81 ps.
+A stage costs 32.6 to 34.7 ps at SS. The skew runs from the channel write
+words of ``u_feeder7`` and ``u_feeder6`` at the east end (351.6 ps, 9
+stages) to the precoder words of ``u_feeder6`` in the north band (423.9 ps,
+11 stages). On R21 the tree builder made 9 to 12 stages of about 33 ps,
+where R17 had 8 to 9 of 40 to 55 ps. No group of sinks stands out: every register lies 9
 to 12 stages deep, and the largest group's share of the mean is half a
 picosecond. The spare flops did not lengthen the tree. On R21's own
 placement the builder made the mean 8 ps later without them and 4 ps
