@@ -796,6 +796,44 @@ stays correct at K = 4 and K = 2.
 The expected total is about 244 mW. The target is at most 280 mW, and the
 tile is not changed.
 
+Built (release run C11, layout R23), the top draws 242.5 mW at TT.
+
+.. list-table:: Power of the top at TT by group, release 1.4 (R21, C10) and release 1.5 (R23, C11), mW
+   :header-rows: 1
+
+   * - Group
+     - Release 1.4
+     - Release 1.5
+   * - Tiles, eight at the tile's workload power
+     - 132.85
+     - 132.85
+   * - Precoder SRAMs, 1.2 mW each included
+     - 85.33
+     - 32.92
+   * - Channel SRAMs, 1.2 mW each included
+     - 43.93
+     - 35.06
+   * - Top registers
+     - 23.70
+     - 22.38
+   * - Top combinational cells
+     - 9.80
+     - 9.91
+   * - Top clock network, the SRAM gates and buffers included
+     - 9.78
+     - 9.27
+   * - Hold cells
+     - 0.21
+     - 0.13
+   * - Total
+     - 305.61
+     - 242.54
+
+The precoder SRAMs' internal power fell from 63.49 to 11.10 mW and the
+channel SRAMs' from 31.74 to 22.82 mW, 61.3 mW together against the 61.4 mW
+expected. The rest of the top's cells draw 1.8 mW less, most of it in the
+precoder word registers, which now load half as often.
+
 Candidates not taken:
 
 - Keeping each layer's channel words across its nine products would cut
