@@ -831,8 +831,9 @@ Built (release run C11, layout R23), the top draws 242.5 mW at TT.
 
 The precoder SRAMs' internal power fell from 63.49 to 11.10 mW and the
 channel SRAMs' from 31.74 to 22.82 mW, 61.3 mW together against the 61.4 mW
-expected. The rest of the top's cells draw 1.8 mW less, most of it in the
-precoder word registers, which now load half as often.
+expected. The rest of the top's cells draw 1.8 mW less, 1.05 mW of it in the
+4,096 precoder word registers (3.24 to 2.19 mW), which now load half as
+often.
 
 Candidates not taken:
 
