@@ -16,9 +16,14 @@ LEF gives the same pins). Releases 1.3 and 1.4 carried the same flags as an
 engineering change, the last in metal only on the spare top (layouts R21
 and R22). Release 1.2 (R18-3) is superseded and must not be integrated.
 
-The figures in these notes come from release 1.4's handed-off top (layout
-R22), whose logic is that of the RTL, and its tile (R20), until the layout
-of release 1.5 is signed off and measured.
+The figures in these notes come from release 1.5's top (layout R23) and
+its tile (R20, unchanged since release 1.4), as the release run C11 built
+and signed them off. The top's LEF is byte for byte release 1.4's.
+
+Release 1.5 gates each SRAM's clock with that SRAM's own access, so an SRAM
+sees a clock edge only in the cycles in which it is enabled, and the top
+draws 242.5 mW at TT on the sustained workload against 305.6 mW in
+release 1.4. No port, timing budget or result changes with it.
 
 Both levels carry spare cells for later metal-only fixes: 980 in the top
 and 176 in each tile instance, with their ties. Every spare with its place
@@ -104,13 +109,13 @@ power and drop figures are kept in this one table.
 ===================================  ===========================  =====
 Figure                               Value                        Run
 ===================================  ===========================  =====
-Tile power at TT, full issue rate    16.61 mW                     C10
-Tile static drop, 0.5% share         0.29% worst rail             C10
-Top power at TT, macros included     305.5 mW, estimate           C10b
-Top static drop, 2.5% share          2.26% worst rail, estimate   C10b
+Tile power at TT, full issue rate    16.61 mW                     C11
+Tile static drop, 0.5% share         0.29% worst rail             C11
+Top power at TT, macros included     242.5 mW, estimate           C11
+Top static drop, 2.5% share          2.25% worst rail, estimate   C11
 ===================================  ===========================  =====
 
-The worst rails of the two levels drop 2.55% together, within the 3%.
+The worst rails of the two levels drop 2.54% together, within the 3%.
 The top's figures count each tile at the power of its own run and each
 SRAM at 1.2 mW, the specification's figure, because the kit's SRAM views
 hold no power.
@@ -120,28 +125,37 @@ Clock
 
 ``clk`` is the only clock, at 1474.56 MHz (678.168 ps) in function and
 100 MHz (10 ns) in scan shift. Its insertion delay below was measured
-with OpenSTA on the handed-off top of release 1.4 (R22), with propagated
+with OpenSTA on the handed-off top of release 1.5 (R23), with propagated
 clocks, the parasitics of its SPEF and the hand-off func SDC, one corner a
-session (``scripts/handoff_clock.tcl``). Each of the 21,583 register clock
-pins (21,551 flops, spare flops included, and the 32 clock pins of the
-SRAMs and tiles) counts
-midway between its early and late arrival, and clock gates are left out. The figures count from the input of the tree's first buffer, 2 um
-from the pin, so the BUFx2_ASAP7_75t_L that the SDC puts in front of
-``clk`` (8.9 ps at FF to 17.9 ps at SS) is not included.
-Sign-off C10b reported a mean latency of 379.7 ps at SS, 292.6 ps at TT and
-244.9 ps at FF by its own measure, which counts from the port (release 1.3,
-R19-5: 364.2 ps at SS; release 1.1, R17: 364.0 ps).
+session (``scripts/handoff_clock.tcl``). Each register clock pin (spare
+flops included, and the clock pins of the SRAMs and tiles) counts midway
+between its early and late arrival, and clock gates are left out. The
+figures count from the input of the tree's first buffer, 2 um from the pin,
+so the BUFx2_ASAP7_75t_L that the SDC puts in front of ``clk`` is not
+included. Sign-off C11 reported a mean latency of 378.3 ps at SS, 287.5 ps
+at TT and 237.8 ps at FF by its own measure, which counts from the port
+(release 1.4, R21: 379.5 ps at SS; release 1.1, R17: 364.0 ps).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R22
+.. table:: Clock insertion delay from ``clk`` to the registers (ps), the hand-off views of layout R23
 
    ======================================  =====  =====  =====
    Figure                                  SS     TT     FF
    ======================================  =====  =====  =====
-   Mean over the registers                 357.6  276.5  232.2
-   Earliest register, early derate         174.8  136.8  116.3
-   Latest register, late derate            429.4  326.2  269.1
-   Slew at ``clk`` from BUFx2_ASAP7_75t_L  47.2   31.2   22.7
+   Mean over the registers                 355.6  270.3  224.0
+   Earliest register, early derate         172.7  132.0  109.9
+   Latest register, late derate            406.3  306.0  254.4
+   Slew at ``clk`` from BUFx2_ASAP7_75t_L  42.6   28.2   20.6
    ======================================  =====  =====  =====
+
+Each SRAM's clock passes its own clock gate and a BUFx8 at the macro's
+clock pin, fed from a tap of the register tree chosen so that the macro is
+clocked ahead of the registers around it (aimed at 90 ps at SS and 60 ps
+at FF). By the project's clock report of R23 at SS (placement parasitics),
+the precoder SRAMs' clock pins arrive at 302.7 to 342.3 ps, 68.6 to 101.5
+ps ahead of the registers within 40 um, and the channel SRAMs' at 310.8 to
+391.4 ps, 23.8 to 99.4 ps ahead. The tiles' clock pins arrive at 220.6 to
+240.0 ps, 166.6 to 186.8 ps ahead of the top's registers, which the tile's
+own insertion makes up.
 
 The port budgets count from the mean arrival at the registers, so the SoC
 must plan the clock at the pin with this latency.
@@ -172,24 +186,25 @@ under the hand-off SDC is given in brackets. It is lower on the inputs
 because it also counts the BUFx2 drive and derates the outside launch by
 the block's 5% OCV.
 
-.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R22
+.. table:: Stream port arcs of the top's Liberty and their budgets (ps), the hand-off views of layout R23
 
    =======================================  ===============  ===============  ===============
    Figure                                   SS               TT               FF
    =======================================  ===============  ===============  ===============
-   ``ingest_*`` setup arc, worst            -138.9           -128.0           -122.0
-   ``ingest_*`` hold arc, worst             308.7            241.4            207.9
-   ``result_*`` clock to output, latest     597.7            444.0            358.4
-   ``result_*`` clock to output, earliest   454.0            344.5            283.1
-   Margin on the 305 ps input delay         +134.4 (+94.6)   +204.6 (+175.4)  +243.0 (+219.6)
-   Margin on the 0 ps minimum input delay   +40.9 (+31.9)    +27.1 (+19.2)    +16.3 (+11.3)
-   Margin on the 240 ps output delay        +178.1 (+156.2)  +250.7 (+235.9)  +292.0 (+281.3)
-   Margin on the 0 ps minimum output delay  +88.4 (+93.4)    +60.0 (+62.9)    +42.9 (+45.5)
+   ``ingest_*`` setup arc, worst            -143.0           -117.6           -103.2
+   ``ingest_*`` hold arc, worst             315.7            242.5            207.9
+   ``result_*`` clock to output, latest     585.5            434.0            347.0
+   ``result_*`` clock to output, earliest   434.6            327.4            266.2
+   Margin on the 305 ps input delay         +140.6 (+96.6)   +200.4 (+168.5)  +232.3 (+207.7)
+   Margin on the 0 ps minimum input delay   +31.9 (+25.9)    +19.8 (+13.7)    +8.1 (+4.5)
+   Margin on the 240 ps output delay        +188.3 (+182.8)  +254.5 (+250.9)  +295.1 (+292.3)
+   Margin on the 0 ps minimum output delay  +71.0 (+75.8)    +49.1 (+50.7)    +34.2 (+35.7)
    =======================================  ===============  ===============  ===============
 
-The smallest margin is hold on the ingest inputs at FF, +11.7 ps flat
-against the 0 ps minimum input delay, and the smallest setup margin is on
-the ingest inputs at SS (+112.1 ps flat).
+The smallest margin is hold on the ingest inputs at FF, +4.5 ps flat
+against the 0 ps minimum input delay (release 1.4: +11.7 ps, when the
+layout flow padded these inputs for 10 ps more than it now does), and the
+smallest setup margin is on the ingest inputs at SS (+96.6 ps flat).
 
 Reset
 -----
@@ -215,11 +230,11 @@ Scan
 There are 16 chains. Chain 2t+k enters at ``scan_in[2t+k]``, passes
 through top flops and through chain k of tile t, and leaves at
 ``scan_out[2t+k]``. Counted in the routed netlists of the handed-off top
-(R22, release 1.4) and the tile (R20), the chains hold 2,201 to 2,257
+(R23, release 1.5) and the tile (R20), the chains hold 2,209 to 2,283
 flops, 871 of them in the tile, spare flops included (chain 12 is the
 longest). Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, so a
-full load takes 2,257 cycles (22.57 us). The flops invert their data along
-the chains. Chains 2, 3, 5, 7, 10 and 15 pass an odd number of inversions,
+full load takes 2,283 cycles (22.83 us). The flops invert their data along
+the chains. Chains 0, 3, 8, 9, 12 and 13 pass an odd number of inversions,
 so they return the complement of what was shifted in, and the others
 return it as it went in. The layout decides this, so it can change with
 each layout.
@@ -240,15 +255,15 @@ Estimates and partial checks
   through none.
 - The top's power and static drop are estimates, because each SRAM counts
   at 1.2 mW.
-- DRC ran on a sample of the 10 um windows of each level (C10, C10b), as
+- DRC ran on a sample of the 10 um windows of each level (C11), as
   in earlier releases. The other windows are unchecked.
 - Sign-off's rtl check leaves some compare points of the post-processor's
   scaling stage and of the tile's power unit to 20,000 random cycles
-  (C10, C10b). The project's own equivalence proofs of the tile and of
-  both release 1.4 tops against their RTL pass.
+  (C11). The project's own equivalence proofs of the tile and of
+  the top against their RTL pass.
 - The kit has no LVS deck, so sign-off traced the GDS's metal and vias to
   the cells' pins without extracting devices, and it took the SRAMs as
-  black boxes at their LEF pins (C10, C10b).
+  black boxes at their LEF pins (C11).
 - One result that release 1.1 defined changes. After a CHANNEL cut short
   as the first for its user since reset, the subbands that the cut wrote
   whole read -10.0 dB (interface, section Channel flags). The change is

@@ -14,19 +14,19 @@ sinr_tile,wire_length_um,66424.6
 sinr_top,bench_channel_update_cycles,2580
 sinr_top,bench_group_chunks,8
 sinr_top,bench_group_cycles,1152
-sinr_top,cell_area_um2,10826.3
+sinr_top,cell_area_um2,10772.3
 sinr_top,core_area_um2,133305
 sinr_top,die_area_um2,136675
 sinr_top,excepted_endpoints,0
 sinr_top,exceptions,2
 sinr_top,group_cycles_per_chunk,144
-sinr_top,hold_slack_ns,0.00186
+sinr_top,hold_slack_ns,0.001535
 sinr_top,period_ns,0.678168
-sinr_top,power_mw,305.611
-sinr_top,setup_slack_ns,0.061987
-sinr_top,synth_cells,44252
-sinr_top,timed_endpoints,101184
-sinr_top,wire_length_um,1.23573e+06
+sinr_top,power_mw,242.541
+sinr_top,setup_slack_ns,0.060222
+sinr_top,synth_cells,44601
+sinr_top,timed_endpoints,101502
+sinr_top,wire_length_um,1.22688e+06
 sinr_top_eco1,bench_channel_update_cycles,2580
 sinr_top_eco1,bench_group_chunks,8
 sinr_top_eco1,bench_group_cycles,1152
