@@ -571,3 +571,6 @@ this table explain the runs that changed the design or the flow.
    * - T1
      - the clock-tree stage alone on R23's placement with cluster diameters 45 to 100 um and clusters of 100 and 128 (``power.rst``)
      - no setting earlier than 80 um by more than 3.8 ps at the tree; 80 um kept
+   * - C11
+     - release 1.5: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone of 7585210 with the lock beside it; 1 h 3 min 10 s; then ``make handoff``, ``make loop-report``, ``make path-excerpts``, ``make images``, ``make spare-lists``, ``make power-groups``, ``make hold-tables``
+     - SIGNOFF PASS tile R20 (28 passed) and top R23 (30 passed); lock passed; own scripts pass; setup +60.2, hold +1.5 (FF), 242.5 mW, latency 378.3 ps, 1,861 hold cells (``clean_build.rst``, ``power.rst``)
