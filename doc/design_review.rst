@@ -107,6 +107,11 @@ while a clock is stopped, scan shift, a bank switch at a group boundary, a
 NORM product, a stall while result credits are short, a reset in mid-group,
 K = 2 and writes to either bank. The last six cases showed no fault.
 
+Make targets named ``eco1-*`` and ``equiv-sinr_top_eco1`` below belong to
+releases 1.2 to 1.4. They were retired with the metal-only ECO in release
+1.5, whose mainline carries the channel flags, and they run from those
+releases' commits.
+
 The last column names the testbench run (``test=NAME``) or the record in
 ``runs/`` that covers the finding. Whether that run passes is recorded in the
 run records and the sign-off report, not here.
