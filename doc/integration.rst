@@ -211,9 +211,12 @@ Reset
 
 ``rst_n`` is synchronous and active low, and it acts only while
 ``scan_en`` is low. It must be held low for at least 16 cycles with
-``scan_en`` low. It takes
-effect in every unit four cycles after it falls at the pin, and
-``ingest_tready`` rises five cycles after it rises. A reset drops the
+``scan_en`` low. Counting the first rising edge of ``clk`` that samples
+``rst_n`` low as edge 0, every register takes its reset value at edge 4, and
+beats accepted at edges 0 to 4 are lost. Counting the first edge that
+samples ``rst_n`` high as edge 0, every unit leaves reset at edge 4 and
+``ingest_tready`` is high after it, so the first beat can be accepted at
+edge 5. A reset drops the
 groups in flight, and a group whose results were being sent ends without
 ``result_tlast``. SRAM contents are kept but count as undefined until they
 are written again.

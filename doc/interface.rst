@@ -664,8 +664,8 @@ When group g starts, group g-1 has issued its last read, so P(g+1), which
 writes the bank of g-1, goes ahead at once and G(g+1) is queued before g ends.
 The next group then starts in the cycle after g's last chunk. A CONFIG or
 CHANNEL packet between groups lets the pipeline drain, and a full reload of 16
-users idles the tiles for about 2,600 cycles. Updates are best sent in bursts
-between groups for that reason. Groups of three layers or fewer are limited by
+users between G(g) and P(g+1) idles the tiles for about 2,600 cycles. Updates
+are best sent in bursts between groups for that reason. Groups of three layers or fewer are limited by
 the ingest port rather than by the tiles (see the specification, section
 Throughput).
 
@@ -685,9 +685,12 @@ result. An unwritten precoder can, as section Framing and malformed packets
 says.
 
 The reset reaches the units through a tree of four register stages (the
-pin register and three tree stages). It takes effect in every unit four
-cycles after ``rst_n`` falls at the pin, and ``ingest_tready`` rises five
-cycles after ``rst_n`` rises.
+pin register and three tree stages). Counting the first rising edge of
+``clk`` that samples ``rst_n`` low as edge 0, every register takes its reset
+value at edge 4, and beats accepted at edges 0 to 4 are lost. Counting the
+first edge that samples ``rst_n`` high as edge 0, every unit leaves reset at
+edge 4 and ``ingest_tready`` is high after it, so the first beat can be
+accepted at edge 5.
 
 .. list-table::
    :header-rows: 1
@@ -727,9 +730,8 @@ beat with ``ingest_tlast`` after each reset. A source that is in the middle
 of a packet by its own handshakes when ``ingest_tready`` rises again
 finishes that packet, which is then discarded. Every other source sends a
 NOP first, which is discarded in the same way. That includes a source whose
-packet ended in the four cycles between ``rst_n`` falling and the reset
-reaching the port: those beats are lost, and a GROUP sent next without a NOP
-would be discarded. Each test stream therefore begins with a NOP. A beat presented in the first
+packet ended at edges 0 to 4: those beats are lost, and a GROUP sent next
+without a NOP would be discarded. Each test stream therefore begins with a NOP. A beat presented in the first
 cycle after reset ends is held by the source until ``ingest_tready`` rises and
 is then handled by the same rule.
 

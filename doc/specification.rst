@@ -227,8 +227,8 @@ E2(y) is 2^y for a signed Q.10 value y::
    m  = EXP2_T[i] + floor((EXP2_T[i+1] - EXP2_T[i]) * r / 16)
    E2 = floor(m * 2^n / 2^14),  saturated to 2^36 - 1
 
-In hardware E2 is m << (n - 14) for n >= 14 and m >> (14 - n) otherwise, and
-it is 0 when that shift is 30 or more.
+In hardware E2 is m << (n - 14) for n >= 14 and m >> (14 - n) otherwise,
+so E2 is 0 for n < 0 and 2^36 - 1 for n >= 36.
 
 The CQI table entry of the layer, snr_db (signed Q7.8 dB), becomes a Q.10
 log2 value with the factor 5443/4096, which is 4 / (10 log10 2) to four
