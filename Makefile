@@ -55,15 +55,25 @@ check-floorplan-bad:
 	fi
 	grep "^FAIL  pin side" build/check_floorplan_north_pins.txt
 
-# Setup (and, after the tree, hold) slack of each level at a stage; a miss must stand in signoff/pending
+# Setup slack of each level at a stage, and hold at SS and FF after the tree; a
+# miss must stand in signoff/pending. The routed level is read from its
+# timing at each corner, a session each on its extracted wires. The routing
+# stage's log holds only its global-route figures, which its own start
+# limits judge, so it is no stage of this gate.
 SLACK_STAGE ?= 6_placed
-check-slack: $(foreach level,$(LEVELS),$(call level_build,$(level))/$(SLACK_STAGE).odb)
+HOLD_STAGES := 7_cts final
+HOLD_CORNERS_ARG := --hold-corners SS,FF
+slack_files = $(if $(filter final,$(SLACK_STAGE)),$(1)/final_SS.timing $(1)/final_FF.timing,$(1)/$(SLACK_STAGE).log)
+check-slack: $(foreach level,$(LEVELS),$(call level_build,$(level))/$(SLACK_STAGE).odb \
+    $(filter %.timing,$(call slack_files,$(call level_build,$(level)))))
 	status=0; \
 	$(foreach level,$(LEVELS),\
-	  python3 scripts/check_stage_slack.py --level $(level) --log $(call level_build,$(level))/$(SLACK_STAGE).log || status=1; ) \
+	  python3 scripts/check_stage_slack.py --level $(level) $(addprefix --log ,$(call slack_files,$(call level_build,$(level)))) \
+	    $(if $(filter $(SLACK_STAGE),$(HOLD_STAGES)),$(HOLD_CORNERS_ARG)) || status=1; ) \
 	exit $$status
 
-# The slack check must reject an unlisted miss
+# The slack check must reject an unlisted miss: setup, hold, hold at FF alone
+# beside a clean SS, and a routed level read at one corner only
 check-slack-bad:
 	if python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_slack_negative.log --pending /dev/null; then \
 	  echo "slack check passed an unlisted setup miss"; exit 1; \
@@ -71,6 +81,18 @@ check-slack-bad:
 	if python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_hold_negative.log --pending /dev/null; then \
 	  echo "slack check passed an unlisted hold miss"; exit 1; \
 	fi
+	python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_final_SS.timing --pending /dev/null
+	if python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_final_SS.timing \
+	    --log tests/cases/stage_final_FF_hold_negative.timing $(HOLD_CORNERS_ARG) --pending /dev/null \
+	    > build/stage_final_FF_hold_negative.txt; then \
+	  echo "slack check passed an unlisted hold miss at FF"; exit 1; \
+	fi
+	grep "^FAIL .*hold -0.8 ps (FF) not listed" build/stage_final_FF_hold_negative.txt
+	if python3 scripts/check_stage_slack.py --level sinr_tile --log tests/cases/stage_final_SS.timing \
+	    $(HOLD_CORNERS_ARG) --pending /dev/null > build/stage_final_SS_only.txt; then \
+	  echo "slack check passed a routed level timed at SS alone"; exit 1; \
+	fi
+	grep "^FAIL sinr_tile: no hold slack at FF" build/stage_final_SS_only.txt
 
 # The README's pictures, reduced from the routed levels' pictures
 images: $(HANDOFF_TOP)/final.png build/sinr_tile/final.png

@@ -27,6 +27,14 @@ build/%/final.odb: build/%/8_route.odb flow/finish.tcl flow/open.tcl $(BACKEND_C
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
+# Setup and hold of the routed level on its extracted wires, each corner in a
+# session of its own; the stage gate reads both files
+build/%/final_SS.timing: build/%/final.odb flow/final_timing.tcl constraints/$$*.flow.sdc
+	CORNER=SS $(call backend_env,$*) $(call run_stage,$*,final_timing,$<,$@)
+
+build/%/final_FF.timing: build/%/final.odb flow/final_timing.tcl constraints/$$*.flow.sdc
+	CORNER=FF $(call backend_env,$*) $(call run_stage,$*,final_timing,$<,$@)
+
 build/%/final.gds: build/%/final.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*) \
 	  --gds $(CELL_GDS) $(MACRO_GDS_$*) --out $@.tmp > build/$*/gds.log 2>&1 || { tail -5 build/$*/gds.log; exit 1; }

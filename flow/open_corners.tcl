@@ -8,3 +8,6 @@ foreach corner {SS FF} {
     }
 }
 read_db $::env(STAGE_IN)
+
+# The stage gate takes a hold figure only from a log that names its corners
+puts "corners: SS FF"

@@ -156,29 +156,44 @@ loop-report-bad: $(TILE_NETLIST) $(TOP_NETLIST) scripts/flat_timing.tcl
 	fi
 	grep "^FAIL OCV: u_tile0 " $(LOOP_BAD_DIR)/no_derate.log
 
-# Clock arrivals of each level once it has a clock tree
+# Clock arrivals of each level once it has a clock tree. The top's mean
+# insertion at SS is held to its limit (ps) unless signoff/open_targets lists
+# the miss under the level's clock_latency key.
 CLOCK_STAGE ?= $(CHECK_STAGE)
+CLOCK_LATENCY_LIMIT_sinr_top := 350
+OPEN_TARGETS := signoff/open_targets
+clock_report = LEVEL=$(1) CORNER=SS CLOCK_DB=$(2) CLOCK_SDC=constraints/$(1).func.sdc MACRO_LIBS="$(3)" \
+	LATENCY_LIMIT=$(4) LATENCY_KEY=$(1):clock_latency OPEN_TARGETS=$(5) \
+	$(CHECK_STA) -log $(CHECKS_DIR)/clock_report/$(6).log scripts/clock_report.tcl > /dev/null 2>&1
 clock-report: scripts/clock_report.tcl
 	mkdir -p $(CHECKS_DIR)/clock_report
 	status=0; \
 	$(foreach level,$(LEVELS),\
-	LEVEL=$(level) CORNER=SS CLOCK_DB=$(call level_build,$(level))/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/$(level).func.sdc \
-	MACRO_LIBS="$(MACRO_LIBS_SS_$(level))" \
-	  $(CHECK_STA) -log $(CHECKS_DIR)/clock_report/$(level).log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
-	grep -E "^($(level)|registers|SRAM|block|FAIL|PASS)" $(CHECKS_DIR)/clock_report/$(level).log \
+	$(call clock_report,$(level),$(call level_build,$(level))/$(CLOCK_STAGE).odb,$(MACRO_LIBS_SS_$(level)),$(CLOCK_LATENCY_LIMIT_$(level)),$(OPEN_TARGETS),$(level)) \
+	  || status=1; \
+	grep -E "^($(level)|registers|insertion|SRAM|block|FAIL|OPEN|PASS)" $(CHECKS_DIR)/clock_report/$(level).log \
 	  || { echo "FAIL no report in $(CHECKS_DIR)/clock_report/$(level).log"; status=1; }; \
 	) \
 	exit $$status
 
-# A placed tile has no clock tree, so the report must refuse it
+# A placed tile has no clock tree, so the report must refuse it. The routed
+# tile held to 100 ps must fail with no open-target row and pass with one.
 clock-report-bad: scripts/clock_report.tcl
 	mkdir -p $(CHECKS_DIR)/clock_report
-	if LEVEL=sinr_tile CORNER=SS CLOCK_DB=build/sinr_tile/6_placed.odb CLOCK_SDC=constraints/sinr_tile.func.sdc MACRO_LIBS="" \
-	    $(CHECK_STA) -log $(CHECKS_DIR)/clock_report/sinr_tile_placed.log scripts/clock_report.tcl > /dev/null 2>&1 \
+	if $(call clock_report,sinr_tile,build/sinr_tile/6_placed.odb,,,,sinr_tile_placed) \
 	    && ! grep -q "^FAIL" $(CHECKS_DIR)/clock_report/sinr_tile_placed.log; then \
 	  echo "clock report passed a level without a clock tree"; exit 1; \
 	fi
 	grep "^FAIL sinr_tile: no clock tree" $(CHECKS_DIR)/clock_report/sinr_tile_placed.log
+	if $(call clock_report,sinr_tile,build/sinr_tile/final.odb,,100,/dev/null,sinr_tile_over_limit); then \
+	  echo "clock report passed a mean insertion over its limit with no open-target row"; exit 1; \
+	fi
+	grep "^FAIL sinr_tile: mean insertion .* limit 100 ps, not listed" $(CHECKS_DIR)/clock_report/sinr_tile_over_limit.log
+	echo "sinr_tile:clock_latency  the case of make clock-report-bad" > $(CHECKS_DIR)/clock_report/open_targets_listed
+	$(call clock_report,sinr_tile,build/sinr_tile/final.odb,,100,$(CHECKS_DIR)/clock_report/open_targets_listed,sinr_tile_listed) \
+	  || { tail -3 $(CHECKS_DIR)/clock_report/sinr_tile_listed.log; exit 1; }
+	grep "^OPEN sinr_tile: mean insertion .* limit 100 ps, listed as sinr_tile:clock_latency" \
+	  $(CHECKS_DIR)/clock_report/sinr_tile_listed.log
 
 # Pin directions for the netlist checks: the kit at SS, the tile's view and the SRAMs
 NETLIST_LIBS = $(LIBS_SS) $(MACRO_LIBS_SS_sinr_top)

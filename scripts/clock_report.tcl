@@ -1,10 +1,18 @@
 # Clock arrivals of one level after the clock tree: skew, insertion delay, macro clock pins
 
+# A level with a limit on its mean insertion (LATENCY_LIMIT, ps) passes a
+# larger figure only while OPEN_TARGETS lists LATENCY_KEY.
+
 set corner $::env(CORNER)
 set level $::env(LEVEL)
 set failures 0
 
-foreach path [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(CLOCK_DB) $::env(CLOCK_SDC)] {
+set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : ""}]
+set inputs [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(CLOCK_DB) $::env(CLOCK_SDC)]
+if {$latency_limit ne ""} {
+    lappend inputs $::env(OPEN_TARGETS)
+}
+foreach path $inputs {
     if {![file exists $path]} {
         puts "FAIL missing $path"
         exit 1
@@ -68,6 +76,33 @@ puts [format "registers: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" 
     $earliest $latest $register_mean [expr {$latest - $earliest}]]
 report_clock_skew
 report_clock_skew -hold
+
+# Mean insertion against the limit: each register's arrival midway between
+# its early and late figure, which takes the OCV derates out, as the port
+# budgets count the mean arrival
+if {$latency_limit ne ""} {
+    set middle [mean [lmap minimum $early maximum $late {expr {($minimum + $maximum) / 2.0}}]]
+    set figure [format "%s: mean insertion %.1f ps at %s midway between early and late, limit %s ps" \
+        $level $middle $corner $latency_limit]
+    if {$middle <= $latency_limit} {
+        puts "insertion $figure"
+    } else {
+        set listed 0
+        set handle [open $::env(OPEN_TARGETS)]
+        foreach line [split [read $handle] "\n"] {
+            if {![string match "#*" $line] && [lindex $line 0] eq $::env(LATENCY_KEY)} {
+                set listed 1
+            }
+        }
+        close $handle
+        if {$listed} {
+            puts "OPEN $figure, listed as $::env(LATENCY_KEY) in $::env(OPEN_TARGETS)"
+        } else {
+            puts "FAIL $figure, not listed in $::env(OPEN_TARGETS)"
+            incr failures
+        }
+    }
+}
 
 # Macros against the registers that meet them: loads of their outputs and
 # drivers of their inputs, also through up to four buffers or inverters
