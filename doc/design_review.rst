@@ -110,7 +110,8 @@ K = 2 and writes to either bank. The last six cases showed no fault.
 Make targets named ``eco1-*`` and ``equiv-sinr_top_eco1`` below belong to
 releases 1.2 to 1.4. They were retired with the metal-only ECO in release
 1.5, whose mainline carries the channel flags, and they run from those
-releases' commits.
+releases' commits. Release 1.4's ECO scripts and patches stay in ``eco/``,
+outside the build and CI.
 
 The last column names the testbench run (``test=NAME``) or the record in
 ``runs/`` that covers the finding. Whether that run passes is recorded in the

@@ -50,3 +50,10 @@ on commit aeb198e (beside the release run C7), in 27 min 46 s on c4cb05e
 (beside C7) and in 25 min 21 s on ebe6c1f, the records of release 1.2,
 alone. Each built an ECO top DEF byte-identical to C7's, and the ECO's
 bench check ended OPEN on the pending framing run.
+
+For the release 1.5 gates (the routed levels timed at SS and FF in
+sessions of their own, the clock report's insertion limit, and their
+failing cases), the same ``bash .ci/run`` on a fresh clone of commit
+9a7c660 with an empty HOME, on a replaced machine beside the release run
+C12, passed in 18 min 40 s and built tile and top GDS byte for byte R20's
+and R23's.

@@ -574,3 +574,9 @@ this table explain the runs that changed the design or the flow.
    * - C11
      - release 1.5: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone of 7585210 with the lock beside it; 1 h 3 min 10 s; then ``make handoff``, ``make loop-report``, ``make path-excerpts``, ``make images``, ``make spare-lists``, ``make power-groups``, ``make hold-tables``
      - SIGNOFF PASS tile R20 (28 passed) and top R23 (30 passed); lock passed; own scripts pass; setup +60.2, hold +1.5 (FF), 242.5 mW, latency 378.3 ps, 1,861 hold cells (``clean_build.rst``, ``power.rst``)
+   * - F4
+     - the new stage gate (``final_SS.timing``, ``final_FF.timing``), ``make check-slack`` at the placed, tree and final stages, ``make clock-report`` and both failing cases, with the previous scripts too, in the working build on a replaced machine (layouts byte for byte R20 and R23)
+     - gate: tile setup +21.9, hold +8.6 (SS) and +1.2 (FF); top setup +51.5, hold +11.9 (SS) and +2.2 (FF); tree stage of the top hold -0.1 (not gated in CI); clock report 382.1 ps OPEN; the previous scripts fail both new failing cases (``gates.rst``)
+   * - C12
+     - release 1.5 at commit 9a7c660: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone with the lock beside it; 44 min 5 s; then ``make handoff``
+     - SIGNOFF PASS tile R20 (28 passed) and top R23 (30 passed); lock passed; own scripts pass, the new slack gate and clock report included; layouts, ``runs/signoff.csv`` and hand-off files byte for byte C11's (``clean_build.rst``)
